@@ -470,7 +470,7 @@ delays every command to tile k by k cycles.
    * - ``llr_data``, ``llr_valid``, ``llr_ready``
      - out, out, in
      - 96, 1, 1
-     - LLR beats from the FIFO
+     - LLR beats, from the FIFO's output register
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4

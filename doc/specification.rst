@@ -313,6 +313,12 @@ with the rounding constant on its last row, and cycle 12 holds only the
 saturation and the broadcast register. A final estimate reaches the LLR FIFO
 four cycles after its broadcast.
 
+The LLR FIFO holds 16 beats in 15 entries and an output register, which
+drives ``llr_data`` and ``llr_valid`` from flip-flops. A beat written while
+the FIFO is empty is loaded into the output register at the end of that
+cycle and offered in the next, so the register adds no cycle of latency.
+``llr_ready`` enables only the output register and the read pointer.
+
 The head keeps each estimate slot's RE tag in two registers, because the RE
 start command for a slot can arrive while the slot's previous RE still has
 final steps on the ring. The start must come after the previous RE's
