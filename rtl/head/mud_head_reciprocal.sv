@@ -26,11 +26,6 @@ module mud_head_reciprocal
 
   logic [STAGES-1:0] valid;
   logic [STAGES-1:0] saturated;
-  logic [DIVISOR_W-1:0] divisor [STAGES];
-  logic [DIVISOR_W-1:0] remainder [STAGES-1];
-  logic [RECIP_W-1:0] quotient [STAGES];
-  logic [3:0] group [STAGES];
-  logic [2:0] user [STAGES];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -50,7 +45,13 @@ module mud_head_reciprocal
     .gated_clk(data_clk)
   );
 
+  // Each stage keeps its registers in its own scope rather than in arrays
+  // across stages, so that the netlist's register names follow the RTL's.
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic [DIVISOR_W-1:0] divisor;
+    logic [RECIP_W-1:0] quotient;
+    logic [3:0] group;
+    logic [2:0] user;
     logic [DIVISOR_W-1:0] divisor_in;
     logic [DIVISOR_W-1:0] remainder_in;
     logic [RECIP_W-1:0] quotient_in;
@@ -70,12 +71,12 @@ module mud_head_reciprocal
       assign group_in = in_group;
       assign user_in = in_user;
     end else begin : g_chain
-      assign divisor_in = divisor[s-1];
-      assign remainder_in = remainder[s-1];
-      assign quotient_in = quotient[s-1];
+      assign divisor_in = g_stage[s-1].divisor;
+      assign remainder_in = g_stage[s-1].g_remainder.remainder;
+      assign quotient_in = g_stage[s-1].quotient;
       assign saturated_in = saturated[s-1];
-      assign group_in = group[s-1];
-      assign user_in = user[s-1];
+      assign group_in = g_stage[s-1].group;
+      assign user_in = g_stage[s-1].user;
     end
 
     // restoring division, two quotient bits a stage
@@ -91,24 +92,26 @@ module mud_head_reciprocal
     end
 
     always_ff @(posedge data_clk) begin
-      divisor[s] <= divisor_in;
-      quotient[s] <= quotient_next;
+      divisor <= divisor_in;
+      quotient <= quotient_next;
       saturated[s] <= saturated_in;
-      group[s] <= group_in;
-      user[s] <= user_in;
+      group <= group_in;
+      user <= user_in;
     end
 
     if (s < STAGES - 1) begin : g_remainder
+      logic [DIVISOR_W-1:0] remainder;
+
       always_ff @(posedge data_clk) begin
-        remainder[s] <= remainder_next;
+        remainder <= remainder_next;
       end
     end
   end
 
   assign out_valid = valid[STAGES-1];
-  assign out_group = group[STAGES-1];
-  assign out_user = user[STAGES-1];
-  assign out_recip = saturated[STAGES-1] ? '1 : quotient[STAGES-1];
-  assign out_sinr = divisor[STAGES-1];
+  assign out_group = g_stage[STAGES-1].group;
+  assign out_user = g_stage[STAGES-1].user;
+  assign out_recip = saturated[STAGES-1] ? '1 : g_stage[STAGES-1].quotient;
+  assign out_sinr = g_stage[STAGES-1].divisor;
 
 endmodule
