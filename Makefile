@@ -14,6 +14,7 @@ include flow/partitions.mk
 include flow/top.mk
 include checks.mk
 include flow/backend.mk
+include flow/signoff.mk
 
 # the top is placed against the placed partitions' abstracts
 place:

@@ -1,9 +1,16 @@
-include = ["signoff/mud_head.limits.toml", "signoff/variant/mud_head.$variant.toml"]
+include = ["signoff/mud_head.limits.toml", "signoff/variant/mud_head.$variant.toml", "signoff/mud_head.coverage.toml"]
 name = "mud_head-$variant"
 design = "designs/mud_head.json"
 
 [vars]
 variant = "base"
+synth = "build/mud_head/results/asap7/mud_head/base"
+routed = "build/backend/mud_head/results/asap7/mud_head/base"
+
+[files]
+synth = "$synth/1_2_yosys.v"
+odb = "$routed/6_final.odb"
+gds = "$routed/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -63,3 +70,8 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+[[allow]]
+what = "constant_output"
+names = ["llr_data[83]", "llr_data[84]", "llr_data[85]", "llr_data[86]", "llr_data[87]", "llr_data[88]", "llr_data[89]", "llr_data[90]", "llr_data[91]", "llr_data[92]", "llr_data[93]", "llr_data[94]", "llr_data[95]"]
+reason = "bits 95 to 83 of an LLR beat are defined as zero by the interface, which keeps the beat at twelve bytes"

@@ -1,9 +1,16 @@
-include = ["signoff/mud_tile.limits.toml", "signoff/variant/mud_tile.$variant.toml"]
+include = ["signoff/mud_tile.limits.toml", "signoff/variant/mud_tile.$variant.toml", "signoff/mud_tile.coverage.toml"]
 name = "mud_tile-$variant"
 design = "designs/mud_tile.json"
 
 [vars]
 variant = "base"
+synth = "build/mud_tile/results/asap7/mud_tile/base"
+routed = "build/backend/mud_tile/results/asap7/mud_tile/base"
+
+[files]
+synth = "$synth/1_2_yosys.v"
+odb = "$routed/6_final.odb"
+gds = "$routed/6_final.gds"
 
 [[mode]]
 name = "func"

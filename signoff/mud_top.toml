@@ -1,10 +1,19 @@
-include = ["signoff/mud_top.limits.toml", "signoff/variant/mud_top.$variant.toml"]
+include = ["signoff/mud_top.limits.toml", "signoff/variant/mud_top.$variant.toml", "signoff/mud_top.coverage.toml"]
 name = "mud_top-$variant"
 design = "designs/mud_top.json"
 patience = 4
 
 [vars]
 variant = "base"
+synth = "build/mud_top/results/asap7/mud_top/base"
+routed = "build/backend/mud_top/results/asap7/mud_top/base"
+tile = "build/backend/mud_tile"
+head = "build/backend/mud_head"
+
+[files]
+synth = "$synth/1_2_yosys.v"
+odb = "$routed/6_final.odb"
+gds = "$routed/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,8 +40,40 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# the partitions, hardened, each with its own sign-off run
 [[macro]]
 name = "mud_tile"
+lef = "$tile/views/mud_tile.lef"
+gds = "$tile/results/asap7/mud_tile/base/6_final.gds"
+lib = { slow = "$tile/views/mud_tile_slow.lib", typical = "$tile/views/mud_tile_typ.lib", fast = "$tile/views/mud_tile_fast.lib" }
+report = "build/signoff/mud_tile/report.json"
 
 [[macro]]
 name = "mud_head"
+lef = "$head/views/mud_head.lef"
+gds = "$head/results/asap7/mud_head/base/6_final.gds"
+lib = { slow = "$head/views/mud_head_slow.lib", typical = "$head/views/mud_head_typ.lib", fast = "$head/views/mud_head_fast.lib" }
+report = "build/signoff/mud_head/report.json"
+
+[[allow]]
+what = "constant_output"
+names = ["llr_data[83]", "llr_data[84]", "llr_data[85]", "llr_data[86]", "llr_data[87]", "llr_data[88]", "llr_data[89]", "llr_data[90]", "llr_data[91]", "llr_data[92]", "llr_data[93]", "llr_data[94]", "llr_data[95]"]
+reason = "bits 95 to 83 of an LLR beat are defined as zero by the interface, which keeps the beat at twelve bytes"
+
+# register port crossings between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.transfer_req", "u_regs.transfer_ack"]
+reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_we", "reg_addr", "reg_wdata", "u_regs.read_data"]
+reason = "held stable by the requester or the core while the handshake is open, and taken only once the synchronized request or acknowledge arrives"
+
+# asynchronous reset assertion
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "the register port's reset is asserted asynchronously and released through its own synchronizer"
