@@ -282,6 +282,16 @@ its acknowledge before the ``reg_clk`` side samples it again, also at the
 and count beats until the first Gram beat of a slot, and the block resumes
 at that slot. A register-port reset alone leaves traffic untouched.
 
+Each reset reaches the flip-flops through a two-flop synchronizer, so the
+ports follow it only from the third cycle, as given for ``lnk{k}_ready`` and
+``llr_valid`` with the ports. ``reg_ack`` is likewise low from the third
+``reg_clk`` cycle after ``reg_rst_n`` falls. In the first two cycles the
+ports keep what the flip-flops held, which is arbitrary at power-up, and the
+power-up value of ``reg_ack`` is not an acknowledge. A link beat taken in
+those two cycles is lost without a count, like any beat still in the front
+end when the reset arrives, so a sender that starts together with the block
+holds its valid low until then.
+
 Registers
 ---------
 

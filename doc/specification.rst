@@ -449,8 +449,11 @@ flip-flops have no asynchronous reset. Each reset is synchronized by two
 flip-flops in the top and distributed to the partitions as a synchronous
 reset. The minimum length of each reset, alone and together, and what a reset
 of one domain alone does, are given with the ports in the interface document.
-While the core is in reset and in the cycle after it, ``lnk{k}_ready`` and
-``llr_valid`` are low, and no register transfer starts. The only clock-domain crossings are in
+From the third cycle of a core reset to the cycle after it ends,
+``lnk{k}_ready`` and ``llr_valid`` are low, and no register transfer starts.
+Behaviour after a reset does not depend on the power-up state, because
+every valid bit, pointer, state and handshake flip-flop is reset and any
+register without a reset is loaded before its value is used. The only clock-domain crossings are in
 the register port: two-flop synchronizers for the request and acknowledge, and
 qualified data for address, write data and read data.
 
