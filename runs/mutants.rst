@@ -15,7 +15,7 @@ mutants over all modules and 20 in control logic. The bars are 26 of 30 and
    * - ``mud_top``
      - 30 of 30
      - 19 of 20
-     - 105
+     - 106
    * - ``mud_tile``
      - 29 of 30
      - 18 of 20
@@ -23,7 +23,12 @@ mutants over all modules and 20 in control logic. The bars are 26 of 30 and
    * - ``mud_head``
      - 29 of 30
      - 19 of 20
-     - 13, 93
+     - 13, 95
+
+The numbers are those of the draw on the RTL with the registered LLR
+output (commit 6d9b378 and its bench); a change to the RTL renumbers the
+draw, so the head's tag survivor was 93 and the top's arrival survivor 105
+in the draw before.
 
 The first draw left survivors at the top (15, 96, 97, 103, 105), the tile
 (20, 90, 95, 106) and the head (13, 93). The bench then got a stale repeat of
@@ -35,7 +40,7 @@ the RTL.
 
 The survivors left, and why no test through the top's ports shows them:
 
-- Top 105 (``mud_seq_arrival``, ``arrive[0]`` stuck at 1 in the logic of
+- Top 106 (``mud_seq_arrival``, ``arrive[0]`` stuck at 1 in the logic of
   ``held_high``): between arrivals the record rewrites the bit that the last
   arrival already wrote, and a later arrival rewrites both bits, so reuse of
   an entry by RE + 64 ends the same. The hand-made mutant passed all eleven
@@ -45,7 +50,7 @@ The survivors left, and why no test through the top's ports shows them:
   tile's arrival fields only in cycles without ``sts_arrive``, and the
   sequencer reads them only with it. The bench's Gram differs per group, so a
   wrong group in the valid cycle would show.
-- Head 93 (``mud_head_tags``, ``step_slot == 3`` stuck at 1 in the logic of
+- Head 95 (``mud_head_tags``, ``step_slot == 3`` stuck at 1 in the logic of
   slot 5's active tag): an early copy of the next tag is never read before
   the new RE's own first step copies the same value, because the sequencer
   frees a slot only after its last broadcast. It would show only with a

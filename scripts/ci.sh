@@ -26,7 +26,7 @@ function_checks() {
   local result=0
   for level in mud_tile mud_head mud_top; do
     step "$level-function" signoff run "signoff/$level.toml" \
-      --only lock,design,bench,mutants -j 4 --out "$out/signoff/$level-function" || result=1
+      --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff/$level-function" || result=1
   done
   return $result
 }

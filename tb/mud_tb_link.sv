@@ -118,7 +118,8 @@ module mud_tb_link (
     bit take_mf;
     k = int'(link);
 
-    if (quiet && ready)
+    // ready is defined from the third cycle of the power-on reset
+    if (quiet && ready && cycle >= 3)
       fail($sformatf("link %0d ready during core reset", k));
 
     if (valid && ready) begin
@@ -134,7 +135,9 @@ module mud_tb_link (
       shown_valid[k] = 0;
     end
 
-    if (!valid || ready) begin
+    // a beat taken while ready is still undefined would be lost, so the
+    // sender starts in the third cycle, as one reset with the block does
+    if (cycle >= 2 && (!valid || ready)) begin
       skip_dropped(k);
       take_gram = 0;
       take_mf = 0;

@@ -297,6 +297,13 @@ package mud_tb_pkg;
           for (int j = u + 1; j < users; j++) begin
             g_i = urange(-120, 120);
             g_q = urange(-120, 120);
+
+            // Group 5 pairs small diagonals with terms up to 2040, so that
+            // estimates saturate and ring sums pass the head's 25-bit clamp.
+            if (g == 5) begin
+              g_i *= 17;
+              g_q *= 17;
+            end
             slot.gram[c][g][u][j] = pack(g_i, g_q);
             slot.gram[c][g][j][u] = pack(g_i, -g_q);
           end

@@ -31,7 +31,8 @@ module mud_tb_reg (
     next_ticket = 0;
     serving = 0;
     ack_blocked = 0;
-    ack_seen = 0;
+    // the power-up value of reg_ack is not a rise
+    ack_seen = 1;
     req_seen = 0;
     transfers = 0;
     reset_age = 0;
