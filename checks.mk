@@ -2,7 +2,14 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_SCRIPTS = $(CHECKS_ROOT)/scripts/checks
 CHECKS_BAD = $(CHECKS_ROOT)/build/checks/bad
 
+# sign-off output folders of the three levels; build/checks/first-pass holds
+# stand-ins made from the first back-end pass by check-first-pass-inputs
+CHECKS_INPUTS ?= $(CHECKS_ROOT)/build/signoff
+CHECKS_LEVELS = --tile $(CHECKS_INPUTS)/mud_tile --head $(CHECKS_INPUTS)/mud_head --top $(CHECKS_INPUTS)/mud_top
+
 .PHONY: check-xstate check-loop check-slvt check-outline check-own check-own-bad
+.PHONY: check-flat-timing check-scan-shift check-clock-tree check-ir-share check-utilization check-slvt-final
+.PHONY: check-signoff check-first-pass-inputs
 
 check-xstate:
 	python3 $(CHECKS_SCRIPTS)/xstate.py
@@ -23,14 +30,65 @@ check-own:
 	  python3 $(CHECKS_SCRIPTS)/$$check.py || status=1; \
 	done; exit $$status
 
-# each check must fail on its generated bad input
-check-own-bad:
-	python3 $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py
+# final results
+check-flat-timing:
+	python3 $(CHECKS_SCRIPTS)/flat_timing.py $(CHECKS_LEVELS)
+
+check-scan-shift:
+	python3 $(CHECKS_SCRIPTS)/scan_shift.py $(CHECKS_LEVELS)
+
+check-clock-tree:
+	python3 $(CHECKS_SCRIPTS)/clock_tree.py $(CHECKS_LEVELS)
+
+check-ir-share:
+	python3 $(CHECKS_SCRIPTS)/ir_share.py $(CHECKS_LEVELS)
+
+check-utilization:
+	python3 $(CHECKS_SCRIPTS)/outline.py --final --tile-final $(CHECKS_INPUTS)/mud_tile/layout/final.odb \
+	  --head-final $(CHECKS_INPUTS)/mud_head/layout/final.odb
+
+check-slvt-final:
+	python3 $(CHECKS_SCRIPTS)/slvt.py --final --tile $(CHECKS_INPUTS)/mud_tile/layout/final.v \
+	  --head $(CHECKS_INPUTS)/mud_head/layout/final.v --top $(CHECKS_INPUTS)/mud_top/layout/final.v
+
+# every own check, on the final results of make signoff
+check-signoff:
 	@status=0; \
-	run() { name=$$1; shift; \
-	  if "$$@"; then echo "$$name passed a bad input"; status=1; else echo "$$name failed its bad input, as it must"; fi; }; \
-	run xstate python3 $(CHECKS_SCRIPTS)/xstate.py --replace $(CHECKS_BAD)/mud_reg_port.sv --out $(CHECKS_BAD)/xstate; \
-	run loop python3 $(CHECKS_SCRIPTS)/loop.py --replace $(CHECKS_BAD)/mud_re_sequencer.sv --out $(CHECKS_BAD)/loop; \
-	run slvt python3 $(CHECKS_SCRIPTS)/slvt.py --tile $(CHECKS_BAD)/slvt_heavy.v; \
-	run outline python3 $(CHECKS_SCRIPTS)/outline.py --top $(CHECKS_BAD)/outline_top.odb; \
+	for target in check-xstate check-loop check-utilization check-slvt-final check-ir-share \
+	  check-scan-shift check-clock-tree check-flat-timing; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+
+check-first-pass-inputs:
+	python3 $(CHECKS_ROOT)/tests/checks/first_pass_inputs.py
+
+# each check must fail on its generated bad input, with the fault's own message
+check-own-bad:
+	python3 $(CHECKS_ROOT)/tests/checks/make_bad_inputs.py --inputs $(CHECKS_INPUTS)
+	@status=0; \
+	run() { name=$$1; expect=$$2; shift 2; \
+	  if "$$@" > $(CHECKS_BAD)/$$name.out 2>&1; then echo "$$name passed a bad input"; status=1; \
+	  elif grep -Eq "$$expect" $(CHECKS_BAD)/$$name.out; then echo "$$name failed its bad input, as it must"; \
+	  else echo "$$name failed, but not on the planted fault (see $(CHECKS_BAD)/$$name.out)"; status=1; fi; }; \
+	run xstate 'reg_ack .*FAIL' python3 $(CHECKS_SCRIPTS)/xstate.py --replace $(CHECKS_BAD)/mud_reg_port.sv --out $(CHECKS_BAD)/xstate; \
+	run loop 'longest spacing 20 .*FAIL' python3 $(CHECKS_SCRIPTS)/loop.py --replace $(CHECKS_BAD)/mud_re_sequencer.sv --out $(CHECKS_BAD)/loop; \
+	run slvt 'mud_tile: 40.0% .*FAIL' python3 $(CHECKS_SCRIPTS)/slvt.py --tile $(CHECKS_BAD)/slvt_heavy.v; \
+	run outline 'u_head to .*: 21.880 um .*FAIL' python3 $(CHECKS_SCRIPTS)/outline.py --top $(CHECKS_BAD)/outline_top.odb; \
+	run utilization 'mud_tile utilization placed: 5[0-9]\.[0-9]% .*FAIL' python3 $(CHECKS_SCRIPTS)/outline.py \
+	  --tile $(CHECKS_ROOT)/build/mud_head/results/asap7/mud_head/base/3_place.odb; \
+	run utilization-final 'mud_tile utilization final: .* FAIL' python3 $(CHECKS_SCRIPTS)/outline.py --final \
+	  --tile-final $(CHECKS_INPUTS)/mud_head/layout/final.odb --head-final $(CHECKS_INPUTS)/mud_head/layout/final.odb; \
+	run ir-share 'mud_top VSS: 2.700% .*FAIL' python3 $(CHECKS_SCRIPTS)/ir_share.py \
+	  --tile $(CHECKS_BAD)/ir/mud_tile --head $(CHECKS_BAD)/ir/mud_head --top $(CHECKS_BAD)/ir/mud_top; \
+	run ir-missing 'mud_head VSS: no drop figure .*FAIL' python3 $(CHECKS_SCRIPTS)/ir_share.py \
+	  --tile $(CHECKS_BAD)/ir/mud_tile --head $(CHECKS_BAD)/ir/mud_head_no_vss --top $(CHECKS_BAD)/ir/mud_top_within; \
+	run scan-shift 'mud_tile chain [0-3]: the pattern does not come out' python3 $(CHECKS_SCRIPTS)/scan_shift.py \
+	  --levels mud_tile --netlist mud_tile=$(CHECKS_BAD)/scan_broken.v --out $(CHECKS_BAD)/scan_shift; \
+	run clock-tree 'mud_head func typical clk slew: .*FAIL' \
+	  python3 $(CHECKS_SCRIPTS)/clock_tree.py --levels mud_head --modes func --corners typical \
+	  --head $(CHECKS_BAD)/clock_tree/mud_head --out $(CHECKS_BAD)/clock_tree; \
+	run flat-timing 'func slow setup: WNS -.*FAIL' python3 $(CHECKS_SCRIPTS)/flat_timing.py $(CHECKS_LEVELS) \
+	  --modes func --sdc func=$(CHECKS_BAD)/mud_top_func_600ps.sdc --out $(CHECKS_BAD)/flat_timing; \
+	run flat-missing 'missing .*absent.*FAIL' python3 $(CHECKS_SCRIPTS)/flat_timing.py \
+	  --tile $(CHECKS_BAD)/absent --head $(CHECKS_INPUTS)/mud_head --top $(CHECKS_INPUTS)/mud_top --out $(CHECKS_BAD)/flat_missing; \
 	exit $$status

@@ -1,9 +1,175 @@
 Own checks and their failing inputs
 ===================================
 
-Each check of the project's own is shown failing once on a bad input.
+The project's own checks cover what ``signoff`` does not measure. Those that
+need only the RTL and the placed databases run in CI (``make check-own``):
+unknowns after reset, the ring loop, the SLVT share and the outline. The
+others read the final results of every level and run in ``make signoff``
+after the sign-off runs (``make check-signoff``): setup and hold of the
+hierarchy timed flat, a scan shift through every chain, the clock tree's
+slew and arrivals, the sharing of the IR-drop limit, and utilization and
+SLVT share on the final layout. Every check prints its figures before its
+verdict, and a missing input fails it.
+
+Inputs
+------
+
+The final-result checks read one sign-off output folder per level
+(``build/signoff/mud_tile``, ``mud_head`` and ``mud_top``, as ``make
+signoff`` writes them). ``CHECKS_INPUTS`` names another folder of the same
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - read by
+   * - ``layout/final.v``
+     - flat timing, scan shift, clock tree, SLVT share
+   * - ``parasitics/SS.spef``, ``TT.spef``, ``FF.spef``
+     - flat timing, clock tree
+   * - ``layout/final.odb``
+     - utilization
+   * - ``report.json``, items ``drop/VDD`` and ``drop/VSS`` of ``ir``
+     - IR share
+
+Timing runs in OpenSTA, one session per mode and corner, with the kit's
+LVT, RVT and SLVT Liberty at SS for the slow corner, TT for the typical and
+FF for the fast one. The SRAMs have only their typical view, which the SDC
+derates by 10%. The top's netlist instantiates the partitions as modules, so
+the partitions' netlists are read with it and linked as ``mud_top``. The
+top's SPEF is read first, then each partition's with ``read_spef -path``
+for ``u_tile0`` to ``u_tile3`` and ``u_head``. The committed SDC of the mode
+is sourced with ``::clock_tree_built`` set, and clocks are propagated.
+
+Rules
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - ``flat_timing``
+     - Setup and hold WNS of ``mud_top`` timed flat is not negative in
+       ``func`` and ``shift`` at the slow and fast corners. The ten worst
+       paths of each are listed, and the full paths are written to
+       ``build/checks/flat_timing``.
+   * - ``scan_shift``
+     - Every chain (four in the tile and the head, 24 in the top) returns a
+       random pattern exactly, over at least 512 cycles, and the chain
+       lengths add up to the scan flip-flops in the netlist.
+   * - ``clock_tree``
+     - Slew is at most 60 ps at every pin of the tree at the typical
+       corner, in both modes, and is reported at the slow and fast
+       corners. Every register has a clock arrival. In the top, every
+       register on a path through a partition pin is within 30 ps of the
+       mean arrival of all registers, at every corner.
+   * - ``ir_share``
+     - The static drop of each rail is at most 0.5% in each partition and
+       2.5% in the top, and the worst partition's drop plus the top's is at
+       most 3%.
+   * - ``outline``
+     - The placed tile is at 46% and the placed head at 52% utilization,
+       within 3 points. With ``--final`` the final utilization is given with
+       its growth since placement, and the core must be the placed one.
+   * - ``slvt``
+     - SLVT cells are at most 28% of the cells of each level and of the
+       design, with the tile counted four times. ``--final`` reads the final
+       netlists.
+
+The utilization targets are held at placement because the plan sizes each
+core there. The clock tree and hold repair add cells later into the same
+core, so the final figure is reported, and a changed core fails because
+the outline is frozen from the first synthesis.
+
+The scan shift builds the kit's cells with Yosys from their Liberty
+functions and runs in Verilator at the shift rate. Yosys leaves out the
+clock gate, so ``ICGx1`` comes from the model in ``tests/checks``. Every
+``SDFHx1`` has only QN, so either polarity is accepted for a chain, but it
+must hold over the whole compared window. A chain with an odd number of
+flip-flops comes out inverted.
+
+The clock tree is traced from each clock port through buffers, inverters
+and clock gates down to the register and SRAM clock pins, and the slew is
+read at every input and output on the way. The flow's
+``flow/backend/clock_slew.tcl`` reads only pins with ``is_clock`` set, which
+are the sinks, so it misses the tree's buffers. OpenSTA passes no rising
+edge through an ICG whose SE is held at 1, so the shift sessions lift the
+case analysis on ``scan_en``. The tree's delays and slews do not depend on
+it. The registers on inter-partition paths are found from the fan-in and
+fan-out of every partition pin except ``clk`` and ``scan_en``, which is
+held constant in either mode.
+
+Results on the first back-end pass
+----------------------------------
+
+No level has been through ``make signoff`` yet, so the final-result checks
+were run on stand-ins that ``make check-first-pass-inputs`` builds in
+``build/checks/first-pass``. The head is its routed first pass, extracted
+by ``signoff run --only parasitics,power,ir``. The tile is its global-route database
+and the top its placement, both with placement wire estimates and the same
+SPEF at every corner. The top has no clock tree yet. Figures of the tile
+are estimates, and figures of the top show only that the sessions link,
+annotate and report. The run was ``make check-signoff
+CHECKS_INPUTS=build/checks/first-pass`` and took 23 minutes on two threads,
+mostly in the clock-tree sessions (11 minutes) and flat timing (7 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figures
+     - verdict
+   * - ``scan_shift``
+     - tile 4 chains of 915 flip-flops (3,660 of 3,660), head 830, 830, 830
+       and 827 (3,317 of 3,317). Top chains 0 to 19 as in the partitions,
+       chains 20 to 23 return nothing (17,957 of 23,460 flip-flops)
+     - fails, because the top's own 5,503 flip-flops are not stitched
+   * - ``clock_tree``, head
+     - worst slew 59.1 ps at SS, 47.7 ps at TT, at the input of a buffer
+       behind ``u_llr``'s clock gate. Mean arrival 298.5, 219.0 and
+       173.9 ps with spreads of 70.6, 53.4 and 43.6 ps at SS, TT and FF
+     - passes
+   * - ``clock_tree``, tile
+     - worst slew 96.2 ps at SS at ``clkbuf_regs_0_clk/A``, 37 pins over
+       60 ps. Mean arrival 344.2, 258.4 and 209.5 ps with spreads of 87.1,
+       79.8 and 77.8 ps at SS, TT and FF (estimates, no detailed route)
+     - fails
+   * - ``clock_tree``, top
+     - ``clk`` reaches 23,439 registers and SRAMs through the partitions'
+       trees and one unbuffered top net, with arrivals of 2.1 to 23.3 ns at
+       SS and 5,645 of 32,871 tree pins over 60 ps. ``reg_clk`` reaches 38
+       registers with up to 115 ps of slew. 5,183 registers lie on
+       inter-partition paths, the worst 14.8 ns from the mean
+     - fails, no tree at the top
+   * - ``flat_timing``
+     - setup WNS -18,654.5 ps in ``func`` and -11,333.2 ps in ``shift`` at
+       SS, hold WNS -20,787.9 ps, about 1,000 drivers without parasitics.
+       The worst paths run between the tiles and the link stages of the top
+     - fails, no tree at the top
+   * - ``outline``
+     - tile 46.1% placed and 48.2% final, head 52.3% placed and 57.2% final
+     - the head fails, because its placement has since been rebuilt with a
+       core of 55.08 x 119.34 um against the routed 54.54 x 120.42 um
+   * - ``slvt``, final netlists
+     - tile 0.5%, head 12.0%, top 0.0%, design 2.3%
+     - passes
+   * - ``ir_share``
+     - no ``ir`` figures, because the stand-ins were made before the head's
+       drop was added to them and its routed database has since been
+       replaced. A whole ``signoff`` run of that head gave 0.495% on VDD and
+       0.483% on VSS
+     - fails, the tile and the top have no report
+
+Failing inputs
+--------------
+
 ``make check-own-bad`` makes the bad inputs with
-``tests/checks/make_bad_inputs.py`` and expects every check to fail on them.
+``tests/checks/make_bad_inputs.py`` from the same folders as the checks
+(``CHECKS_INPUTS``), and passes only if every check fails and prints the
+message of the planted fault. Until ``make signoff`` has run, it needs
+``CHECKS_INPUTS=build/checks/first-pass``. The table below is from that run.
 
 .. list-table::
    :header-rows: 1
@@ -17,22 +183,58 @@ Each check of the project's own is shown failing once on a bad input.
      - register port with the reset of ``reg_ack`` removed
      - 546 unknown samples on ``reg_ack``, 0 of 6 transfers
    * - ``loop``, broadcast spacing of a lone RE
-     - 12 cycles, limit 16; 28 under saturation
+     - 12 cycles against 16, and 28 under saturation
      - sequencer with its broadcast lag set to 20
      - 20 cycles, fails
    * - ``slvt``, share of SLVT cells
-     - 0.0% over the design, 0.2% in the head
-     - a 10-cell netlist with 4 SLVT cells
+     - 0.0% over the placed design, 2.3% over the final stand-ins
+     - a final-style netlist of 10 cells with 4 SLVT
      - 40%, fails
-   * - ``outline``, aspect, channels, strip, utilization
-     - 2.000, 11.88 um, 25.0 um, tile 46.1%, head 52.3%
+   * - ``outline``, aspect, channels, strip
+     - 2.000, 11.88 um, 25.0 um
      - the top with ``u_head`` moved 10 um east
      - head channels 21.88 um, fails
+   * - ``outline``, utilization placed
+     - tile 46.1%, head 52.3%
+     - the placed head given as the tile
+     - 52.2% against 46%, fails
+   * - ``outline``, utilization final
+     - tile core unchanged
+     - the final head given as the tile
+     - core 54.54 x 120.42 um against 129.60 x 129.06 um, fails
+   * - ``ir_share``
+     - not run on the design
+     - reports with the top's VSS at 2.7%
+     - 2.7% against 2.5%, and 3.14% on VSS, fails
+   * - ``ir_share``
+     - not run on the design
+     - the head's report without ``drop/VSS``
+     - no drop figure, fails
+   * - ``scan_shift``
+     - every tile chain passes
+     - the tile with the SI of its 101st scan flip-flop tied low
+     - chain 3 returns nothing, 2,745 of 3,660 flip-flops on chains, fails
+   * - ``clock_tree``
+     - head worst 47.7 ps at TT
+     - the head with ``clkbuf_leaf_0_clk`` made a ``BUFx2``, timed at TT
+     - 77.5 ps at ``u_llr.u_gate_weight.u_cell/CLK``, 5 pins over, fails
+   * - ``flat_timing``
+     - fails on the stand-ins
+     - the ``func`` SDC with a 600 ps clock
+     - setup WNS moves from -18,654.5 to -18,963.5 ps at SS, fails
+   * - ``flat_timing``
+     - fails on the stand-ins
+     - no tile folder
+     - missing netlist and SPEF, fails
    * - ``check_floorplan.py`` in the tile flow
      - utilization, keep-outs, macro orientation, pin sides, layers,
        four scan chains of 915 flip-flops
      - the placed head's DEF with the table turned from N to FN
      - ``FAIL u_table/u_sram/u_macro: pins face E, away from the core's centre``
+
+The failing SDC of ``flat_timing`` shows that the mode's SDC is read, but
+on the stand-ins the check fails on the good input too. It will tell a
+fault apart only once the routed top passes.
 
 The tile flow in CI (``make tile-ci``) was also seen to fail on a constraint
 that matches nothing (``[WARNING STA-0366] port 'cmd_nothing' not found``),

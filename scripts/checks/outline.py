@@ -13,6 +13,7 @@ UTILIZATION_PCT = {'mud_tile': 46.0, 'mud_head': 52.0}
 UTILIZATION_TOLERANCE = 3.0
 PARTITIONS = ['u_tile0', 'u_tile1', 'u_tile2', 'u_tile3', 'u_head']
 PLACED = ['3_6_place_repair_timing.odb', '3_place.odb']
+SIGNOFF = os.path.join(ROOT, 'build', 'signoff')
 
 # fill and decap are left out of the utilization, taps stay in
 GEOMETRY_TCL = '''read_db {path}
@@ -59,6 +60,15 @@ def geometry(path):
     return found
 
 
+def utilization(found):
+    x0, y0, x1, y1 = found['CORE']
+    return 100.0 * found['USED'] / ((x1 - x0) * (y1 - y0))
+
+
+def core_text(core):
+    return f'{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um'
+
+
 def placed(level):
     folder = os.path.join(ROOT, 'build', level, 'results', 'asap7', level, 'base')
     paths = [os.path.join(folder, name) for name in PLACED if os.path.exists(os.path.join(folder, name))]
@@ -98,6 +108,9 @@ def main():
     parser.add_argument('--top', help='placed odb of mud_top; default the latest under build/')
     parser.add_argument('--tile', help='placed odb of mud_tile')
     parser.add_argument('--head', help='placed odb of mud_head')
+    parser.add_argument('--final', action='store_true', help='also the final databases of the partitions')
+    parser.add_argument('--tile-final', default=os.path.join(SIGNOFF, 'mud_tile', 'layout', 'final.odb'))
+    parser.add_argument('--head-final', default=os.path.join(SIGNOFF, 'mud_head', 'layout', 'final.odb'))
     args = parser.parse_args()
 
     failed = False
@@ -132,17 +145,32 @@ def main():
             report(f'west strip: {strip:.3f} um against {WEST_STRIP_UM[0]:g} to {WEST_STRIP_UM[1]:g} um',
                    WEST_STRIP_UM[0] <= strip <= WEST_STRIP_UM[1])
 
-    # utilization of each partition from its own placement
+    # The target holds on the placed design, where the core is sized. Clock
+    # tree and hold buffers come later into the same core, so the final
+    # figure is given with its growth, and the core must be unchanged.
     for level, target in UTILIZATION_PCT.items():
-        path = getattr(args, level.split('_')[1]) or placed(level)
+        short = level.split('_')[1]
+        path = getattr(args, short) or placed(level)
         if not path or not os.path.exists(path):
             report(f'{level}: no placed database, utilization unchecked', False)
             continue
         part = geometry(path)
-        cx0, cy0, cx1, cy1 = part['CORE']
-        pct = 100.0 * part['USED'] / ((cx1 - cx0) * (cy1 - cy0))
-        report(f'{level} utilization: {pct:.1f}% against {target:g} +- {UTILIZATION_TOLERANCE:g}%, '
-               f'{os.path.relpath(path, ROOT)}', abs(pct - target) <= UTILIZATION_TOLERANCE)
+        placed_core = part['CORE']
+        placed_pct = utilization(part)
+        report(f'{level} utilization placed: {placed_pct:.1f}% against {target:g} +- {UTILIZATION_TOLERANCE:g}%, '
+               f'{os.path.relpath(path, ROOT)}', abs(placed_pct - target) <= UTILIZATION_TOLERANCE)
+        if not args.final:
+            continue
+
+        final_path = getattr(args, f'{short}_final')
+        if not os.path.exists(final_path):
+            report(f'{level}: no final database {os.path.relpath(final_path, ROOT)}', False)
+            continue
+        final = geometry(final_path)
+        final_pct = utilization(final)
+        report(f'{level} utilization final: {final_pct:.1f}% ({final_pct - placed_pct:+.1f} points since placement), '
+               f'core {core_text(final["CORE"])} against {core_text(placed_core)} placed, '
+               f'{os.path.relpath(final_path, ROOT)}', final['CORE'] == placed_core)
     return 1 if failed else 0
 
 

@@ -12,6 +12,8 @@ LIMIT_PCT = 28.0
 CELL = re.compile(r'^\\?(\w+)_ASAP7_75t_(R|L|SL)$')
 PHYSICAL = re.compile(r'^(TAPCELL|FILLER|DECAP)')
 PLACED = ['3_6_place_repair_timing.odb', '3_place.odb']
+INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+|\w+)\s*\(')
+KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'assign', 'reg'}
 TILE_COPIES = 4
 
 MASTERS_TCL = '''read_db {path}
@@ -45,7 +47,7 @@ def netlist_masters(path):
             current = modules.setdefault(words[1].split('(')[0], collections.Counter())
         elif words[0] == 'endmodule':
             current = None
-        elif current is not None and len(words) == 3 and words[2] == '(':
+        elif current is not None and INSTANCE.match(line) and words[0] not in KEYWORDS:
             current[words[0]] += 1
     used = {child for counts in modules.values() for child in counts if child in modules}
     tops = [name for name in modules if name not in used]
@@ -71,7 +73,10 @@ def share(masters):
     return slvt, sum(cells.values())
 
 
-def default_file(level):
+def default_file(level, final):
+    if final:
+        return os.path.join(ROOT, 'build', 'signoff', level, 'layout', 'final.v')
+
     # the newest placed database, else the synthesized netlist
     folder = os.path.join(ROOT, 'build', level, 'results', 'asap7', level, 'base')
     placed = [os.path.join(folder, name) for name in PLACED if os.path.exists(os.path.join(folder, name))]
@@ -85,15 +90,17 @@ def main():
     parser = argparse.ArgumentParser(description='share of SLVT cells per level and over the design')
     for level in ('tile', 'head', 'top'):
         parser.add_argument(f'--{level}', help='placed odb or netlist; default the latest under build/')
+    parser.add_argument('--final', action='store_true', help='default to the final netlists of the sign-off runs')
     args = parser.parse_args()
 
     failed = False
     missing = False
     totals = [0, 0]
     for level, copies in (('tile', TILE_COPIES), ('head', 1), ('top', 1)):
-        path = getattr(args, level) or default_file(f'mud_{level}')
+        path = getattr(args, level) or default_file(f'mud_{level}', args.final)
         if not path or not os.path.exists(path):
-            print(f'slvt mud_{level}: no placed database or netlist found   FAIL')
+            wanted = 'final netlist' if args.final else 'placed database or netlist'
+            print(f'slvt mud_{level}: no {wanted} found   FAIL')
             missing = True
             continue
         masters = odb_masters(path) if path.endswith('.odb') else netlist_masters(path)

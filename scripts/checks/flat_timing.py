@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+from levels import (MODES, PARTITIONS, ROOT, missing, netlist, relative, run_sta, session, signoff_folder,
+                    spef)
+
+CORNERS = ('slow', 'fast')
+WORST_PATHS = 10
+
+REPORT_TCL = '''report_parasitic_annotation
+set stem {stem}
+report_checks -path_delay max -group_path_count {count} -endpoint_path_count 1 -sort_by_slack \\
+  -format full_clock_expanded -fields {{slew cap fanout}} -digits 1 > $stem.setup.rpt
+report_checks -path_delay min -group_path_count {count} -endpoint_path_count 1 -sort_by_slack \\
+  -format full_clock_expanded -fields {{slew cap fanout}} -digits 1 > $stem.hold.rpt
+foreach kind {{max min}} {{
+  puts "RESULT $kind [sta::worst_slack_cmd $kind] [sta::total_negative_slack_cmd $kind]"
+  set path_ends [find_timing_paths -path_delay $kind -group_path_count {count} -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end $path_ends {{
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    puts "PATH $kind [get_property $path_end slack] $start $end"
+  }}
+}}
+'''
+
+
+def main():
+    parser = argparse.ArgumentParser(description='setup and hold of mud_top timed flat, with every partition inside')
+    parser.add_argument('--top', default=signoff_folder('mud_top'), help='sign-off output folder of mud_top')
+    parser.add_argument('--tile', default=signoff_folder('mud_tile'), help='sign-off output folder of mud_tile')
+    parser.add_argument('--head', default=signoff_folder('mud_head'), help='sign-off output folder of mud_head')
+    parser.add_argument('--sdc', nargs='+', default=[], metavar='MODE=FILE',
+                        help='constraints in place of a mode\'s own')
+    parser.add_argument('--modes', nargs='+', default=list(MODES))
+    parser.add_argument('--out', default=os.path.join(ROOT, 'build', 'checks', 'flat_timing'))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    sdc = {mode: os.path.join(ROOT, 'constraints', f'mud_top_{mode}.sdc') for mode in args.modes}
+    sdc.update(dict(item.split('=', 1) for item in args.sdc))
+    folders = {'mud_top': args.top, 'mud_tile': args.tile, 'mud_head': args.head}
+    netlists = [netlist(folders[level]) for level in ('mud_tile', 'mud_head', 'mud_top')]
+
+    failed = False
+    for corner in CORNERS:
+        spefs = [(None, spef(args.top, corner))] + [(instance, spef(folders[level], corner))
+                                                     for instance, level in PARTITIONS.items()]
+        absent = missing(netlists + [path for _, path in spefs] + [sdc[mode] for mode in args.modes])
+        if absent:
+            for path in sorted(set(absent)):
+                print(f'flat_timing {corner}: missing {relative(path)}   FAIL')
+            failed = True
+            continue
+
+        for mode in args.modes:
+            stem = os.path.join(args.out, f'{mode}_{corner}')
+            script = session('mud_top', netlists, spefs, corner, sdc[mode])
+            script += REPORT_TCL.format(stem=stem, count=WORST_PATHS)
+            status, output = run_sta(script, stem + '.log')
+            results = {kind: (float(wns), float(tns)) for kind, wns, tns in
+                       re.findall(r'^RESULT (max|min) (\S+) (\S+)$', output, flags=re.M)}
+            if status != 0 or len(results) != 2:
+                print(f'flat_timing {mode} {corner}: sta did not finish, see {relative(stem)}.log   FAIL')
+                failed = True
+                continue
+
+            unannotated = re.search(r'Found (\d+) unannotated drivers', output)
+            print(f'flat_timing {mode} {corner}: {unannotated.group(1) if unannotated else "unknown"} '
+                  f'drivers without parasitics')
+            for kind, name in (('max', 'setup'), ('min', 'hold')):
+                wns, tns = (value * 1e12 for value in results[kind])
+                verdict = 'pass' if wns >= 0 else 'FAIL'
+                failed |= wns < 0
+                print(f'flat_timing {mode} {corner} {name}: WNS {wns:.1f} ps, TNS {tns:.1f} ps   {verdict}')
+                paths = re.findall(rf'^PATH {kind} (\S+) (\S+) (\S+)$', output, flags=re.M)
+                paths = sorted(paths, key=lambda path: float(path[0]))[:WORST_PATHS]
+                for slack, start, end in paths:
+                    print(f'    {float(slack):8.1f} ps  {start} -> {end}')
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
