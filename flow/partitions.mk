@@ -4,7 +4,7 @@ PARTITION_BUILD = $(PARTITION_ROOT)/build
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS outright, so it
 # can only be extended on the command line.
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8
+PARTITION_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4
 PARTITION_OPENROAD = openroad -no_init -no_splash -exit -python
 
 # ABC maps for delay and would take SLVT for about 38% of the cells, against a

@@ -1,6 +1,16 @@
 include $(MUD_FLOW)/backend/partition.mk
 
-# The LLR outputs, read from the FIFO through its 16-way select, lose 35 to
-# 45 ps at the slow corner between global and detailed routing, so the
-# repairs before routing aim 40 ps above zero.
-export SETUP_SLACK_MARGIN = 40
+# The head's gates stay whole, since none of its gated nets is wider than the
+# head's half perimeter. Its first pass routed clean that way, and copies of
+# its 26 gates at 16 um added 301 gates and their balancing buffers.
+export MUD_CLOCK_GATE_SPAN = 200
+
+# Hold at the fast corner read 7 ps worse on the extracted layout than at
+# global route (+10.0 to +2.7 ps, at the reciprocal table's inputs from the
+# ring ports), so the head repairs to 18 ps to keep the flat-timing margin.
+export HOLD_SLACK_MARGIN = 18
+
+# A 106-load net from a placement buffer read 333 ps of slew once routed,
+# against the 320 ps limit that repair at global route had met. Repairs aim
+# 20% below the limits.
+export SLEW_MARGIN = 20

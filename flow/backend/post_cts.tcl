@@ -1,29 +1,12 @@
+source $::env(MUD_FLOW)/backend/split_sinks.tcl
+
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk]
 
-# halves of a sink list, split across its longer side, until each spans at
-# most the limit (half perimeter, dbu)
-proc mud_split_sinks {sinks limit} {
-  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {$width + $height <= $limit || [llength $sinks] < 2} {
-    return [list $sinks]
-  }
-  set axis [expr {$width > $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set middle [expr {[llength $sorted] / 2}]
-  return [concat [mud_split_sinks [lrange $sorted 0 [expr {$middle - 1}]] $limit] \
-    [mud_split_sinks [lrange $sorted $middle end] $limit]]
-}
-
 # wide leaves split
-# The tree builder does not cluster the sinks behind a clock gate, and the
-# estimate file's 24 bits of an entry are spread over the lanes, so some
-# leaves spanned 50 um and their slew passed 60 ps once routed. Each wide
-# leaf gets copies of its buffer on the same parent net, one per group of
-# nearby sinks, so the depth of the tree stays as it was.
+# Some of the tree builder's leaves spanned 50 um, and their slew passed 60 ps
+# once routed. Each wide leaf gets copies of its buffer on the same parent
+# net, one per group of nearby sinks, so the depth of the tree stays as it was.
 set limit [expr {$::env(MUD_CLOCK_LEAF_SPAN) * 1000}]
 set leaf_nets {}
 foreach inst [$block getInsts] {
@@ -40,23 +23,10 @@ dict for {name net} $leaf_nets {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  set groups [mud_split_sinks $sinks $limit]
+  set groups [mud_split_sinks [mud_net_sinks $net] $limit]
   set source [$driver getInst]
   set parent [[$source findITerm A] getNet]
   foreach group [lrange $groups 1 end] {
-    set x 0
-    set y 0
-    foreach sink $group {
-      set x [expr {$x + [lindex $sink 1]}]
-      set y [expr {$y + [lindex $sink 2]}]
-    }
     set buffer [odb::dbInst_create $block [$source getMaster] clkbuf_split_$copies]
     set leaf [odb::dbNet_create $block clknet_split_$copies]
     $leaf setSigType CLOCK
@@ -67,7 +37,7 @@ dict for {name net} $leaf_nets {
       $iterm disconnect
       $iterm connect $leaf
     }
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setLocation {*}[mud_centre $group]
     $buffer setPlacementStatus PLACED
     incr copies
   }
@@ -141,6 +111,13 @@ foreach pin $::mud_sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(MUD_BACKEND_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# scan_en tree
+# Placement held scan_en constant and left all its loads on the port (4,452
+# in the tile). Now that it is free, repair_design builds its tree.
+repair_design_helper
+detailed_placement
 estimate_parasitics -placement
 
 # insertion delay to the shared target

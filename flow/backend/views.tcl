@@ -3,7 +3,7 @@ source $::env(MUD_FLOW)/backend/corner_libs.tcl
 # The views leave out the input driver, because write_timing_model would fold
 # its delay into every arc and the top drives the ports itself.
 set ::mud_abstract 1
-source $::env(MUD_BACKEND_SDC)
+source $::env(MUD_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 set name $::env(DESIGN_NAME)

@@ -53,7 +53,9 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# a local density above the core's utilization keeps each unit compact
-export PLACE_DENSITY = 0.65
+# The estimate file's selects and gated clocks need more tracks than the
+# rest of the tile, and at a local density of 0.65 its area did not route.
+# 0.50 still keeps each unit together.
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(MUD_FLOW)/common/scan_stitch.tcl
 -include $(MUD_FLOW)/backend/$(DESIGN_NAME).mk
