@@ -30,7 +30,11 @@ if {[llength $typical_only] > 0} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's own views are written without the driver, because
+# write_timing_model would fold its delay into every arc.
+if {![info exists ::mud_abstract]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports {llr_data* llr_valid}]
 
@@ -51,9 +55,13 @@ set_input_delay {*}$outside -min 0 $llr_in
 set_output_delay {*}$outside -max 450 $llr_out
 set_output_delay {*}$outside -min 0 $llr_out
 
-# core reset and scan
-set core_in [get_ports {rst_n scan_en scan_in*}]
-set core_out [get_ports scan_out*]
+# core reset and scan, without the register port's chain
+set core_in [get_ports scan_en]
+set core_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_in [get_ports "scan_in\[$chain\]"]
+  lappend core_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$outside -max 364 $core_in
 set_input_delay {*}$outside -min 0 $core_in
 set_output_delay {*}$outside -max 364 $core_out
@@ -61,15 +69,25 @@ set_output_delay {*}$outside -min 0 $core_out
 
 # register port
 set reg_outside [at_mean_arrival reg_clk]
-set reg_in [get_ports {reg_rst_n reg_req reg_we reg_addr* reg_wdata*}]
+set reg_in [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set reg_out [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$reg_outside -max 4500 $reg_in
 set_input_delay {*}$reg_outside -min 0 $reg_in
 set_output_delay {*}$reg_outside -max 4500 $reg_out
 set_output_delay {*}$reg_outside -min 0 $reg_out
 
+# the register port's flops form the last scan chain, on reg_clk
+set reg_scan_in [get_ports {scan_in[23]}]
+set reg_scan_out [get_ports {scan_out[23]}]
+set_input_delay {*}$reg_outside -max 4000 $reg_scan_in
+set_input_delay {*}$reg_outside -min 0 $reg_scan_in
+set_output_delay {*}$reg_outside -max 4000 $reg_scan_out
+set_output_delay {*}$reg_outside -min 0 $reg_scan_out
+
 # rst_n and reg_rst_n are asserted asynchronously and enter through two-flop
-# synchronizers, so only their delay to the first stage is bounded
+# synchronizers, so only their delay to the first stage is bounded. They get
+# no input delay, because that would count from the registers' mean clock
+# arrival and with the partitions' insertion delay leave less than the bound.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]

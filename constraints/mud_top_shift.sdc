@@ -33,10 +33,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports {llr_data* llr_valid}]
 
-# core ports
+# core ports, without the register port's scan chain
 set outside [at_mean_arrival clk]
-set core_in [get_ports {lnk*_data* lnk*_valid llr_ready rst_n scan_en scan_in*}]
-set core_out [get_ports {lnk*_ready llr_data* llr_valid scan_out*}]
+set core_in [get_ports {lnk*_data* lnk*_valid llr_ready scan_en}]
+set core_out [get_ports {lnk*_ready llr_data* llr_valid}]
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_in [get_ports "scan_in\[$chain\]"]
+  lappend core_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$outside -max 4000 $core_in
 set_input_delay {*}$outside -min 0 $core_in
 set_output_delay {*}$outside -max 4000 $core_out
@@ -44,15 +48,25 @@ set_output_delay {*}$outside -min 0 $core_out
 
 # register port
 set reg_outside [at_mean_arrival reg_clk]
-set reg_in [get_ports {reg_rst_n reg_req reg_we reg_addr* reg_wdata*}]
+set reg_in [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set reg_out [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$reg_outside -max 4500 $reg_in
 set_input_delay {*}$reg_outside -min 0 $reg_in
 set_output_delay {*}$reg_outside -max 4500 $reg_out
 set_output_delay {*}$reg_outside -min 0 $reg_out
 
+# the register port's flops form the last scan chain, on reg_clk
+set reg_scan_in [get_ports {scan_in[23]}]
+set reg_scan_out [get_ports {scan_out[23]}]
+set_input_delay {*}$reg_outside -max 4000 $reg_scan_in
+set_input_delay {*}$reg_outside -min 0 $reg_scan_in
+set_output_delay {*}$reg_outside -max 4000 $reg_scan_out
+set_output_delay {*}$reg_outside -min 0 $reg_scan_out
+
 # rst_n and reg_rst_n are asserted asynchronously and enter through two-flop
-# synchronizers, so only their delay to the first stage is bounded
+# synchronizers, so only their delay to the first stage is bounded. They get
+# no input delay, because that would count from the registers' mean clock
+# arrival and with the partitions' insertion delay leave less than the bound.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]

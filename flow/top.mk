@@ -53,3 +53,87 @@ top-check:
 	$(TOP_ORFS) DONT_USE_CELLS="$(PARTITION_DONT_USE)" run \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
 	  CHECK_STAGE=$(TOP_STAGE) MUD_SDC=$(TOP_ROOT)/constraints/mud_top_func.sdc MUD_FED_AT_BUMPS=1
+
+# Back end of the top, against the partitions' routed views. It places again
+# in its own folder, so that the floorplan, the placement and every stage
+# after them see the same LEF and Liberty, and a new view of either partition
+# restarts the top from its database. A stale partition is rebuilt first
+# through its own back-end rules.
+TOP_BE_WORK ?= $(TOP_ROOT)/build/backend/mud_top
+TOP_BE_RESULTS = $(TOP_BE_WORK)/results/asap7/mud_top/base
+TOP_BE_VIEWS = $(TOP_BE_WORK)/views
+TILE_FINAL_VIEWS ?= $(TOP_ROOT)/build/backend/mud_tile/views
+HEAD_FINAL_VIEWS ?= $(TOP_ROOT)/build/backend/mud_head/views
+TILE_FINAL_GDS ?= $(TOP_ROOT)/build/backend/mud_tile/results/asap7/mud_tile/base/6_final.gds
+HEAD_FINAL_GDS ?= $(TOP_ROOT)/build/backend/mud_head/results/asap7/mud_head/base/6_final.gds
+PARTITION_VIEWS = $(TILE_FINAL_VIEWS)/mud_tile.lef $(HEAD_FINAL_VIEWS)/mud_head.lef \
+  $(foreach corner,slow typ fast,$(TILE_FINAL_VIEWS)/mud_tile_$(corner).lib $(HEAD_FINAL_VIEWS)/mud_head_$(corner).lib)
+
+TOP_BE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4 \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/mud_top/config.mk WORK_HOME=$(TOP_BE_WORK) FLOW_VARIANT=base \
+  TILE_VIEWS=$(TILE_FINAL_VIEWS) HEAD_VIEWS=$(HEAD_FINAL_VIEWS) \
+  TILE_GDS=$(TILE_FINAL_GDS) HEAD_GDS=$(HEAD_FINAL_GDS)
+TOP_BE_PLACE = $(TOP_BE) DONT_USE_CELLS="$(PARTITION_DONT_USE)"
+
+TOP_BE_RTL = $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_ROOT)/rtl/top/*.sv)
+TOP_BE_FLOORPLAN = $(addprefix $(TOP_ROOT)/flow/mud_top/,config.mk outline.tcl floorplan.py pins.tcl \
+  partitions.tcl regions.tcl pdn.tcl bumps.tcl scan_chains.tcl) $(TOP_ROOT)/flow/common/scan_swap.tcl
+TOP_BE_CTS = $(addprefix $(TOP_ROOT)/flow/mud_top/,backend.mk pre_cts.tcl post_cts.tcl clock_points.tcl report_paths.tcl) \
+  $(TOP_ROOT)/constraints/mud_top_flow.sdc
+TOP_BE_GRT = $(addprefix $(TOP_ROOT)/flow/mud_top/,pre_global_route.tcl post_global_route.tcl)
+
+.PHONY: top-be-place top-cts top-grt top-route top-final top-views top-report top-routed-png top-be-clean
+top-be-place: $(TOP_BE_RESULTS)/3_place.odb
+top-cts: $(TOP_BE_RESULTS)/4_cts.odb
+top-grt: $(TOP_BE_RESULTS)/5_1_grt.odb
+top-route: $(TOP_BE_RESULTS)/5_route.odb
+top-final: $(TOP_BE_RESULTS)/6_final.gds
+top-views: $(TOP_BE_VIEWS)/mud_top.lef
+
+$(TOP_BE_RESULTS)/1_2_yosys.v: $(TOP_BE_RTL) $(TOP_ROOT)/constraints/mud_top_func.sdc $(TOP_ROOT)/flow/mud_top/config.mk
+	$(TOP_BE) DONT_USE_CELLS="$(PARTITION_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
+
+# the partitions' LEF enters the database here
+$(TOP_BE_RESULTS)/1_synth.odb: $(TOP_BE_RESULTS)/1_2_yosys.v $(PARTITION_VIEWS)
+	$(TOP_BE) DONT_USE_CELLS="$(PARTITION_SYNTH_DONT_USE)" do-1_synth
+
+$(TOP_BE_RESULTS)/3_place.odb: $(TOP_BE_RESULTS)/1_synth.odb $(TOP_BE_FLOORPLAN)
+	$(TOP_BE_PLACE) do-floorplan do-place
+
+$(TOP_BE_RESULTS)/4_cts.odb: $(TOP_BE_RESULTS)/3_place.odb $(TOP_BE_CTS)
+	$(TOP_BE_PLACE) do-cts
+
+$(TOP_BE_RESULTS)/5_1_grt.odb: $(TOP_BE_RESULTS)/4_cts.odb $(TOP_BE_GRT)
+	$(TOP_BE_PLACE) do-5_1_grt
+
+$(TOP_BE_RESULTS)/5_route.odb: $(TOP_BE_RESULTS)/5_1_grt.odb
+	$(TOP_BE_PLACE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/5_route.odb $(TILE_FINAL_GDS) $(HEAD_FINAL_GDS)
+	$(TOP_BE_PLACE) do-finish do-gds
+
+# one session a corner, or every view gets the slow clock-to-output
+# The LEF is written last, in the slow session, so that it stands only for a
+# complete set.
+$(TOP_BE_VIEWS)/mud_top.lef: $(TOP_BE_RESULTS)/6_final.gds $(addprefix $(TOP_ROOT)/flow/mud_top/,views.tcl corner.tcl) \
+  $(TOP_ROOT)/constraints/mud_top_func.sdc
+	rm -rf $(TOP_BE_VIEWS)
+	for corner in typ fast slow; do \
+	  $(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/mud_top/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    MUD_CORNER=$$corner MUD_VIEWS=$(TOP_BE_VIEWS) || exit 1; \
+	done
+
+# timing, clock arrivals and clock slew of one stage, a session a mode and corner
+TOP_REPORT_STAGE ?= 6_final
+top-report:
+	for mode in func shift; do for corner in slow typ fast; do \
+	  $(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/mud_top/report.tcl \
+	    RUN_LOG_NAME_STEM=report_$(TOP_REPORT_STAGE)_$${mode}_$$corner \
+	    MUD_MODE=$$mode MUD_CORNER=$$corner MUD_STAGE=$(TOP_REPORT_STAGE) || exit 1; \
+	done; done
+
+top-routed-png:
+	$(PYTHON_EXE) $(TOP_ROOT)/scripts/layout_png.py $(TOP_BE_RESULTS)/6_final.odb $(TOP_ROOT)/runs/mud_top_routed.png
+
+top-be-clean:
+	rm -rf $(TOP_BE_WORK)

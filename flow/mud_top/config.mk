@@ -5,7 +5,7 @@ MUD_FLOW = $(MUD_ROOT)/flow
 export DESIGN_NAME = mud_top
 export DESIGN_NICKNAME = mud_top
 export PLATFORM = asap7
-export NUM_CORES = 6
+export NUM_CORES = 4
 
 # partition abstracts
 TILE_VIEWS ?= $(MUD_ROOT)/build/mud_tile/views
@@ -38,9 +38,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export PRE_FLOORPLAN_TCL = $(MUD_TOP_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(MUD_TOP_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(MUD_FLOW)/common/scan_swap.tcl
-export SCAN_SKIP_PATTERN = *sync_stage*
+# both stages of every synchronizer stay plain flops, and the second one takes
+# its name from the wrapper's output q
+export SCAN_SKIP_PATTERN = *_sync/*
 export MACRO_PLACEMENT_TCL = $(MUD_TOP_DIR)/partitions.tcl
-export POST_MACRO_PLACE_TCL = $(MUD_TOP_DIR)/llr_region.tcl
+export POST_MACRO_PLACE_TCL = $(MUD_TOP_DIR)/regions.tcl
+export MUD_CROSSING_EAST = 120
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(MUD_TOP_DIR)/pdn.tcl
@@ -49,7 +52,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export GPL_TIMING_DRIVEN = 1
+# Against the partitions' routed views, timing-driven global placement held
+# the overflow at 0.91 for 400 iterations and then diverged (GPL-0307), so the
+# top is placed for wire length and its timing is repaired after the tree.
+export GPL_TIMING_DRIVEN = 0
 
 # the partitions leave only M7 above them, so the placer's congestion estimate
 # counts every bin over a partition as overflowed and inflating cells cannot
@@ -59,3 +65,6 @@ export PLACE_DENSITY = 0.55
 
 # the small LLR output region made the default step bound diverge (GPL-0307)
 export MAX_PLACE_STEP_COEF = 1.02
+export POST_GLOBAL_PLACE_TCL = $(MUD_TOP_DIR)/scan_chains.tcl
+
+-include $(MUD_TOP_DIR)/backend.mk

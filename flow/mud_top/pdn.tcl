@@ -20,8 +20,9 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
-# V6 and V8 cuts at the default pitch break the cut spacing rules
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+# V6 and V8 cuts at the default pitch break the cut spacing rules. V6 arrays
+# need 45 nm between cuts (V6.S.1-2-3), so they are spread to 0.34 um in x.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -32,4 +33,4 @@ foreach inst [find_macros] {
 }
 define_pdn_grid -name partitions -macro -cells [lsort -unique $partition_masters] \
   -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -45,3 +45,26 @@ if {$members == 0} {
 }
 utl::info FLW 922 [format "llr_output: %d cells in %.3f %.3f %.3f %.3f um" $members \
   [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+
+# centre crossing kept free of cells
+# The four tiles' ring, broadcast and command pins meet where the centre
+# channel crosses the column channel, and the sequencer's cells packed there
+# left global routing with overflow on M4 and M6. A soft blockage over the
+# crossing and the first MUD_CROSSING_EAST um of the centre channel east of it
+# keeps the placer's cells out, while buffers may still be legalized into it.
+# Over the whole channel to the head, with timing-driven placement, it made
+# global placement diverge (GPL-0307).
+set crossing_east $::env(MUD_CROSSING_EAST)
+set partitions {}
+foreach name {u_tile0 u_tile1 u_tile3} {
+  dict set partitions $name [[$block findInst $name] getBBox]
+}
+set channel_x0 [[dict get $partitions u_tile0] xMax]
+set channel_x1 [expr {[[dict get $partitions u_tile3] xMin] + int($crossing_east * $dbu)}]
+set channel_y0 [[dict get $partitions u_tile1] yMax]
+set channel_y1 [[dict get $partitions u_tile0] yMin]
+set blockage [odb::dbBlockage_create $block $channel_x0 $channel_y0 $channel_x1 $channel_y1]
+$blockage setSoft
+utl::info FLW 923 [format "crossing blockage %.3f %.3f %.3f %.3f um" \
+  [ord::dbu_to_microns $channel_x0] [ord::dbu_to_microns $channel_y0] \
+  [ord::dbu_to_microns $channel_x1] [ord::dbu_to_microns $channel_y1]]

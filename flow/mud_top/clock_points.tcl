@@ -1,0 +1,87 @@
+# insertion delay of a partition from its view, in ps
+# The view gives the earliest and latest register of the partition's own tree.
+# Its port registers are leaves, which sit at the late end, so the late value
+# stands for them.
+proc mud_partition_latency {master libs} {
+  set lib [lsearch -inline -glob $libs "*/${master}_*.lib"]
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("clk")} $text]
+  if {$start < 0 || ![regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $text -> latency]} {
+    utl::error FLW 851 "$lib: no clock tree path on $master/clk"
+  }
+  return $latency
+}
+
+# clk registers of the top that launch to or capture from a partition
+proc mud_partition_registers {} {
+  set inputs {}
+  set outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[$iterm isInputSignal]} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+  }
+  set cells [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
+    [get_fanout -from $outputs -flat -endpoints_only -only_cells]]
+  set registers {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    if {[mud_clock_port [[$inst findITerm CLK] getNet]] eq "clk"} {
+      dict set registers [$inst getName] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+# clock port behind a net, through the tree's buffers and inverters
+proc mud_clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc mud_mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / max(1, [llength $values])}]
+}
+
+# latest arrival at the clock pins of the given instances, in ps
+proc mud_arrivals {instances pin} {
+  set arrivals {}
+  foreach name $instances {
+    lappend arrivals [expr {[get_property [get_pins $name/$pin] arrival_max_rise]}]
+  }
+  return $arrivals
+}
