@@ -166,7 +166,7 @@ Units
        configuration and status registers
    * - top
      - LLR stage
-     - skid buffer and output register at the east edge
+     - two-entry output buffer at the east edge
 
 Memories
 ~~~~~~~~
@@ -319,6 +319,14 @@ the FIFO is empty is loaded into the output register at the end of that
 cycle and offered in the next, so the register adds no cycle of latency.
 ``llr_ready`` enables only the output register and the read pointer.
 
+The top's LLR stage at the east edge holds two beats, written and read by
+pointer, and ``llr_data`` is selected between them by the read pointer. A
+beat from the head is offered on ``llr_valid`` in the next cycle, and the
+head's ``llr_ready`` is high while an entry is free. The top's ``llr_ready``
+reaches only the read pointer and the count, because it arrives late in the
+cycle (450 ps of outside delay) and enabling the 96 data registers from it
+missed timing.
+
 The head keeps each estimate slot's RE tag in two registers, because the RE
 start command for a slot can arrive while the slot's previous RE still has
 final steps on the ring. The start must come after the previous RE's
@@ -374,7 +382,7 @@ LLR beat at the east edge is budgeted at one RE per 112 / L cycles and
    * - sixteen steps (15 rounds and one loop)
      - 432
      - 292
-   * - SINR and LLR of the last user, FIFO, east output register
+   * - SINR and LLR of the last user, FIFO, east output buffer
      - 7
      - 7
    * - total

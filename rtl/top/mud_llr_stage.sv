@@ -9,38 +9,46 @@ module mud_llr_stage (
   input  logic        out_ready
 );
 
-  logic [95:0] skid_data;
-  logic        skid_valid;
-  logic        skid_ready;
+  // Two entries at the east edge, read by pointer. llr_ready then reaches
+  // only the read pointer and the count, not the 96 data registers, which
+  // missed its input budget when it enabled them.
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [1:0]       count;
+  logic             write;
+  logic             read;
 
-  mud_skid_buffer #(
-    .WIDTH (96)
-  ) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_data   (in_data),
-    .in_valid  (in_valid),
-    .in_ready  (in_ready),
-    .out_data  (skid_data),
-    .out_valid (skid_valid),
-    .out_ready (skid_ready)
-  );
-
-  // east output register
-  assign skid_ready = !out_valid || out_ready;
+  assign in_ready = count != 2'd2;
+  assign write = in_valid && in_ready;
+  assign read = out_valid && out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (skid_ready) begin
-      out_valid <= skid_valid;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
+    end else begin
+      if (write) begin
+        write_pointer <= !write_pointer;
+      end
+      if (read) begin
+        read_pointer <= !read_pointer;
+      end
+      count <= count + 2'(write) - 2'(read);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_ready && skid_valid) begin
-      out_data <= skid_data;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic [95:0] data;
+
+    always_ff @(posedge clk) begin
+      if (write && write_pointer == 1'(e)) begin
+        data <= in_data;
+      end
     end
   end
+
+  assign out_valid = count != 2'd0;
+  assign out_data = read_pointer ? g_entry[1].data : g_entry[0].data;
 
 endmodule
