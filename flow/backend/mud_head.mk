@@ -14,3 +14,8 @@ export HOLD_SLACK_MARGIN = 18
 # against the 320 ps limit that repair at global route had met. Repairs aim
 # 20% below the limits.
 export SLEW_MARGIN = 20
+
+# The routed head missed SS setup by 0.7 ps on one SRAM read path
+# (rd_out[1] to u_finalize.u_quadrature.partial[33]) that repair at global
+# route had met, so setup repairs aim 5 ps above zero.
+export SETUP_SLACK_MARGIN = 5
