@@ -205,9 +205,10 @@ figure at global route was +10.0 ps. Only the extracted layout can settle
 this.
 
 The tile's detailed routing had not converged when this pass ended. Its
-violations fell from 10,726 to 1,627 over three iterations, and M1 spacing
-(101) stayed nearly flat, so the placement around those markers must be
-looked at once the router writes its report. The tile was also placed on
+violations fell from 10,726 to 1,627 over three iterations, then to 61 and
+to 9 in the fourth and fifth, and stayed at 9 in the sixth. The router was
+still in its stubborn-tile iterations, about 15 minutes each, when the
+record was written, so the markers' places are not known yet. The tile was also placed on
 the grid without the SRAM straps, so it must be placed again before its
 drop can be judged. Its views, timing per corner and mode, and layout
 picture were not made.
@@ -217,3 +218,7 @@ explained above. The head's mean clock arrival at the slow corner read
 324.0 ps on estimated wires after the tree, where the port buffers stopped,
 and 301.9 ps on the extracted layout, 18 ps under the shared 320 ps target.
 The tile has no figure on the routed layout yet to compare with it.
+
+The head's 0.7 ps setup miss was closed by a 5 ps setup margin in repair,
+and the head was built again from its clock tree. Its whole sign-off run
+then passed (``runs/signoff_mud_head.rst``).

@@ -9,3 +9,7 @@ mud_top,scan_en held in func; old sequencer,6dc86ae,placed (3_6),+0.7,0.0,+17.0,
 mud_top,registered sequencer decisions; 24 um LLR region,51dc6f5,placed (3_6),+4.6,0.0,+13.9,not run,not run,die 629.10 x 314.55 um; 25647 cells; 41.1%,12 um region diverged (GPL-0307) twice
 mud_head,first back end,6dc86ae,routed (6_final),-43.9,-109.8,+6.1 (FF),0,0 (router),57.2%; 25621 instances,llr_data outputs; not judged by signoff
 mud_tile,first back end,6dc86ae,global route (5_1),-10.3,-96,-54.7,0,6475 (stopped),48.2%; 26857 instances,detailed route stopped
+mud_head,second back end; repair setup margin 0,dda887e,routed (6_final),-0.7,-0.7,+7.4 (FF),0,0 (router),placed 52.4%; routed 60.1%; 4340 hold buffers,signoff subset: only setup/func/SS failed
+mud_head,second back end; repair setup margin 5 ps,ba4f4f2,routed (6_final),+8.7,0.0,+6.7,0,0 (router); DRC and LVS pass,cell area 3553.1 um2; 20883 synthesized cells,whole signoff run: SIGNOFF PASS
+mud_tile,second back end; density 0.50; clock-gate copies,dda887e,global route (5_1),+1.1,0.0,+10.0 (flow mode),0 (1 extra iteration),"10726, 2064, 1627, 61, 9, 9 after iterations 0 to 5",placed 46.0%; 51.0% at global route; 1684 hold buffers,detailed route unfinished; placed before the SRAM straps
+mud_top,back end on head views and an interim tile abstract,fd31d03,global route (5_1),-121.1,-5628,+9.0,0,12158 after iteration 0 (stopped),about 26000 own cells,rst_n and llr_ready paths; both changed since

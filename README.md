@@ -17,58 +17,83 @@ the array, and the LLR stage along the east edge.
 
 ## Targets and measured results
 
-The design is **not signed off**. `signoff run` has been run only for the
-groups listed below. A first back-end pass (`runs/backend_first_pass.rst`)
-routed the head, which misses SS setup by 43.9 ps on its LLR outputs, and
-stopped the tile's detailed route with 6,475 violations; neither result was
-judged by `signoff`.
-Timing figures are at placement, with ideal clocks and estimated parasitics,
-and rest on the SRAMs' typical-only views with a 10% derate, so they are
-estimates.
+The design is **not signed off**. The sign-off command `signoff` gives
+SIGNOFF PASS for the head (`runs/signoff_mud_head.rst`). The tile's detailed
+route had not finished, and the top was globally routed only against an
+interim tile abstract, so neither has a routed database, and their whole
+runs fail on the missing layout (`signoff/pending`). Figures marked as
+estimates rest on global routing or on the SRAMs' typical-only views with a
+10% derate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | bench `workload` |
-| latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 261 cycles | bench `latency` |
+| throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | bench `workload`, head sign-off run of ba4f4f2 |
+| latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 260 cycles | bench `latency`, same run |
 | per-user ring loop | 16 cycles | 12 cycles | bench `loop`, `make check-loop` |
-| core clock at SS, setup | WNS no worse than -45 ps at placement | tile +10.7 ps, head -2.5 ps, top +4.6 ps | `runs/runs.csv` |
-| hold at FF | 0 ps | tile +0.2 ps, head +0.03 ps, top +13.9 ps (ideal clocks) | `runs/runs.csv` |
-| tile utilization | 46% | 46.1% | `make check-outline` |
-| head utilization | 52% | 52.3% | `make check-outline` |
-| top outline | about 2:1 | 629.10 x 314.55 um (2.000) | `make check-outline` |
-| channels between partitions | at most 12 um | 11.88 um | `make check-outline` |
-| SLVT share | at most 28% | tile 0.0%, head 0.2%, top 0.0%, design 0.0% | `make check-slvt` |
+| setup at SS, 909 ps | 0 ps | head +8.7 ps; tile +1.1 ps at global route (estimate); top -121 ps at global route (estimate) | `runs/signoff_mud_head.rst`, `runs/backend_second_pass.rst`, `runs/top_backend.rst` |
+| hold at every corner | 0 ps | head +6.7 ps; tile +10.0 ps, top +9.0 ps at global route (estimates) | same |
+| clock slew at TT | 60 ps | head 25.9 ps; tile 30.4 ps (estimate); top 110 ps at 6 pins (estimate) | same |
+| port registers against the mean arrival | 30 ps across the hierarchy | head 31.2 ps against the command's 45.5 ps; top misses 30 ps by 13 ps at SS (estimate) | same |
+| tile utilization | 46% | 46.0% placed, 51.0% at global route | `runs/backend_second_pass.rst` |
+| head utilization | 52% | 52.4% placed, 60.1% routed | `runs/backend_second_pass.rst` |
+| top outline | about 2:1 | 629.10 x 314.55 um (2.000) | `make check-outline`, top placement of 51dc6f5 |
+| channels between partitions | at most 12 um | 11.88 um | same |
+| SLVT share | at most 28% | head 2.7% routed; tile 0.5%, design 2.3% on first-pass netlists | `runs/own_checks.rst` |
 | tile size | about 22,000 cells | 21,357 placed | `runs/sizing.rst` |
-| head size | about 18,000 cells | 20,931 placed (+16%) | `runs/sizing.rst` |
+| head size | about 18,000 cells | 20,883 synthesized (+16%) | head sign-off run |
 | top size | about 9,000 cells | 25,647 placed (+185%) | `runs/sizing.rst`, `signoff/pending` |
-| static IR drop | 0.5% per partition, 2.5% top | not run | |
-| routing | no violation | head 0 router violations; tile not routed | `runs/backend_first_pass.rst` |
-| DRC, LVS | clean | not run | |
+| static IR drop | 0.5% per partition, 2.5% top, 3% together | head 0.26% VDD, 0.27% VSS; tile and top not run | `runs/signoff_mud_head.rst`, `runs/ir_sram_straps.rst` |
+| routing | no violation | head 0; tile 9 after its sixth detailed-route iteration (10,726 after the first), not finished; top 12,158 after its first iteration, stopped | `runs/backend_second_pass.rst`, `runs/top_backend.rst` |
+| DRC, LVS | no class beyond a stock block's | head passes; tile and top not run | head sign-off run |
+| coverage | 90% of lines and branches | 100% at every level, no exclusion | `make ci` |
+| mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 19 | `make ci`, `runs/mutants.rst` |
 
-Bench, mutants and early sign-off pass at every level (`make ci`): lock,
-design, bench (eleven runs) and mutants pass at `mud_tile`, `mud_head` and
-`mud_top`, and `signoff run --early` passes at all three levels.
+`make ci` runs lock, design, bench (eleven runs), coverage and mutants at
+every level, the tile's flow through placement, early sign-off at every
+level and the own checks of reset unknowns and loop length.
+
+## RTL freeze
+
+The RTL is frozen at commit 31c661a. Its last changes came from the runs
+of the back end: the head's LLR output register and the top's LLR stage
+(setup at the LLR ports), and the reciprocal's stage registers (register
+names for the comparison with the RTL). From here the RTL changes only for a
+reason from a report, a review or a failing test, which the commit states.
 
 ## Closed and open
 
 Closed: the specification and reference model, the full RTL at L = 2, the
-self-checking testbench (every run passes), mutants at every level, the
-constraints of both modes, the flow of every level through placement with
-scan flip-flops stitched into four chains a partition, and the own checks of
-reset unknowns, loop length, SLVT share and outline.
+self-checking testbench, coverage and mutants at every level, the
+constraints of both modes, the flows of every level with scan stitched into
+24 chains, scan-path hold repair, the head from RTL to GDS and views with a
+passing sign-off run, and the own checks with their failing inputs.
 
 Open:
 
-- Clock trees, routing and GDS at every level from `make`, and a full
-  `signoff run` at every level. The head's LLR output path and the tile's
-  congestion around the estimate file must be fixed first.
-- Scan chains of the top's own flip-flops are swapped but not yet stitched.
-- Scan-path hold is not yet repaired: functional timing holds `scan_en` low.
-- The top is far above its 9,000-cell estimate (`signoff/pending`).
-- The locked planned cell counts are twice the requirements' estimates
-  (`signoff/pending`).
+- The tile's detailed route converges slowly around the estimate file, and
+  its database in the cache was placed before the SRAM straps went into the
+  grid, so the tile must be placed and routed again before its whole run.
+- The top needs the tile's routed views, a detailed route, and its clock
+  tree within 30 ps at the partition-path registers at every corner. The
+  12 um centre channel carries the ring hops, the broadcast and the tiles'
+  command and status pins, and the sequencer placed in it congests global
+  routing.
+- The own checks of the final results (flat timing, scan shift, clock tree,
+  IR sharing) have run only on stand-ins, not on the final layout.
+- The top is far above its 9,000-cell estimate, and the locked planned cell
+  counts are twice the requirements' estimates (`signoff/pending`).
 - Surviving mutants that a test through the ports cannot reach are listed in
-  `runs/` with their reason.
+  `runs/mutants.rst` with their reason.
+
+## Sign-off
+
+The project's sign-off is the machine's `signoff` command, configured in
+`signoff/` for each level, and only SIGNOFF PASS counts. `make signoff`
+builds every level to GDS and views, runs `signoff run` at the tile, the
+head and then the top (whose `levels` check reads the partitions' runs), and
+then the own checks of what the command does not measure
+(`runs/own_checks.rst`). Every miss stands in `signoff/pending` with its
+figure.
 
 ## Building
 
@@ -81,6 +106,11 @@ Open:
 | `make check-own` | the own checks: reset unknowns, loop, SLVT share, outline |
 | `make sizing` | the tile at L = 2 and L = 3 |
 | `make backend` | clock trees, routing and GDS of the partitions, from copies of their placements |
+| `make tile-final`, `head-final`, `top-final` | a level's routed database and GDS; `*-views` its LEF, Liberty by corner, netlist and SPEF |
+| `make signoff` | every level to GDS, the sign-off command at every level, then `make check-signoff` |
+| `make views` | the hand-off views of every level in `build/views` |
+| `make check-signoff` | the own checks on the final results (flat timing, scan shift, clock tree, IR sharing, utilization, SLVT) |
+| `make check-own-bad` | each own check on its failing input |
 | `make model-test`, `make cases` | the reference model's tests, and its generated cases |
 
 The build needs the machine's sign-off command `signoff`, OpenROAD-flow-scripts
