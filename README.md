@@ -33,7 +33,7 @@ estimates rest on global routing or on the SRAMs' typical-only views with a
 | setup at SS, 909 ps | 0 ps | head +8.7 ps; tile +1.1 ps at global route (estimate); top -121 ps at global route (estimate) | `runs/signoff_mud_head.rst`, `runs/backend_second_pass.rst`, `runs/top_backend.rst` |
 | hold at every corner | 0 ps | head +6.7 ps; tile +10.0 ps, top +9.0 ps at global route (estimates) | same |
 | clock slew at TT | 60 ps | head 25.9 ps; tile 30.4 ps (estimate); top 110 ps at 6 pins (estimate) | same |
-| port registers against the mean arrival | 30 ps across the hierarchy | head 31.2 ps against the command's 45.5 ps; top misses 30 ps by 13 ps at SS (estimate) | same |
+| port registers against the mean arrival | 30 ps across the hierarchy | head alone 31.2 ps at SS (the command's bar is 45.5 ps), over 30; top misses 30 ps by 13 ps at SS (estimate) | same |
 | tile utilization | 46% | 46.0% placed, 51.0% at global route | `runs/backend_second_pass.rst` |
 | head utilization | 52% | 52.4% placed, 60.1% routed | `runs/backend_second_pass.rst` |
 | top outline | about 2:1 | 629.10 x 314.55 um (2.000) | `make check-outline`, top placement of 51dc6f5 |
