@@ -1,6 +1,6 @@
-# the LLR stage's output register is kept at the east edge beside its pins,
-# so that the long wire from the head lies inside the stage and the ports see
-# a short path
+# the LLR stage (both entries, the pointers and the read select) is kept at
+# the east edge beside its pins, so that the long wire from the head ends at
+# the stage's inputs and the ports see a short path
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set region_depth 24.0
@@ -35,13 +35,13 @@ odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $region llr_output]
 set members 0
 foreach inst [$block getInsts] {
-  if {[string match {u_llr/out_*} [$inst getName]]} {
+  if {[string match {u_llr/*} [$inst getName]]} {
     $group addInst $inst
     incr members
   }
 }
 if {$members == 0} {
-  utl::error FLW 921 "no u_llr output register to place at the east edge"
+  utl::error FLW 921 "no u_llr cell to place at the east edge"
 }
 utl::info FLW 922 [format "llr_output: %d cells in %.3f %.3f %.3f %.3f um" $members \
   [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
