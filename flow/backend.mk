@@ -3,15 +3,18 @@ BACKEND_WORK = $(BACKEND_ROOT)/build/backend
 BACKEND_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 BACKEND_SCRIPTS = $(BACKEND_ROOT)/flow/backend
 
-# tile and head run side by side, four threads each
-BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4
+# Thread counts are pinned, since a detailed route repeats exactly only at a
+# fixed count. The tile's detailed route is the longest stage of the block
+# (about 3.5 hours on four threads), so it gets eight; the head gets four.
+BACKEND_CORES_tile = 8
+BACKEND_CORES_head = 4
 
 # $(1) short name, $(2) design
 define backend_rules
 $(1)_BE_WORK = $(BACKEND_WORK)/$(2)
 $(1)_BE_RESULTS = $$($(1)_BE_WORK)/results/asap7/$(2)/base
 $(1)_BE_PLACED = $(BACKEND_ROOT)/build/$(2)/results/asap7/$(2)/base/3_place.odb
-$(1)_BE = $(BACKEND_ORFS) DESIGN_CONFIG=$(BACKEND_ROOT)/flow/$(2)/config.mk \
+$(1)_BE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(BACKEND_CORES_$(1)) DESIGN_CONFIG=$(BACKEND_ROOT)/flow/$(2)/config.mk \
   WORK_HOME=$$($(1)_BE_WORK) FLOW_VARIANT=base DONT_USE_CELLS="$(BACKEND_DONT_USE)"
 $(1)_BE_SETTINGS = $(BACKEND_SCRIPTS)/partition.mk $(BACKEND_SCRIPTS)/$(2).mk
 $(1)_BE_SDC = $(addprefix $(BACKEND_ROOT)/constraints/$(2)_,flow.sdc func.sdc shift.sdc)
@@ -24,7 +27,11 @@ $(1)-final: $$($(1)_BE_RESULTS)/6_final.gds
 $(1)-views: $$($(1)_BE_WORK)/views/$(2).lef
 
 # The placed stages are copied, so that the back end never writes into the
-# placement folder. A missing placement stops the build.
+# placement folder. A missing placement is built from synthesis; an existing
+# one is replaced only by its own place target.
+$$($(1)_BE_PLACED):
+	$(MAKE) --no-print-directory -C $(BACKEND_ROOT) $(1)-place
+
 $$($(1)_BE_RESULTS)/3_place.odb: $$($(1)_BE_PLACED)
 	rm -rf $$($(1)_BE_WORK)
 	for dir in results logs objects reports; do \
@@ -43,8 +50,13 @@ $$($(1)_BE_RESULTS)/5_1_grt.odb: $$($(1)_BE_RESULTS)/4_cts.odb \
   $(addprefix $(BACKEND_SCRIPTS)/,pre_global_route.tcl post_global_route.tcl)
 	$$($(1)_BE) do-5_1_grt
 
+# The routing ECO mends what the detailed route leaves, on its database. Its
+# script is no prerequisite, so that a change to it never restarts a route.
 $$($(1)_BE_RESULTS)/5_route.odb: $$($(1)_BE_RESULTS)/5_1_grt.odb
-	$$($(1)_BE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$($(1)_BE) do-5_2_route
+	$$($(1)_BE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
+	  MUD_ROUTE_ECO_ITERATIONS=$(ROUTE_ECO_ITERATIONS)
+	$$($(1)_BE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $$($(1)_BE_RESULTS)/6_final.gds: $$($(1)_BE_RESULTS)/5_route.odb
 	$$($(1)_BE) do-finish do-gds
@@ -87,6 +99,8 @@ $(1)-backend-clean:
 endef
 
 REPORT_STAGE ?= 6_final
+# router iterations in each round of the routing ECO
+ROUTE_ECO_ITERATIONS = 8
 
 $(eval $(call backend_rules,tile,mud_tile))
 $(eval $(call backend_rules,head,mud_head))

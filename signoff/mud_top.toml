@@ -1,4 +1,4 @@
-include = ["signoff/mud_top.limits.toml", "signoff/variant/mud_top.$variant.toml", "signoff/mud_top.coverage.toml"]
+include = ["signoff/mud_top.limits.toml", "signoff/variant/mud_top.$variant.toml", "signoff/mud_top.coverage.toml", "signoff/mud_top.power.toml"]
 name = "mud_top-$variant"
 design = "designs/mud_top.json"
 patience = 4
@@ -14,6 +14,13 @@ head = "build/backend/mud_head"
 synth = "$synth/1_2_yosys.v"
 odb = "$routed/6_final.odb"
 gds = "$routed/6_final.gds"
+
+# The top has no supply pins: the bumps feed its M9 straps at the points in
+# the included power file, which the floorplan writes and which must equal
+# the committed copy.
+[[rebuilt]]
+committed = "signoff/mud_top.power.toml"
+built = "$routed/mud_top_bumps.toml"
 
 [[mode]]
 name = "func"
