@@ -50,13 +50,8 @@ $$($(1)_BE_RESULTS)/5_1_grt.odb: $$($(1)_BE_RESULTS)/4_cts.odb \
   $(addprefix $(BACKEND_SCRIPTS)/,pre_global_route.tcl post_global_route.tcl)
 	$$($(1)_BE) do-5_1_grt
 
-# The routing ECO mends what the detailed route leaves, on its database. Its
-# script is no prerequisite, so that a change to it never restarts a route.
 $$($(1)_BE_RESULTS)/5_route.odb: $$($(1)_BE_RESULTS)/5_1_grt.odb
-	$$($(1)_BE) do-5_2_route
-	$$($(1)_BE) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	  MUD_ROUTE_ECO_ITERATIONS=$(ROUTE_ECO_ITERATIONS)
-	$$($(1)_BE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$$($(1)_BE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $$($(1)_BE_RESULTS)/6_final.gds: $$($(1)_BE_RESULTS)/5_route.odb
 	$$($(1)_BE) do-finish do-gds
@@ -99,8 +94,6 @@ $(1)-backend-clean:
 endef
 
 REPORT_STAGE ?= 6_final
-# router iterations in each round of the routing ECO
-ROUTE_ECO_ITERATIONS = 8
 
 $(eval $(call backend_rules,tile,mud_tile))
 $(eval $(call backend_rules,head,mud_head))

@@ -106,12 +106,14 @@ $(TOP_BE_RESULTS)/4_cts.odb: $(TOP_BE_RESULTS)/3_place.odb $(TOP_BE_CTS)
 $(TOP_BE_RESULTS)/5_1_grt.odb: $(TOP_BE_RESULTS)/4_cts.odb $(TOP_BE_GRT)
 	$(TOP_BE_PLACE) do-5_1_grt
 
-# The routing ECO mends what the detailed route leaves, on its database. Its
-# script is no prerequisite, so that a change to it never restarts a route.
+# On the routed database, the timing ECO evens out the clock trunk again and
+# repairs slew, setup and hold from extracted wires, then routes the design
+# again from its guides. Its scripts are no prerequisites, so that a change to
+# them never restarts a route.
 $(TOP_BE_RESULTS)/5_route.odb: $(TOP_BE_RESULTS)/5_1_grt.odb
 	$(TOP_BE_PLACE) do-5_2_route
-	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco \
-	  MUD_ROUTE_ECO_ITERATIONS=8
+	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco \
+	  MUD_TIMING_ECO_HOOK=$(TOP_ROOT)/flow/mud_top/clock_eco.tcl
 	$(TOP_BE_PLACE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/5_route.odb $(TILE_FINAL_GDS) $(HEAD_FINAL_GDS)

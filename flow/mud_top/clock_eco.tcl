@@ -1,0 +1,100 @@
+# Clock trunk evened out again on the routed top, from extracted wires
+#
+# The trunk's sinks (the region taps and the partitions' clock pins) were
+# evened out after the tree with estimated wires. Extracted, the trunk's wires
+# came out between half and 1.3 times the estimate, so sinks behind long trunk
+# paths arrive early. Every sink more than 12 ps before the latest at the
+# slow corner gets small buffers right ahead of it, as after the tree. A tap
+# counts with the mean arrival at its registers, a partition with its clock
+# pin plus the late insertion delay of its view.
+source [file join [file dirname [info script]] clock_points.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set sinks [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_tap_* $name]} {
+    dict set sinks $name [list [$inst findITerm A] tap]
+  } elseif {[[$inst getMaster] isBlock]} {
+    dict set sinks $name [list [$inst findITerm clk] partition [[$inst getMaster] getName]]
+  }
+}
+
+# registers behind each tap, through its local tree
+proc mud_tap_registers {tap} {
+  set registers {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers [$inst getName]
+      } elseif {[$inst findITerm Y] ne "NULL"} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+set tap_registers [dict create]
+dict for {name sink} $sinks {
+  if {[lindex $sink 1] eq "tap"} {
+    dict set tap_registers $name [mud_tap_registers [$block findInst $name]]
+  }
+}
+
+proc mud_eco_sink_arrival {name sink tap_registers} {
+  lassign $sink iterm kind detail
+  if {$kind eq "tap"} {
+    return [mud_mean [mud_arrivals [dict get $tap_registers $name] CLK]]
+  }
+  set pin [get_pins $name/[[$iterm getMTerm] getName]]
+  return [expr {[get_property $pin arrival_max_rise] + [mud_partition_latency $detail $::env(SLOW_LIB_FILES)]}]
+}
+
+set arrivals [dict create]
+dict for {name sink} $sinks {
+  dict set arrivals $name [mud_eco_sink_arrival $name $sink $tap_registers]
+  puts [format "clock sink %-14s %7.1f ps routed" $name [dict get $arrivals $name]]
+}
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set pads 0
+for {set round 0} {$round < 40} {incr round} {
+  set added 0
+  dict for {name arrival} $arrivals {
+    if {$arrival < $target - 12.0} {
+      set iterm [lindex [dict get $sinks $name] 0]
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      insert_buffer -buffer_cell $::env(MUD_DELAY_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins [list [get_full_name $pin]] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_eco_pad_$pads -net_name clknet_eco_pad_$pads
+      incr pads
+      incr added
+    }
+  }
+  if {$added == 0} {
+    break
+  }
+  dict for {name sink} $sinks {
+    dict set arrivals $name [mud_eco_sink_arrival $name $sink $tap_registers]
+  }
+}
+dict for {name arrival} $arrivals {
+  puts [format "clock sink %-14s %7.1f ps after the ECO pads" $name $arrival]
+}
+utl::info FLW 885 [format "clock ECO: sinks from %.1f to %.1f ps after %d pads, target %.1f ps" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $pads $target]
