@@ -18,6 +18,13 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# The flow's stages set the cells that repair must not use each for itself.
+# Without this, the first run of this stage buffered long port nets with
+# HB1xp67 hold cells (207 ps a stage) and missed setup by 105.9 ps.
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 proc mud_eco_extract {stem} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)

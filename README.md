@@ -30,11 +30,11 @@ estimates rest on global routing or on the SRAMs' typical-only views with a
 | throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | bench `workload`, head sign-off run of ba4f4f2 |
 | latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 260 cycles | bench `latency`, same run |
 | per-user ring loop | 16 cycles | 12 cycles | bench `loop`, `make check-loop` |
-| setup at SS, 909 ps | 0 ps | head +8.7 ps; tile +1.1 ps at global route (estimate); top -121 ps at global route (estimate) | `runs/signoff_mud_head.rst`, `runs/backend_second_pass.rst`, `runs/top_backend.rst` |
-| hold at every corner | 0 ps | head +6.7 ps; tile +10.0 ps, top +9.0 ps at global route (estimates) | same |
-| clock slew at TT | 60 ps | head 25.9 ps; tile 30.4 ps (estimate); top 110 ps at 6 pins (estimate) | same |
-| port registers against the mean arrival | 30 ps across the hierarchy | head alone 31.2 ps at SS (the command's bar is 45.5 ps), over 30; top misses 30 ps by 13 ps at SS (estimate) | same |
-| tile utilization | 46% | 46.0% placed, 51.0% at global route | `runs/backend_second_pass.rst` |
+| setup at SS, 909 ps | 0 ps | head +8.7 ps; tile +14.0 ps; top: see below | head sign-off run of ba4f4f2, tile sign-off run of 82cbd7d (`runs/signoff_mud_head.rst`, `runs/signoff_tile_top.rst`) |
+| hold at every corner | 0 ps | head +6.7 ps; tile +3.0 ps | same |
+| clock slew at TT | 60 ps | head 25.9 ps; tile 18.6 ps | same |
+| port registers against the mean arrival | 30 ps across the hierarchy | head alone 31.2 ps at SS (the command's bar is 45.45 ps), over 30; tile alone 52.0 ps at SS, over the command's bar too (two registers) | same |
+| tile utilization | 46% | 46% placed, 50.9% routed | tile placement and sign-off run of 82cbd7d |
 | head utilization | 52% | 52.4% placed, 60.1% routed | `runs/backend_second_pass.rst` |
 | top outline | about 2:1 | 629.10 x 314.55 um (2.000) | `make check-outline`, top placement of 51dc6f5 |
 | channels between partitions | at most 12 um | 11.88 um | same |
@@ -42,9 +42,9 @@ estimates rest on global routing or on the SRAMs' typical-only views with a
 | tile size | about 22,000 cells | 21,357 placed | `runs/sizing.rst` |
 | head size | about 18,000 cells | 20,883 synthesized (+16%) | head sign-off run |
 | top size | about 9,000 cells | 25,647 placed (+185%) | `runs/sizing.rst`, `signoff/pending` |
-| static IR drop | 0.5% per partition, 2.5% top, 3% together | head 0.26% VDD, 0.27% VSS; tile and top not run | `runs/signoff_mud_head.rst`, `runs/ir_sram_straps.rst` |
-| routing | no violation | head 0; tile 9 after its sixth detailed-route iteration (10,726 after the first), not finished; top 12,158 after its first iteration, stopped | `runs/backend_second_pass.rst`, `runs/top_backend.rst` |
-| DRC, LVS | no class beyond a stock block's | head passes; tile and top not run | head sign-off run |
+| static IR drop | 0.5% per partition, 2.5% top, 3% together | head 0.26% VDD, 0.27% VSS; tile 0.38% VDD, 0.44% VSS | head and tile sign-off runs |
+| routing | no violation | head 0; tile 0 | head and tile sign-off runs |
+| DRC, LVS | no class beyond a stock block's | head and tile pass | head and tile sign-off runs |
 | coverage | 90% of lines and branches | 100% at every level, no exclusion | `make ci` |
 | mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 19 | `make ci`, `runs/mutants.rst` |
 
