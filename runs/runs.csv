@@ -13,3 +13,6 @@ mud_head,second back end; repair setup margin 0,dda887e,routed (6_final),-0.7,-0
 mud_head,second back end; repair setup margin 5 ps,ba4f4f2,routed (6_final),+8.7,0.0,+6.7,0,0 (router); DRC and LVS pass,cell area 3553.1 um2; 20883 synthesized cells,whole signoff run: SIGNOFF PASS
 mud_tile,second back end; density 0.50; clock-gate copies,dda887e,global route (5_1),+1.1,0.0,+10.0 (flow mode),0 (1 extra iteration),"10726, 2064, 1627, 61, 9, 9 after iterations 0 to 5",placed 46.0%; 51.0% at global route; 1684 hold buffers,detailed route unfinished; placed before the SRAM straps
 mud_top,back end on head views and an interim tile abstract,fd31d03,global route (5_1),-121.1,-5628,+9.0,0,12158 after iteration 0 (stopped),about 26000 own cells,rst_n and llr_ready paths; both changed since
+mud_tile,third back end; SRAM straps; eight threads,82cbd7d,routed (6_final),+14.0,0.0,+3.0,0 (global route),"10571, 2214, 1749, 56, 3, 3, 0 after iterations 0 to 6",routed 50.9%; cell area 4088.4 um2,whole signoff run: all checks but clocks (port skew 52.0 ps at SS)
+mud_top,routed against the interim tile abstract,0b14756,routed (6_final),-23.9,-210.2,-39.6,0,0 (router),about 31000 cells,before the timing ECO; final tile views; register arrivals -55.8 to +34.9 ps around the partitions' mean
+mud_top,timing ECO on the routed database,bc38520,routed (6_final),-96.7,-4780,+3.4,0,0 (router); 27889 signoff router markers,23378 synthesized cells,whole signoff run: patches lost and hold cells on scan_in nets (both fixed in the script since)

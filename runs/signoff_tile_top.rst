@@ -88,3 +88,103 @@ Neither trial was kept. A mended tile therefore needs its clock tree built
 again (for instance with the two registers' clock pins padded before the
 route), which a full detailed route of about two hours follows. The top's
 timing ECO routes the whole top again from its guides for the same reason.
+
+The routed top
+--------------
+
+The top was placed, given its clock tree and routed (``make top-grt``, then
+``make top-route``) on the tree of commit 0b14756, against the head's
+routed views and the interim tile abstract that was written from the first
+tile pass's global-route database (same pins and size as the final tile
+LEF; its M1 to M6 and implant obstructions end 0.049 um short on the east
+edge). Global route: no overflow, setup +1.0 ps, hold +10.0 ps. Detailed
+route: 0 violations after its iterations, 55 minutes on four threads.
+
+Extracted, the routed top missed setup by 23.9 ps and hold by 39.6 ps at SS,
+had 263 slew misses at SS, and its register arrivals spread from -55.8 to
++34.9 ps around the partitions' mean (``make top-report
+TOP_REPORT_STAGE=6_final``): the trunk's extracted wires came out between
+0.5 and 1.3 times their estimate. The final tile views, once written,
+also gave the tile 57.8 ps less insertion delay at SS (298.6 ps) than the
+interim abstract (356.3 ps).
+
+The timing ECO (``flow/common/timing_eco.tcl`` with
+``flow/mud_top/clock_eco.tcl``) then ran on the routed database with the
+final tile views: 51 delay buffers evened the trunk's sinks to 587.7 to
+611.2 ps at SS, repair added 284 cells, and the whole top was routed again
+from its guides (0 violations). Its finish, GDS and views used the final
+tile views and GDS.
+
+``signoff run signoff/mud_top.toml --out build/signoff/mud_top --record``
+on that layout (tree of commit bc38520) ends in SIGNOFF FAIL. Excerpts::
+
+  PASS  clocks       port_skew/func/SS/clk 0.016191 ns (at most 0.04545), 0 of 1234 port registers over
+                     slew/func/TT 50.337 ps (at most 60); port_skew at FF 22.4 ps
+  PASS  ir           drop/VDD 1.8313 % (at most 2.5), drop/VSS 1.6641 %, at the 600 and 576 bump feed points
+  PASS  power        155.3 mW on the run test=workload, mode func, corner TT
+  PASS  gatesim, rtl, size (23,378 cells against 27,000), placement, grid, corners, parasitics, sdc,
+        constrained, exceptions, antenna, goals
+  OPEN  slack        setup/func/SS -0.096678 ns, scan_in[16] to u_head/scan_in[0]; 136 of 11910 endpoints miss
+                     hold/func/SS +0.018333 ns; hold at FF +0.003428 ns; setup at TT +109 ps, at FF +208 ps
+  OPEN  electrical   slew/func/SS 106 pins over; worst input639/A 0.5305 ns (at most 0.32)
+  OPEN  routing      Min_Area/M2 22455, Min_Area/M3 1603, Corner_Spacing/M3 1901 and 2,031 more
+  OPEN  drc          V1.M2.EN.2 24054, M3.S.6 1637, M2.S.6 200, V1.S.3 16, M2.S.2 1; 1 M2 wire missing from the GDS
+  OPEN  lvs          1 M2 wire of the database missing from the GDS at (9.114, 216.117) um
+  OPEN  macros       12 differences from the LEF that the layout was made with (mud_tile obstructions)
+  OPEN  crossings    qualified/reg_we: u_regs.access_wdata takes reg_wdata with no enable from a listed synchroniser
+  OPEN  levels       mud_tile: build/signoff/mud_tile/report.json says FAIL
+
+Two faults of the ECO script caused most of these misses, and both are
+mended in ``flow/common/timing_eco.tcl`` without a new run of the top:
+
+- It wrote the database after its last extraction, which drops the router's
+  patches; the minimum-area and corner-spacing markers of ``routing`` and
+  ``drc`` come from the missing patches.
+- It did not set the flow's dont-use list, so repair buffered the long
+  ``scan_in`` port nets with HB1xp67 hold cells, 207 ps a stage. The same
+  nets carry the worst slew misses. A second run of the ECO with the list
+  set, in a copy of the top's folder and still writing after its
+  extraction, reported setup -63.4 ps, hold +6.9 ps and 82 slew misses at
+  SS in its own summary (the flow's extraction, not sign-off); it was not
+  taken further.
+
+The other setup misses are 131 paths from ``u_tile1`` and ``u_tile2``
+``lnk_ready`` into the link front ends' last stage (-52.5 ps worst) and one
+sequencer path (-78.3 ps). ``structure`` (unread reg_addr and reg_wdata bits
+that the interface ignores, now under ``[[allow]]``), ``equiv`` (the
+configuration read the placement folder's older synthesis; it now reads the
+back end's) and two unlisted crossings (the core reset and the head's
+constant LLR bits, now listed) failed in this run and pass in
+``signoff run signoff/mud_top.toml --only structure,crossings,equiv`` on the
+same layout, but for ``qualified/reg_we``.
+
+.. image:: mud_top_routed.png
+
+The picture shows the routed top of that run: the four tiles, the head east
+of them, the link front ends in the west strip and the LLR stage at the east
+edge.
+
+Own checks on the final results
+-------------------------------
+
+``make check-utilization check-slvt-final check-ir-share check-scan-shift
+check-clock-tree check-flat-timing check-xstate check-loop`` ran on the
+sign-off folders of the three runs above (the head's of ba4f4f2):
+
+.. code-block:: text
+
+   outline mud_tile utilization final: 50.9% (+4.8 points since placement)   pass
+   outline mud_head utilization final: 60.1% (+7.6 points since placement)   pass
+   slvt design: 0.6% (1000 of 163493 cells, tile counted 4 times) against 28%   pass
+   ir_share VDD: worst partition 0.379% + top 1.831% = 2.210% against 3%   pass
+   ir_share VSS: worst partition 0.439% + top 1.664% = 2.103% against 3%   pass
+   scan_shift mud_top: 23361 flip-flops on 24 of 24 chains, 23361 scan flip-flops in the netlist   pass
+   clock_tree mud_top func slow inter-partition registers: 3967, worst 58.3 ps from the flat mean 602.2 ps, against 30 ps   FAIL
+   clock_tree mud_top func typical clk slew: worst 111.4 ps at wire1587/A, 8 of 52618 tree pins over 60 ps   FAIL
+   flat_timing func slow setup: WNS -146.6 ps, TNS -765.4 ps   FAIL
+   flat_timing func slow hold: WNS 12.7 ps, TNS 0.0 ps   pass
+   flat_timing func fast hold: WNS 3.0 ps, TNS 0.0 ps   pass
+   loop single RE: longest spacing 12 cycles against 16   pass
+
+Every flat session reported 1,802 drivers without parasitics; that was not
+diagnosed, so the flat figures are estimates on those nets.

@@ -5,7 +5,7 @@ patience = 4
 
 [vars]
 variant = "base"
-synth = "build/mud_top/results/asap7/mud_top/base"
+synth = "build/backend/mud_top/results/asap7/mud_top/base"
 routed = "build/backend/mud_top/results/asap7/mud_top/base"
 tile = "build/backend/mud_tile"
 head = "build/backend/mud_head"
@@ -63,9 +63,9 @@ lib = { slow = "$head/views/mud_head_slow.lib", typical = "$head/views/mud_head_
 report = "build/signoff/mud_head/report.json"
 
 [[allow]]
-what = "constant_output"
-names = ["llr_data[83]", "llr_data[84]", "llr_data[85]", "llr_data[86]", "llr_data[87]", "llr_data[88]", "llr_data[89]", "llr_data[90]", "llr_data[91]", "llr_data[92]", "llr_data[93]", "llr_data[94]", "llr_data[95]"]
-reason = "bits 95 to 83 of an LLR beat are defined as zero by the interface, which keeps the beat at twelve bytes"
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the interface ignores reg_addr bits 1 to 0 and reg_wdata bits 31 to 16 (Interface, register port)"
 
 # register port crossings between reg_clk and clk
 [[crossing]]
@@ -84,3 +84,17 @@ scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
 reason = "the register port's reset is asserted asynchronously and released through its own synchronizer"
+
+# the core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its own synchronizer, u_rst_sync"
+
+# constant LLR bits from the head
+[[crossing]]
+scheme = "static"
+from = ["u_head.llr_data"]
+to = ["u_llr.g_entry[*].data"]
+reason = "bits 95 to 83 of an LLR beat are tied to zero inside the head, as the interface defines them, so the head's timing view has no arc for them and they never change; the other bits are timed on clk through the view"

@@ -129,6 +129,9 @@ if {![design_is_routed]} {
   utl::error FLW 883 "unrouted nets after the timing ECO"
 }
 
+# The database is written before the extraction, which drops the router's
+# patches: written after it, the first routed top lost them and sign-off's
+# router check found 22,455 minimum-area violations on M2 alone.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 mud_eco_extract 5_2_route_eco_after
 mud_eco_summary "after"
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
