@@ -41,7 +41,8 @@ tile reads are the same at 939ccf9).
 .. image:: mud_tile_routed.png
 
 The picture shows the routed tile of that run (``make tile-routed-png``):
-the three SRAMs along the north edge and the logic below and between them.
+the three SRAMs (two tall ones at the west and east edges, one in the
+north middle) and the logic below and between them.
 
 ``signoff run signoff/mud_tile.toml --out build/signoff/mud_tile --record``
 on that layout (tree of commit 82cbd7d with the pending rows of the first
