@@ -80,7 +80,3 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# reg_we, reg_addr and reg_wdata are taken into clk registers only after the
-# request has passed its synchronizer, at least one reg_clk cycle after they
-# settle, so that cycle bounds them
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {reg_we reg_addr* reg_wdata*}] -to [get_clocks clk]

@@ -243,10 +243,10 @@ No transfer starts while either side is in reset. A transfer whose request
 is still high when the core reset ends is carried out once. A transfer that
 the core finished just before its reset may still raise ``reg_ack`` up to
 three ``reg_clk`` cycles after the reset is asserted. A requester that is
-reset with ``reg_rst_n`` and abandons a transfer must hold ``reg_we``,
-``reg_addr`` and ``reg_wdata`` for 4 ``reg_clk`` plus 3 ``clk`` cycles after
-``reg_rst_n`` falls, and the abandoned transfer is then carried out once or
-not at all. ``reg_ack`` rises only while ``reg_req`` is high, so a request
+reset with ``reg_rst_n`` may abandon a transfer, which is then carried out
+once or not at all: the block takes ``reg_we``, ``reg_addr`` and
+``reg_wdata`` into registers on ``reg_clk`` at the edge where it takes the
+request, and the core clock reads them only from there. ``reg_ack`` rises only while ``reg_req`` is high, so a request
 withdrawn early completes without an acknowledge. ``reg_rdata`` is undefined
 after a write.
 

@@ -43,7 +43,7 @@ $$($(1)_BE_RESULTS)/3_place.odb: $$($(1)_BE_PLACED)
 	touch $$@
 
 $$($(1)_BE_RESULTS)/4_cts.odb: $$($(1)_BE_RESULTS)/3_place.odb $$($(1)_BE_SETTINGS) $$($(1)_BE_SDC) \
-  $(addprefix $(BACKEND_SCRIPTS)/,split_sinks.tcl pre_cts.tcl post_cts.tcl report_paths.tcl clock_slew.tcl)
+  $(addprefix $(BACKEND_SCRIPTS)/,split_sinks.tcl pre_cts.tcl post_cts.tcl port_clock_pad.tcl report_paths.tcl clock_slew.tcl)
 	$$($(1)_BE) do-cts
 
 $$($(1)_BE_RESULTS)/5_1_grt.odb: $$($(1)_BE_RESULTS)/4_cts.odb \

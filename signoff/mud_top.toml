@@ -75,8 +75,8 @@ reason = "request and acknowledge levels of the four-phase handshake, each throu
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_we", "reg_addr", "reg_wdata", "u_regs.read_data"]
-reason = "held stable by the requester or the core while the handshake is open, and taken only once the synchronized request or acknowledge arrives"
+from = ["u_regs.request_we", "u_regs.request_word", "u_regs.request_wdata", "u_regs.read_data"]
+reason = "request fields held on reg_clk and read data held on clk while the handshake is open, each taken only once the synchronized request or acknowledge arrives"
 
 # asynchronous reset assertion
 [[crossing]]

@@ -145,6 +145,11 @@ for {set stage 0} {$stage < 12} {incr stage} {
   estimate_parasitics -placement
 }
 
+# port registers near the mean arrival, where a partition asks for it
+if {[info exists ::env(MUD_PORT_CLOCK_WINDOW)]} {
+  source $::env(MUD_FLOW)/backend/port_clock_pad.tcl
+}
+
 set ::mud_report_stem 4_mud_before_repair
 source $::env(MUD_FLOW)/backend/report_paths.tcl
 

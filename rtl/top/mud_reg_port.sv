@@ -39,6 +39,9 @@ module mud_reg_port (
   logic              start;
   logic              accessing;
   logic              fetching;
+  logic              request_we;
+  logic [9:0]        request_word;
+  logic [15:0]       request_wdata;
   logic              access_write;
   logic [9:0]        access_word;
   logic [15:0]       access_wdata;
@@ -90,6 +93,17 @@ module mud_reg_port (
     end
   end
 
+  // request fields, held on the register clock while the transfer is open,
+  // so that the core clock takes them from registers of the same domain as
+  // the request it synchronizes, never from the port itself
+  always_ff @(posedge reg_clk) begin
+    if (!transfer_req && !reg_ack && reg_req && !transfer_ack_sync) begin
+      request_we <= reg_we;
+      request_word <= reg_addr[11:2];
+      request_wdata <= reg_wdata[15:0];
+    end
+  end
+
   // core side handshake
   mud_sync2 u_req_sync (
     .clk   (clk),
@@ -115,9 +129,9 @@ module mud_reg_port (
   // request capture
   always_ff @(posedge clk) begin
     if (start) begin
-      access_write <= reg_we;
-      access_word <= reg_addr[11:2];
-      access_wdata <= reg_wdata[15:0];
+      access_write <= request_we;
+      access_word <= request_word;
+      access_wdata <= request_wdata;
     end
   end
 

@@ -1,0 +1,115 @@
+# Port registers padded towards the mean clock arrival
+#
+# Sign-off holds every register on a port path within 45.45 ps (5% of the
+# period) of the mean clock arrival at every corner. The routed tile had two
+# port registers next to its clock port that arrived 52.0 and 46.4 ps early
+# at SS (command_final_q, u_rx.gram_data[11]). With placement wires the same
+# registers read -43.9 and -29.6 ps, so extraction scales these offsets by
+# about 1.3. Every port register that arrives more than
+# MUD_PORT_CLOCK_WINDOW ps before the mean at the slow corner gets a small
+# buffer right at its clock pin, one round at a time, until none does. The
+# buffers stand beside the pins and are legalized by the repair that follows.
+#
+# Run from post_cts.tcl after the insertion delay is set and the constraints
+# are read with the built tree; needs MUD_PORT_CLOCK_WINDOW and
+# MUD_PORT_CLOCK_BUFFER.
+
+# The flow's constraints leave scan_en free, which puts every register on a
+# port path; the scan ports are therefore left out, as in the functional
+# mode that sign-off judges.
+proc mud_port_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "clk"} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set data_pins {}
+  foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    lappend data_pins [get_property $path_end endpoint]
+  }
+  foreach path_end [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
+    lappend data_pins [get_property $path_end startpoint]
+  }
+  set clock_pins [dict create]
+  foreach pin $data_pins {
+    if {[catch {get_cells -of_objects $pin} inst]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $inst -filter is_register_clock==1] {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  return $clock_pins
+}
+
+proc mud_mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach sink [get_pins -hierarchical -filter is_register_clock==1 *] {
+    set arrival [get_property $sink arrival_max_rise]
+    if {$arrival > -1e20} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 871 "port clock padding: no clocked register"
+  }
+  return [expr {$sum / $count}]
+}
+
+set window $::env(MUD_PORT_CLOCK_WINDOW)
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set port_clock_pins [mud_port_clock_pins]
+if {[dict size $port_clock_pins] == 0} {
+  utl::error FLW 872 "port clock padding: no register on a port path"
+}
+set port_pads 0
+for {set round 0} {$round < 4} {incr round} {
+  set mean [mud_mean_register_arrival]
+  set early {}
+  dict for {name pin} $port_clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > -1e20 && $arrival < $mean - $window} {
+      lappend early [list $name $pin $arrival]
+    }
+  }
+  puts [format "port clock padding round %d: mean %.1f ps, %d of %d port registers more than %s ps early" \
+    $round $mean [llength $early] [dict size $port_clock_pins] $window]
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach entry $early {
+    lassign $entry name pin arrival
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(MUD_PORT_CLOCK_BUFFER) \
+      -load_pins [list $name] -location [list $x $y] \
+      -buffer_name clkbuf_portpad_$port_pads -net_name clknet_portpad_$port_pads
+    puts [format "  %s at %.1f ps: pad clkbuf_portpad_%d" $name [expr {$arrival - $mean}] $port_pads]
+    incr port_pads
+  }
+  estimate_parasitics -placement
+}
+set mean [mud_mean_register_arrival]
+set worst 0.0
+dict for {name pin} $port_clock_pins {
+  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+  if {abs($offset) > abs($worst)} {
+    set worst $offset
+  }
+}
+utl::info FLW 873 [format "port clock padding: %d pads, port registers within %.1f ps of the mean %.1f ps" \
+  $port_pads $worst $mean]
+if {$worst < -$window} {
+  utl::error FLW 874 [format "port clock padding left a port register %.1f ps early" $worst]
+}

@@ -61,6 +61,16 @@ of the back end: the head's LLR output register and the top's LLR stage
 names for the comparison with the RTL). From here the RTL changes only for a
 reason from a report, a review or a failing test, which the commit states.
 
+Changes after the freeze:
+- `mud_reg_port`: `reg_we`, `reg_addr` and `reg_wdata` are taken into
+  registers on `reg_clk` when the request is taken, and the core clock reads
+  them from there instead of from the ports. Reason: the top's sign-off run
+  of bc38520 failed the crossings item `qualified/reg_we`, since the core
+  registers took asynchronous port data under an enable that follows a
+  synchronizer of `reg_clk` signals. The bench (15 runs), coverage and the
+  mutant runs of the top pass with the change; the interface section on the
+  register port says so.
+
 ## Closed and open
 
 Closed: the specification and reference model, the full RTL at L = 2, the
