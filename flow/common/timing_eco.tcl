@@ -75,6 +75,9 @@ if {[info exists ::env(MUD_TIMING_ECO_HOOK)] && $::env(MUD_TIMING_ECO_HOOK) ne "
   source $::env(MUD_TIMING_ECO_HOOK)
 }
 
+# Every wire is routed again after the repair, which the repair cannot see,
+# so setup is repaired to 10 ps above the flow's margin.
+set ::env(SETUP_SLACK_MARGIN) [expr {$::env(SETUP_SLACK_MARGIN) + 10}]
 repair_design_helper
 repair_timing_helper
 

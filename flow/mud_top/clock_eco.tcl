@@ -98,3 +98,35 @@ dict for {name arrival} $arrivals {
 }
 utl::info FLW 885 [format "clock ECO: sinks from %.1f to %.1f ps after %d pads, target %.1f ps" \
   [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $pads $target]
+
+# Register clock pins far out on a tree net
+# After the top's first tree, one register (u_cmd_delay1/out_data[0]) hung on
+# a branch net of its region's tree far from the net's other loads, and read
+# 115 ps of clock slew at SS and 100 ps at TT with global-route wires, against
+# 60 ps at TT. Every register clock pin over 60 ps at SS gets a BUFx8 halfway
+# between its net's driver and the pin, which splits the long wire in two
+# (with global-route wires: 36 ps at the pin, 27 ps later than before; a
+# BUFx4 there gave 48 ps and 35 ps later).
+set slew_bound 60.0
+set split 0
+foreach pin [get_pins -hierarchical -filter is_register_clock==1 *] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $slew_bound} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 886 "clock ECO: no driver on [$net getName]"
+  }
+  set sink_box [$iterm getBBox]
+  set driver_box [$driver getBBox]
+  set x [expr {([$sink_box xMin] + [$sink_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4.0 / $dbu}]
+  set y [expr {([$sink_box yMin] + [$sink_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
+    -location [list $x $y] -buffer_name clkbuf_eco_split_$split -net_name clknet_eco_split_$split
+  puts [format "clock pin %s at %.1f ps of slew: split at (%.1f, %.1f) um" [get_full_name $pin] $slew $x $y]
+  incr split
+}
+utl::info FLW 887 "clock ECO: $split register clock pins over $slew_bound ps of slew split"
