@@ -16,3 +16,6 @@ mud_top,back end on head views and an interim tile abstract,fd31d03,global route
 mud_tile,third back end; SRAM straps; eight threads,82cbd7d,routed (6_final),+14.0,0.0,+3.0,0 (global route),"10571, 2214, 1749, 56, 3, 3, 0 after iterations 0 to 6",routed 50.9%; cell area 4088.4 um2,whole signoff run: all checks but clocks (port skew 52.0 ps at SS)
 mud_top,routed against the interim tile abstract,0b14756,routed (6_final),-23.9,-210.2,-39.6,0,0 (router),about 31000 cells,before the timing ECO; final tile views; register arrivals -55.8 to +34.9 ps around the partitions' mean
 mud_top,timing ECO on the routed database,bc38520,routed (6_final),-96.7,-4780,+3.4,0,0 (router); 27889 signoff router markers,23378 synthesized cells,whole signoff run: patches lost and hold cells on scan_in nets (both fixed in the script since)
+mud_tile,fourth back end; port registers padded after the tree; eight threads,3eb7b19,routed (6_final),+11.0,0.0,+1.2,0 (global route),"10522, 2285, 1725, 83, 10, 9, 9, 0 after iterations 0 to 7",21436 synthesized cells; cell area 4095.9 um2,whole signoff run: SIGNOFF PASS (port registers within 18.9 ps of the mean at SS)
+mud_top,against the final tile views; register port change; one timing ECO pass,4ed0ec0,routed (6_final),+26.3,0.0,+4.0,0,"9027, 1138, 568, 2, 0 (route); 9386, 1167, 673, 2, 0 (ECO route)",23120 cells (size check),whole signoff run of 62fadb8: all checks but electrical (70 slew pins at SS) and levels (head run stale)
+mud_top,second timing ECO pass with a 20% slew margin (trial; not taken),4ed0ec0,routed (5_2_route),-0.1,-0.2,-8.5,0,"9191, 1188, 711, 16, 0",,own ECO summary only: 6 slew misses at SS; hold missed

@@ -64,4 +64,12 @@ not judged. Four of 10,240 points of the comparison with the RTL rest on
 random runs. Mutants left 13 and 95 as in ``runs/mutants.rst``.
 
 The figures went to ``runs/signoff.csv`` for the ``record`` check of later
-runs. The tile and the top have no whole run yet.
+runs. The tile's and the top's whole runs are in ``runs/signoff_tile_top.rst``.
+
+The head's layout did not change after this run, but its configuration
+reads the top's RTL (its bench runs through the top), so the register
+port's change after the freeze made the run stale for the top's ``levels``
+check. ``signoff run signoff/mud_head.toml --out build/signoff/mud_head
+--record`` was made again on the tree of commit 62fadb8 with the same
+layout: SIGNOFF PASS, 27 checks, the same recorded figures (setup
++8.7 ps, hold +6.7 ps, 9.45 mW).

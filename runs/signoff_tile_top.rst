@@ -40,7 +40,8 @@ tile reads are the same at 939ccf9).
 
 .. image:: mud_tile_routed.png
 
-The picture shows the routed tile of that run (``make tile-routed-png``):
+The picture shows the routed tile of the padded run below (``make
+tile-routed-png``):
 the three SRAMs (two tall ones at the west and east edges, one in the
 north middle) and the logic below and between them.
 
@@ -65,9 +66,9 @@ left under it, since removed. Excerpts::
 
 The two early port registers are ``command_final_q`` (52.0 ps before the
 mean) and ``u_rx.gram_data[11]`` (46.4 ps). Both hang on short branches of
-the tree. They stand as the open item ``mud_tile:clocks`` in
-``signoff/pending``. Because of it the tile has no passing whole run, and the
-top's ``levels`` check fails on it.
+the tree. They stood as the open item ``mud_tile:clocks`` until the tile was built
+again with padded port registers (section "The tile with padded port
+registers" below).
 
 ECO trials on the routed tile and top
 -------------------------------------
@@ -161,12 +162,122 @@ same layout, but for ``qualified/reg_we``.
 
 .. image:: mud_top_routed.png
 
-The picture shows the routed top of that run: the four tiles, the head east
-of them, the link front ends in the west strip and the LLR stage at the east
+The picture shows the routed top of the later run against the final tile
+views (section below): the four tiles, the head east of them, the link front ends in the west strip and the LLR stage at the east
 edge.
+
+The tile with padded port registers
+-----------------------------------
+
+``flow/backend/port_clock_pad.tcl`` runs in the tile's clock-tree stage
+after the insertion delay is set: every register on a functional port path
+(the scan ports left out) that arrives more than 20 ps before the mean at
+SS with placement wires gets a BUFx4 at its clock pin, one round at a time.
+With placement wires the two early registers read -43.9 and -29.6 ps and
+-57.2 and -51.5 ps on the extracted layout, so extraction scaled the
+offsets by about 1.3. The tile was taken again from its placement through
+``make tile-views`` on eight threads on the tree of commit 3eb7b19, in a
+folder of its own, and then took the place of the earlier tile's folder.
+
+.. list-table:: Padded tile back end
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - 44 pads in three rounds; port registers within 17.7 ps of the mean
+       314.4 ps (placement wires, before repair)
+   * - global route
+     - 0 overflow; setup +0.3 ps, hold +10.0 ps (global-route wires)
+   * - detailed route
+     - 10,522, 2,285, 1,725, 83, 10, 9, 9, 0 violations after iterations 0
+       to 7, 2 h 16 min on eight threads
+   * - views
+     - LEF the same as the earlier tile's, line for line but its comments
+
+``signoff run signoff/mud_tile.toml --out build/signoff/mud_tile --record``
+on that layout (tree of commit 3eb7b19, the pending row ``mud_tile:clocks``
+then removed and the run made again) ends in **SIGNOFF PASS**, 27 checks
+passed. Excerpts::
+
+  PASS  slack        setup/func/SS 0.011026 ns, ring_in_data[18] to u_ring.ring_out_data[29]$_DFF_P_/D
+                     hold/func/FF 0.001217 ns, u_rx.gram_data[4]$_DFFE_PP_/QN to u_mf.u_macro/wd_in[100]
+  PASS  clocks       port_skew/func/SS/clk 0.018856 ns (at most 0.04545), u_rx.gram_data[13]$_DFFE_PP_/CLK; 0 of 617 over
+                     slew/func/TT 17.85 ps (at most 60); port_skew at TT 12.1 ps, at FF 9.7 ps
+  PASS  ir           drop/VDD 0.37857 % (at most 0.5), drop/VSS 0.439 %
+  PASS  routing, drc, lvs, power (32.70 mW), gatesim, rtl, bench, coverage, mutants, constrained, sdc
+
+The picture ``mud_tile_routed.png`` above is of this run.
+
+The top against the final tile views
+------------------------------------
+
+The register port's change after the freeze (README, "RTL freeze") and the
+fixed ECO script called for a new top. ``make top-views`` ran from
+synthesis on the tree of commits 3eb7b19 and 4ed0ec0 (the clock ECO hook's
+split of long clock pins and the ECO's 10 ps setup margin were committed
+before the ECO stage started), on four threads, against the head's views
+and the earlier tile's final views; the padded tile's views, whose LEF is
+the same, then replaced them, and the top's finish, GDS and views were made
+again with the padded tile's GDS and Liberty.
+
+.. list-table:: Top back end
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - trunk sinks 561.0 to 585.1 ps at SS after 140 pads; setup -18.2 ps
+       after repair (llr_ready into u_llr through hold buffers)
+   * - global route
+     - setup 0.0 ps, hold +10.1 ps; with global-route wires the partition
+       path registers lie -13.2 to +28.9 ps from the partitions' mean, and
+       one clock pin (u_cmd_delay1/out_data[0]) read 115.3 ps of slew at SS
+   * - detailed route
+     - 9,027, 1,138, 568, 2, 0 violations, 45 min
+   * - timing ECO, before
+     - setup -27.7 ps, hold -39.5 ps, 242 slew misses (extracted, flow
+       constraints, SS and FF)
+   * - timing ECO
+     - 34 trunk pads (sinks 557.4 to 579.3 ps), 1 clock pin split, 1,035
+       cells added; the new route 9,386, 1,167, 673, 2, 0 violations, 44 min
+   * - timing ECO, after
+     - setup +13.9 ps, hold +3.0 ps, 63 slew misses at SS
+
+A second ECO pass with a 20% slew margin, on a copy of the routed top,
+left 6 slew misses but missed hold by 8.5 ps and setup by 0.1 ps in its own
+summary; it was not taken, and the committed flow runs one pass.
+
+``signoff run signoff/mud_top.toml --out build/signoff/mud_top --record``
+on that layout (tree of commit 62fadb8) ends in SIGNOFF FAIL. Every check
+that failed but two had only a pending row left with nothing under it
+(crossings, macros, routing, DRC, LVS and slack), since removed. Excerpts::
+
+  PASS  slack        setup/func/SS 0.026307 ns, u_tile0/lnk_ready to u_link0/g_stage[2].u_stage/out_data[63]$_DFFE_PP_/D
+                     hold/func/FF 0.004041 ns; setup at TT +138.7 ps, at FF +206.9 ps
+  PASS  clocks       port_skew/func/SS/clk 0.027648 ns (at most 0.04545), 0 of 1234 port registers over
+                     slew/func/TT 50.812 ps (at most 60); port_skew at TT 20.2 ps, at FF 19.6 ps
+  PASS  ir           drop/VDD 1.8379 % (at most 2.5), drop/VSS 1.6701 %, at the bump feed points
+  PASS  crossings    0 unlisted; qualified/u_regs.request_we 59 crossings
+  PASS  routing, drc, lvs, macros, power (155.74 mW), size (23,120 cells against 27,000), gatesim, rtl,
+        equiv, structure, bench, coverage, mutants, placement, grid, corners, parasitics, sdc,
+        constrained, exceptions, rebuilt, goals
+  OPEN  electrical   slew/func/SS 70 pins over; worst u_link2/g_stage[2].u_stage/_1018_/Y 0.4428 ns (at most 0.32)
+  OPEN  levels       mud_head: its report says PASS, but changed since: rtl/top/mud_reg_port.sv
+
+The slew misses sit on the link front ends' last skid stage, whose nets run
+from the west strip to the tiles' link inputs. The head's run read the
+top's RTL (its bench runs through the top), so the register port's change
+made it stale; the head's whole run was made again (README).
+
+The picture ``mud_top_routed.png`` above is of this run.
 
 Own checks on the final results
 -------------------------------
+
+The figures below are from the runs before the padded tile and the new top;
+the figures on the final results are in the README's targets table and in
+``signoff/pending``.
 
 ``make check-utilization check-slvt-final check-ir-share check-scan-shift
 check-clock-tree check-flat-timing check-xstate check-loop`` ran on the

@@ -11,18 +11,21 @@ specification, the interface and the design review are in `doc/`.
 
 ![mud_top routed](runs/mud_top_routed.png)
 
-The picture shows the routed top of the sign-off run of commit bc38520: the
+The picture shows the routed top of the sign-off run of commit 62fadb8: the
 west strip with the link front end, the four tiles, the head east of the
 array, and the LLR stage along the east edge.
 
 ## Targets and measured results
 
 The design is **not signed off**. Every level has a routed database and GDS
-and a whole `signoff` run. The head's run gives SIGNOFF PASS
-(`runs/signoff_mud_head.rst`). The tile's run passes every check but
-`clocks` (two port registers 52.0 and 46.4 ps early at SS). The top's run
-fails on setup, slew, routing markers and DRC that its timing ECO caused,
-on one crossing item, and on the tile's run (`runs/signoff_tile_top.rst`).
+and a whole `signoff` run. The head's and the tile's runs give SIGNOFF PASS
+(`runs/signoff_mud_head.rst`, `runs/signoff_tile_top.rst`). The top's run
+(commit 62fadb8) fails only on `electrical` (70 pins over the 320 ps slew
+limit at SS, on the link front ends' last stage), on `levels` (the head's
+run was then older than the register port's change; the head's whole run
+was made again and passes, and `signoff run --only levels` on the top then
+passes) and on pending rows that had nothing left under them, since
+removed. The top's whole run was not made again after that.
 Every miss stands in `signoff/pending`. Figures marked as estimates rest on
 global routing or on the SRAMs' typical-only views with a 10% derate.
 
@@ -31,21 +34,22 @@ global routing or on the SRAMs' typical-only views with a 10% derate.
 | throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | bench `workload`, head sign-off run of ba4f4f2 |
 | latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 260 cycles | bench `latency`, same run |
 | per-user ring loop | 16 cycles | 12 cycles | bench `loop`, `make check-loop` |
-| setup at SS, 909 ps | 0 ps | head +8.7 ps; tile +14.0 ps; top -96.7 ps (136 endpoints) | head sign-off run of ba4f4f2, tile sign-off run of 82cbd7d (`runs/signoff_mud_head.rst`, `runs/signoff_tile_top.rst`) |
-| hold at every corner | 0 ps | head +6.7 ps; tile +3.0 ps; top +3.4 ps | same, and the top's sign-off run of bc38520 (`runs/signoff_tile_top.rst`) |
-| clock slew at TT | 60 ps | head 25.9 ps; tile 18.6 ps; top 50.3 ps | same |
-| port registers against the mean arrival | 30 ps across the hierarchy | command's bar of 45.45 ps: head 31.2 ps, tile 52.0 ps (two registers, over), top 16.2 ps at SS; own flat check: top's inter-partition registers 58.3 ps from the flat mean at SS, over 30 | sign-off runs, `make check-clock-tree` |
-| tile utilization | 46% | 46% placed, 50.9% routed | tile placement and sign-off run of 82cbd7d |
+| setup at SS, 909 ps | 0 ps | head +8.7 ps; tile +11.0 ps; top +26.3 ps | head sign-off run of ba4f4f2, tile sign-off run of 3eb7b19, top sign-off run of 62fadb8 (`runs/signoff_mud_head.rst`, `runs/signoff_tile_top.rst`) |
+| hold at every corner | 0 ps | head +6.7 ps; tile +1.2 ps; top +4.0 ps | same |
+| clock slew at TT | 60 ps | head 25.9 ps; tile 17.9 ps; top 50.8 ps | same |
+| port registers against the mean arrival | 30 ps across the hierarchy | command's bar of 45.45 ps: head 31.2 ps, tile 18.9 ps, top 27.6 ps at SS; own flat check: top's inter-partition registers 32.0 ps from the flat mean at SS (over 30), 24.3 ps at TT | sign-off runs, `make check-clock-tree` on them |
+| tile utilization | 46% | 46% placed, 50.9% routed | tile placement and sign-off run of 3eb7b19 |
 | head utilization | 52% | 52.4% placed, 60.1% routed | `runs/backend_second_pass.rst` |
 | top outline | about 2:1 | 629.10 x 314.55 um (2.000) | `make check-outline`, top placement of 51dc6f5 |
 | channels between partitions | at most 12 um | 11.88 um | same |
 | SLVT share | at most 28% | tile 0.1%, head 2.7%, top 0.5%, design 0.6% on the final netlists | `make check-slvt-final` on the sign-off runs |
 | tile size | about 22,000 cells | 21,357 placed | `runs/sizing.rst` |
 | head size | about 18,000 cells | 20,883 synthesized (+16%) | head sign-off run |
-| top size | about 9,000 cells | 23,378 synthesized, buffers and ties aside (sign-off's size check, 27,000 allowed) | top sign-off run of bc38520, `signoff/pending` |
-| static IR drop | 0.5% per partition, 2.5% top, 3% together | head 0.26% VDD, 0.27% VSS; tile 0.38%, 0.44%; top 1.83%, 1.66% at the bump feed points; together 2.21% VDD, 2.10% VSS | sign-off runs, `make check-ir-share` |
-| routing | no violation | head 0; tile 0; top 0 from the router, but 27,889 markers in sign-off's check where the timing ECO's database lost the router's patches | sign-off runs (`runs/signoff_tile_top.rst`) |
-| DRC, LVS | no class beyond a stock block's | head and tile pass; top fails on the missing patches and one M2 wire missing from its GDS | sign-off runs |
+| top size | about 9,000 cells | 23,120, buffers and ties aside (sign-off's size check, 27,000 allowed) | top sign-off run of 62fadb8, `signoff/pending` |
+| static IR drop | 0.5% per partition, 2.5% top, 3% together | head 0.26% VDD, 0.27% VSS; tile 0.38%, 0.44%; top 1.84%, 1.67% at the bump feed points; together IRSUM | sign-off runs, `make check-ir-share` |
+| routing | no violation | 0 at every level | sign-off runs |
+| DRC, LVS | no class beyond a stock block's | pass at every level | sign-off runs |
+| slew | 320 ps | head and tile pass; top 70 pins over at SS, worst 442.8 ps | top sign-off run of 62fadb8 |
 | coverage | 90% of lines and branches | 100% at every level, no exclusion | `make ci` |
 | mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 19 | `make ci`, `runs/mutants.rst` |
 
@@ -77,26 +81,22 @@ Closed: the specification and reference model, the full RTL at L = 2, the
 self-checking testbench, coverage and mutants at every level, the
 constraints of both modes, the flows of every level with scan stitched into
 24 chains, scan-path hold repair, the head from RTL to GDS and views with a
-passing sign-off run, the tile and the top routed to GDS with whole sign-off
-runs, and the own checks with their failing inputs, run on the final results.
+passing sign-off run, the tile likewise, the top routed to GDS with a whole
+sign-off run that misses only slew, and the own
+checks with their failing inputs, run on the final results.
 
 Open:
 
-- The tile's two early port registers (`command_final_q`,
-  `u_rx.gram_data[11]`) need their clock pins padded before the tile's
-  route; an ECO on the routed tile was tried and failed, since the router
-  routes every net again in a new session (`runs/signoff_tile_top.rst`).
-- The top's timing ECO lost the router's patches and buffered the scan_in
-  port nets with hold cells; both faults are mended in its script, but the
-  top has not been routed again with it. The top was also routed against an
-  interim tile abstract, so `make signoff` from a clean checkout, which
-  routes it against the final views, has not been run end to end.
-- The top's setup misses from the tiles' `lnk_ready` into the link front
-  ends (-52.5 ps) and one sequencer path (-78.3 ps), and the crossing item
-  `qualified/reg_we`, are not diagnosed.
-- The own flat checks of the hierarchy miss: flat setup at SS, the 30 ps
-  window at the inter-partition registers (58.3 ps at SS) and clock slew at
-  8 pins of the top's tree at TT (`signoff/pending`).
+- The top's slew misses at SS on the link front ends' last skid stage
+  (70 pins). A second timing ECO pass with a slew margin cut them to 6 in
+  its own summary but missed hold, and was not taken.
+- `make signoff` from a clean checkout has not been run end to end; the
+  recorded results come from the same make rules run stage by stage, with
+  the tile built in a folder of its own and the top's finish and views made
+  again with the padded tile's GDS and views (`runs/signoff_tile_top.rst`).
+- The own flat checks of the hierarchy miss where `signoff/pending` says
+  (the 30 ps window at SS, clock slew at a few pins of the top's tree at TT,
+  and flat timing where it misses).
 - The top is far above its 9,000-cell estimate, and the locked planned cell
   counts are twice the requirements' estimates (`signoff/pending`).
 - Surviving mutants that a test through the ports cannot reach are listed in
