@@ -275,9 +275,28 @@ The picture ``mud_top_routed.png`` above is of this run.
 Own checks on the final results
 -------------------------------
 
-The figures below are from the runs before the padded tile and the new top;
-the figures on the final results are in the README's targets table and in
-``signoff/pending``.
+``make check-signoff`` ran again on the sign-off folders of the final runs
+(tile of 3eb7b19, head and top of 62fadb8). Excerpts:
+
+.. code-block:: text
+
+   slvt design: 0.7% (1071 of 164506 cells, tile counted 4 times) against 28%   pass
+   ir_share VDD: worst partition 0.379% + top 1.838% = 2.216% against 3%   pass
+   ir_share VSS: worst partition 0.439% + top 1.670% = 2.109% against 3%   pass
+   scan_shift mud_top: 23388 flip-flops on 24 of 24 chains, 23388 scan flip-flops in the netlist   pass
+   clock_tree mud_top func slow inter-partition registers: 3967, worst 32.0 ps from the flat mean 572.7 ps, against 30 ps   FAIL
+   clock_tree mud_top func typical inter-partition registers: 3967, worst 24.3 ps from the flat mean 422.6 ps, against 30 ps   pass
+   clock_tree mud_top func typical clk slew: worst 164.2 ps at wire1599/A, 14 of 52862 tree pins over 60 ps   FAIL
+   flat_timing func slow setup: WNS -4.3 ps, TNS -4.3 ps   FAIL
+   flat_timing func fast hold: WNS 1.2 ps, TNS 0.0 ps   pass
+   loop single RE: longest spacing 12 cycles against 16 (seen 12 x15)   pass
+
+The worst flat setup path is scan_in[10] into u_tile2/command_slot_q[0] SI.
+The flat tree pins over 60 ps sit on a chain of repair buffers that starts
+at the clk port (wire1601 takes clk), not diagnosed.
+
+The figures below are from the earlier runs, before the padded tile and the
+new top.
 
 ``make check-utilization check-slvt-final check-ir-share check-scan-shift
 check-clock-tree check-flat-timing check-xstate check-loop`` ran on the
@@ -298,5 +317,8 @@ sign-off folders of the three runs above (the head's of ba4f4f2):
    flat_timing func fast hold: WNS 3.0 ps, TNS 0.0 ps   pass
    loop single RE: longest spacing 12 cycles against 16   pass
 
-Every flat session reported 1,802 drivers without parasitics; that was not
-diagnosed, so the flat figures are estimates on those nets.
+Every flat session reported 1,802 drivers without parasitics.
+``report_parasitic_annotation -report_unannotated`` in the same session
+listed them: 1,261 CTS dummy loads, 518 unused SRAM read bits, 18 ignored
+register-port inputs and 5 buffers whose outputs have no load, so none
+drives a wire. The final results' sessions report 1,811, not listed.

@@ -42,11 +42,11 @@ global routing or on the SRAMs' typical-only views with a 10% derate.
 | head utilization | 52% | 52.4% placed, 60.1% routed | `runs/backend_second_pass.rst` |
 | top outline | about 2:1 | 629.10 x 314.55 um (2.000) | `make check-outline`, top placement of 51dc6f5 |
 | channels between partitions | at most 12 um | 11.88 um | same |
-| SLVT share | at most 28% | tile 0.1%, head 2.7%, top 0.5%, design 0.6% on the final netlists | `make check-slvt-final` on the sign-off runs |
+| SLVT share | at most 28% | tile 0.1%, head 2.7%, top 0.7%, design 0.7% on the final netlists | `make check-slvt-final` on the sign-off runs |
 | tile size | about 22,000 cells | 21,357 placed | `runs/sizing.rst` |
 | head size | about 18,000 cells | 20,883 synthesized (+16%) | head sign-off run |
 | top size | about 9,000 cells | 23,120, buffers and ties aside (sign-off's size check, 27,000 allowed) | top sign-off run of 62fadb8, `signoff/pending` |
-| static IR drop | 0.5% per partition, 2.5% top, 3% together | head 0.26% VDD, 0.27% VSS; tile 0.38%, 0.44%; top 1.84%, 1.67% at the bump feed points; together IRSUM | sign-off runs, `make check-ir-share` |
+| static IR drop | 0.5% per partition, 2.5% top, 3% together | head 0.26% VDD, 0.27% VSS; tile 0.38%, 0.44%; top 1.84%, 1.67% at the bump feed points; together 2.22% VDD, 2.11% VSS | sign-off runs, `make check-ir-share` |
 | routing | no violation | 0 at every level | sign-off runs |
 | DRC, LVS | no class beyond a stock block's | pass at every level | sign-off runs |
 | slew | 320 ps | head and tile pass; top 70 pins over at SS, worst 442.8 ps | top sign-off run of 62fadb8 |
@@ -94,9 +94,12 @@ Open:
   recorded results come from the same make rules run stage by stage, with
   the tile built in a folder of its own and the top's finish and views made
   again with the padded tile's GDS and views (`runs/signoff_tile_top.rst`).
-- The own flat checks of the hierarchy miss where `signoff/pending` says
-  (the 30 ps window at SS, clock slew at a few pins of the top's tree at TT,
-  and flat timing where it misses).
+- The own flat checks of the hierarchy miss: the 30 ps window at the
+  inter-partition registers at SS (32.0 ps; TT and FF pass), clock slew at
+  14 pins of a chain of repair buffers on the top's clk port net at TT, and
+  flat setup at SS by 4.3 ps on one scan input path (`signoff/pending`).
+  Scan shift, IR sharing, utilization, SLVT, reset unknowns and the loop
+  pass.
 - The top is far above its 9,000-cell estimate, and the locked planned cell
   counts are twice the requirements' estimates (`signoff/pending`).
 - Surviving mutants that a test through the ports cannot reach are listed in
