@@ -2,6 +2,7 @@ BACKEND_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BACKEND_WORK = $(BACKEND_ROOT)/build/backend
 BACKEND_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 BACKEND_SCRIPTS = $(BACKEND_ROOT)/flow/backend
+include $(BACKEND_ROOT)/flow/stamp.mk
 
 # Thread counts are pinned, since a detailed route repeats exactly only at a
 # fixed count. The tile's detailed route is the longest stage of the block
@@ -18,6 +19,10 @@ $(1)_BE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(BACK
   WORK_HOME=$$($(1)_BE_WORK) FLOW_VARIANT=base DONT_USE_CELLS="$(BACKEND_DONT_USE)"
 $(1)_BE_SETTINGS = $(BACKEND_SCRIPTS)/partition.mk $(BACKEND_SCRIPTS)/$(2).mk
 $(1)_BE_SDC = $(addprefix $(BACKEND_ROOT)/constraints/$(2)_,flow.sdc func.sdc shift.sdc)
+$(1)_BE_CTS_SOURCES = $$($(1)_BE_SETTINGS) $$($(1)_BE_SDC) \
+  $(addprefix $(BACKEND_SCRIPTS)/,split_sinks.tcl pre_cts.tcl post_cts.tcl port_clock_pad.tcl report_paths.tcl clock_slew.tcl)
+$(1)_BE_GRT_SOURCES = $(addprefix $(BACKEND_SCRIPTS)/,pre_global_route.tcl post_global_route.tcl)
+$(1)_BE_VIEWS_SOURCES = $$($(1)_BE_SDC) $(addprefix $(BACKEND_SCRIPTS)/,corner_libs.tcl views.tcl)
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-report $(1)-routed-png $(1)-backend-clean
 $(1)-cts: $$($(1)_BE_RESULTS)/4_cts.odb
@@ -42,12 +47,10 @@ $$($(1)_BE_RESULTS)/3_place.odb: $$($(1)_BE_PLACED)
 	rm -f $$($(1)_BE_RESULTS)/3_6_*
 	touch $$@
 
-$$($(1)_BE_RESULTS)/4_cts.odb: $$($(1)_BE_RESULTS)/3_place.odb $$($(1)_BE_SETTINGS) $$($(1)_BE_SDC) \
-  $(addprefix $(BACKEND_SCRIPTS)/,split_sinks.tcl pre_cts.tcl post_cts.tcl port_clock_pad.tcl report_paths.tcl clock_slew.tcl)
+$$($(1)_BE_RESULTS)/4_cts.odb: $$($(1)_BE_RESULTS)/3_place.odb $(STAMP_DIR)/$(1)_cts.sha
 	$$($(1)_BE) do-cts
 
-$$($(1)_BE_RESULTS)/5_1_grt.odb: $$($(1)_BE_RESULTS)/4_cts.odb \
-  $(addprefix $(BACKEND_SCRIPTS)/,pre_global_route.tcl post_global_route.tcl)
+$$($(1)_BE_RESULTS)/5_1_grt.odb: $$($(1)_BE_RESULTS)/4_cts.odb $(STAMP_DIR)/$(1)_grt.sha
 	$$($(1)_BE) do-5_1_grt
 
 $$($(1)_BE_RESULTS)/5_route.odb: $$($(1)_BE_RESULTS)/5_1_grt.odb
@@ -59,8 +62,7 @@ $$($(1)_BE_RESULTS)/6_final.gds: $$($(1)_BE_RESULTS)/5_route.odb
 # Each corner's Liberty is written in a session of its own, or the fast view
 # takes the slow clock-to-output. ASAP7 has one extraction rule set, so the
 # one SPEF of the final report serves every corner.
-$$($(1)_BE_WORK)/views/$(2).lef: $$($(1)_BE_RESULTS)/6_final.gds $$($(1)_BE_SDC) \
-  $(addprefix $(BACKEND_SCRIPTS)/,corner_libs.tcl views.tcl)
+$$($(1)_BE_WORK)/views/$(2).lef: $$($(1)_BE_RESULTS)/6_final.gds $(STAMP_DIR)/$(1)_views.sha
 	rm -rf $$($(1)_BE_WORK)/views
 	for corner in slow typ fast; do \
 	  $$($(1)_BE) run RUN_SCRIPT=$(BACKEND_SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
@@ -97,6 +99,12 @@ REPORT_STAGE ?= 6_final
 
 $(eval $(call backend_rules,tile,mud_tile))
 $(eval $(call backend_rules,head,mud_head))
+$(eval $(call content_stamp,tile_cts,$(tile_BE_CTS_SOURCES)))
+$(eval $(call content_stamp,tile_grt,$(tile_BE_GRT_SOURCES)))
+$(eval $(call content_stamp,tile_views,$(tile_BE_VIEWS_SOURCES)))
+$(eval $(call content_stamp,head_cts,$(head_BE_CTS_SOURCES)))
+$(eval $(call content_stamp,head_grt,$(head_BE_GRT_SOURCES)))
+$(eval $(call content_stamp,head_views,$(head_BE_VIEWS_SOURCES)))
 
 .PHONY: backend
 backend: tile-views head-views

@@ -1,4 +1,5 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(TOP_ROOT)/flow/stamp.mk
 TOP_WORK ?= $(TOP_ROOT)/build/mud_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/mud_top/base
 TOP_STAGE ?= 3_6_place_repair_timing
@@ -81,39 +82,58 @@ TOP_BE_FLOORPLAN = $(addprefix $(TOP_ROOT)/flow/mud_top/,config.mk outline.tcl f
 TOP_BE_CTS = $(addprefix $(TOP_ROOT)/flow/mud_top/,backend.mk pre_cts.tcl post_cts.tcl clock_points.tcl report_paths.tcl) \
   $(TOP_ROOT)/constraints/mud_top_flow.sdc
 TOP_BE_GRT = $(addprefix $(TOP_ROOT)/flow/mud_top/,pre_global_route.tcl post_global_route.tcl)
+TOP_BE_VIEWS_SOURCES = $(addprefix $(TOP_ROOT)/flow/mud_top/,views.tcl corner.tcl) $(TOP_ROOT)/constraints/mud_top_func.sdc
+$(eval $(call content_stamp,top_synth,$(sort $(TOP_BE_RTL)) $(TOP_ROOT)/constraints/mud_top_func.sdc $(TOP_ROOT)/flow/mud_top/config.mk))
+$(eval $(call content_stamp,top_floorplan,$(TOP_BE_FLOORPLAN)))
+$(eval $(call content_stamp,top_cts,$(TOP_BE_CTS)))
+$(eval $(call content_stamp,top_grt,$(TOP_BE_GRT)))
+$(eval $(call content_stamp,top_electrical_eco,$(TOP_ROOT)/flow/mud_top/electrical_eco.tcl))
+$(eval $(call content_stamp,top_views,$(TOP_BE_VIEWS_SOURCES)))
 
-.PHONY: top-be-place top-cts top-grt top-route top-final top-views top-report top-routed-png top-be-clean
+.PHONY: top-be-place top-cts top-grt top-timing-eco top-route top-final top-views top-report top-routed-png top-be-clean
 top-be-place: $(TOP_BE_RESULTS)/3_place.odb
 top-cts: $(TOP_BE_RESULTS)/4_cts.odb
 top-grt: $(TOP_BE_RESULTS)/5_1_grt.odb
+top-timing-eco: $(TOP_BE_RESULTS)/5_2_timing_eco.odb
 top-route: $(TOP_BE_RESULTS)/5_route.odb
 top-final: $(TOP_BE_RESULTS)/6_final.gds
 top-views: $(TOP_BE_VIEWS)/mud_top.lef
 
-$(TOP_BE_RESULTS)/1_2_yosys.v: $(TOP_BE_RTL) $(TOP_ROOT)/constraints/mud_top_func.sdc $(TOP_ROOT)/flow/mud_top/config.mk
+$(TOP_BE_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/top_synth.sha
 	$(TOP_BE) DONT_USE_CELLS="$(PARTITION_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 
 # the partitions' LEF enters the database here
 $(TOP_BE_RESULTS)/1_synth.odb: $(TOP_BE_RESULTS)/1_2_yosys.v $(PARTITION_VIEWS)
 	$(TOP_BE) DONT_USE_CELLS="$(PARTITION_SYNTH_DONT_USE)" do-1_synth
 
-$(TOP_BE_RESULTS)/3_place.odb: $(TOP_BE_RESULTS)/1_synth.odb $(TOP_BE_FLOORPLAN)
+$(TOP_BE_RESULTS)/3_place.odb: $(TOP_BE_RESULTS)/1_synth.odb $(STAMP_DIR)/top_floorplan.sha
 	$(TOP_BE_PLACE) do-floorplan do-place
 
-$(TOP_BE_RESULTS)/4_cts.odb: $(TOP_BE_RESULTS)/3_place.odb $(TOP_BE_CTS)
+$(TOP_BE_RESULTS)/4_cts.odb: $(TOP_BE_RESULTS)/3_place.odb $(STAMP_DIR)/top_cts.sha
 	$(TOP_BE_PLACE) do-cts
 
-$(TOP_BE_RESULTS)/5_1_grt.odb: $(TOP_BE_RESULTS)/4_cts.odb $(TOP_BE_GRT)
+$(TOP_BE_RESULTS)/5_1_grt.odb: $(TOP_BE_RESULTS)/4_cts.odb $(STAMP_DIR)/top_grt.sha
 	$(TOP_BE_PLACE) do-5_1_grt
 
 # On the routed database, the timing ECO evens out the clock trunk again and
 # repairs slew, setup and hold from extracted wires, then routes the design
 # again from its guides. Its scripts are no prerequisites, so that a change to
-# them never restarts a route.
-$(TOP_BE_RESULTS)/5_route.odb: $(TOP_BE_RESULTS)/5_1_grt.odb
+# them never restarts a route. Its database is kept as 5_2_timing_eco.odb.
+$(TOP_BE_RESULTS)/5_2_timing_eco.odb: $(TOP_BE_RESULTS)/5_1_grt.odb
 	$(TOP_BE_PLACE) do-5_2_route
 	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco \
 	  MUD_TIMING_ECO_HOOK=$(TOP_ROOT)/flow/mud_top/clock_eco.tcl
+	cp $(TOP_BE_RESULTS)/5_2_route.odb $@
+
+# The electrical ECO then mends slew and removes repeaters that drive
+# nothing, routing only the nets that it changed; its script is a
+# prerequisite, since it restarts no route but its own. Nets over 256 ps of
+# slew at the slowest corner (80% of the 320 ps limit, which leaves room for
+# the new wires) are mended, and a driver is upsized only while its path
+# keeps 30 ps of hold slack.
+$(TOP_BE_RESULTS)/5_route.odb: $(TOP_BE_RESULTS)/5_2_timing_eco.odb $(STAMP_DIR)/top_electrical_eco.sha
+	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/mud_top/electrical_eco.tcl RUN_LOG_NAME_STEM=5_2_electrical_eco \
+	  MUD_ECO_INPUT=5_2_timing_eco.odb MUD_ECO_SLEW_TARGET=256 MUD_ECO_HOLD_GUARD=30
 	$(TOP_BE_PLACE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/5_route.odb $(TILE_FINAL_GDS) $(HEAD_FINAL_GDS)
@@ -122,8 +142,7 @@ $(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/5_route.odb $(TILE_FINAL_GDS) $
 # one session a corner, or every view gets the slow clock-to-output
 # The LEF is written last, in the slow session, so that it stands only for a
 # complete set.
-$(TOP_BE_VIEWS)/mud_top.lef: $(TOP_BE_RESULTS)/6_final.gds $(addprefix $(TOP_ROOT)/flow/mud_top/,views.tcl corner.tcl) \
-  $(TOP_ROOT)/constraints/mud_top_func.sdc
+$(TOP_BE_VIEWS)/mud_top.lef: $(TOP_BE_RESULTS)/6_final.gds $(STAMP_DIR)/top_views.sha
 	rm -rf $(TOP_BE_VIEWS)
 	for corner in typ fast slow; do \
 	  $(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/mud_top/views.tcl RUN_LOG_NAME_STEM=views_$$corner \

@@ -1,0 +1,389 @@
+# Electrical ECO on the routed top, after the timing ECO
+#
+# The whole sign-off run of the routed top (run of 62fadb8) failed only its
+# slew limit: 70 pins over 320 ps at SS, nearly all on INVx1 gates of the
+# link front ends' last skid stage that drive 40 to 100 um of wire to a
+# tile's link input, the rest on scan flops' QN nets with a long hop to the
+# next SI pin. The timing ECO's repair_design mends such nets, but it then
+# routes every net again, and the new wires left 63 over the limit. The same
+# run's tree held 14 buffers behind the clk port that drive nothing: placement
+# repair had buffered the clk net as a long wire, and the tree later moved
+# every sink away. They load the clk port (111.7 ps of slew there at SS)
+# and broke the 60 ps clock slew at TT in the flat check.
+#
+# This stage edits only what it names:
+#   1. buffers and inverters whose output drives nothing are removed, again
+#      until none is left;
+#   2. every net whose slew exceeds MUD_ECO_SLEW_TARGET (ps, extracted wires,
+#      either corner) is mended: an INV or BUF driver of less than x4 is
+#      upsized one step at a time while its path keeps MUD_ECO_HOLD_GUARD ps
+#      of hold slack; otherwise a buffer is put on the way from the driver to
+#      each load more than 30 um from it, off the partitions, and drives it.
+# The detailed router of this version routes every net that has a guide
+# beside the wires that it already has, in a new session (a trial that kept
+# the unchanged wires, with or without their guides, reached 400,000
+# violations a third into its first iteration), so every signal net is
+# routed again from its guide, as in the timing ECO. The new wires are
+# extracted, and if they break the slew limit, setup or hold, a second
+# round in the same session mends slew above 90% of the limit and hold
+# below the flow's margin, and the router, which keeps its state within a
+# session, routes only what changed. Each edit is printed, and the summaries
+# give setup, hold, slew and capacitance from extracted wires.
+utl::set_metrics_stage "detailedroute_electrical_eco__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(MUD_ECO_INPUT) 5_1_grt.sdc
+
+set ::clock_tree_built 1
+source $::env(MUD_BACKEND_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set slew_target $::env(MUD_ECO_SLEW_TARGET)
+set hold_guard $::env(MUD_ECO_HOLD_GUARD)
+
+proc mud_eco_extract {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stem.spef
+  read_spef $::env(RESULTS_DIR)/$stem.spef
+}
+
+proc mud_eco_summary {label} {
+  utl::info FLW 891 [format "electrical ECO %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, slew violations %d, capacitance violations %d" \
+    $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# pins of every signal net and where their cells stand
+proc mud_eco_net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc mud_eco_is_repeater {master} {
+  return [regexp {^(BUF|INV|HB)[0-9]*x} [$master getName]]
+}
+
+proc mud_eco_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc mud_eco_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+mud_eco_extract 5_2_route_electrical_before
+mud_eco_summary "before"
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [mud_eco_net_signatures $block]
+
+global_route -start_incremental
+
+# 1. repeaters that drive nothing
+set removed 0
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![mud_eco_is_repeater [$inst getMaster]]} {
+      continue
+    }
+    set out [mud_eco_output $inst]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set net [$out getNet]
+    # the tree's dummy loads have no output net, and stay
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach inst $dead {
+    set out [[mud_eco_output $inst] getNet]
+    utl::info FLW 892 "electrical ECO: removed [$inst getName] ([[$inst getMaster] getName]), which drives nothing"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr removed
+  }
+}
+
+# 2. nets over the slew target, worst first. Times from get_property are in
+# the libraries' unit, ps.
+proc mud_eco_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# a point on the way from the driver to a load, off the partitions
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocks [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+      [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+  }
+}
+proc mud_eco_waypoint {dx dy lx ly blocks} {
+  foreach t {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1} {
+    set x [expr {$dx + $t * ($lx - $dx)}]
+    set y [expr {$dy + $t * ($ly - $dy)}]
+    set inside 0
+    foreach box $blocks {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return [list $x $y]
+    }
+  }
+  return [list $dx $dy]
+}
+
+proc mud_eco_mend_slew {slew_target hold_guard round} {
+  global block dbu blocks
+  set left {}
+  set upsized 0
+  set buffered 0
+  set counter 0
+  set slow_nets {}
+  foreach stanet [get_nets *] {
+    set net [sta::sta_to_db_net $stanet]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set slew [mud_eco_net_slew $stanet]
+    if {$slew > $slew_target} {
+      lappend slow_nets [list $slew [$net getName] $stanet]
+    }
+  }
+  set slow_nets [lsort -real -decreasing -index 0 $slow_nets]
+  utl::info FLW 893 [format "electrical ECO: %d nets over %.0f ps of slew" [llength $slow_nets] $slew_target]
+
+  foreach entry $slow_nets {
+    lassign $entry slew name stanet
+    set net [sta::sta_to_db_net $stanet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set mended 0
+    if {$driver eq "NULL"} {
+      # driven from an input port
+      set bterms [$net getBTerms]
+      if {[llength $bterms] != 1} {
+        lappend left $name
+        utl::warn FLW 894 [format "electrical ECO: %s (%.1f ps) has no single driver and is left" $name $slew]
+        continue
+      }
+      set box [[lindex $bterms 0] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set inst [$driver getInst]
+    }
+    if {$driver ne "NULL" && [regexp {^(INV|BUF)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind size f vt] && $size < 4} {
+      set drvpin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+      set original [[$inst getMaster] getName]
+      foreach step {2 3 4 5} {
+        if {$step <= $size} {
+          continue
+        }
+        set cell ${kind}x${step}_$vt
+        if {[get_lib_cells -quiet */$cell] eq ""} {
+          continue
+        }
+        replace_cell [get_cells [$inst getName]] $cell
+        if {[get_property $drvpin slack_min] < $hold_guard} {
+          break
+        }
+        if {[mud_eco_net_slew $stanet] <= $slew_target} {
+          set mended 1
+          break
+        }
+      }
+      if {$mended} {
+        incr upsized
+        utl::info FLW 895 [format "electrical ECO: %s %s -> %s, slew %.1f -> %.1f ps" [$inst getName] $original \
+          [[$inst getMaster] getName] $slew [mud_eco_net_slew $stanet]]
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] $original
+    }
+    # a buffer on the way to each load more than 30 um from the driver
+    if {$driver eq "NULL"} {
+      # the port's place is taken above
+    } elseif {[[$inst getMaster] isBlock]} {
+      set box [$driver getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [mud_eco_location $driver] dx dy
+    }
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [mud_eco_location $iterm] lx ly
+      }
+      if {abs($lx - $dx) + abs($ly - $dy) > 30 * $dbu} {
+        lappend far [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $lx $ly]
+      }
+    }
+    if {[llength $far] == 0} {
+      lappend left $name
+      utl::warn FLW 896 [format "electrical ECO: %s (%.1f ps) has no load beyond 30 um and is left" $name $slew]
+      continue
+    }
+    foreach load $far {
+      lassign $load pin lx ly
+      lassign [mud_eco_waypoint $dx $dy $lx $ly $blocks] x y
+      incr counter
+      insert_buffer -load_pins [list $pin] -buffer_cell BUFx8_ASAP7_75t_R \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_slew${round}_buf_$counter -net_name eco_slew${round}_net_$counter
+      incr buffered
+      utl::info FLW 897 [format "electrical ECO: %s (%.1f ps) buffered at %.1f %.1f um for %s" \
+        $name $slew [expr {$x / $dbu}] [expr {$y / $dbu}] [get_full_name $pin]]
+    }
+  }
+
+  return [list $upsized $buffered [llength $left]]
+}
+
+lassign [mud_eco_mend_slew $slew_target $hold_guard 1] upsized buffered left
+
+# only new and resized cells move
+proc mud_eco_legalize {masters} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+mud_eco_legalize $masters
+
+set after [mud_eco_net_signatures $block]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
+  }
+}
+utl::info FLW 898 "electrical ECO: $removed cells removed, $upsized upsized, $buffered buffers added, $changed nets changed, $left nets left"
+
+# every signal net loses its wires and is routed again from its guide
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+global_connect
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}] \
+  -verbose 1]
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 899 "unrouted nets after the electrical ECO"
+}
+
+# The database is written before the extraction, which drops the router's
+# patches (see the timing ECO).
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_electrical_1.odb
+mud_eco_extract 5_2_route_electrical_1
+mud_eco_summary "after its first route"
+
+# second round, only if the new wires call for it
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set slew_count [sta::max_slew_violation_count]
+set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+if {$slew_count > 0 || $setup_wns < 0 || $hold_wns < 0} {
+  utl::info FLW 888 [format "electrical ECO: second round for %d slew violations, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $slew_count $setup_wns $hold_wns]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  lassign [mud_eco_mend_slew 288 $hold_guard 2] upsized buffered left
+  if {$hold_wns < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
+  mud_eco_legalize $masters
+  global_route -end_incremental
+  global_connect
+  detailed_route {*}$route_args
+  if {![design_is_routed]} {
+    utl::error FLW 887 "unrouted nets after the electrical ECO's second round"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  mud_eco_extract 5_2_route_electrical_2
+  mud_eco_summary "after its second round"
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  utl::info FLW 886 "electrical ECO: no second round"
+}
