@@ -52,8 +52,11 @@ Rules
      - rule
    * - ``flat_timing``
      - Setup and hold WNS of ``mud_top`` timed flat is not negative in
-       ``func`` and ``shift`` at the slow and fast corners. The ten worst
-       paths of each are listed, and the full paths are written to
+       ``func`` and ``shift`` at the slow and fast corners, and no leaf pin
+       across the hierarchy is over its Liberty slew limit there (a
+       partition's view gives its pins none, so only the flat session sees
+       the slew at the cells behind them). The ten worst paths and slew
+       pins of each are listed, and the full reports are written to
        ``build/checks/flat_timing``.
    * - ``scan_shift``
      - Every chain (four in the tile and the head, 24 in the top) returns a
@@ -226,6 +229,11 @@ message of the planted fault. Until ``make signoff`` has run, it needs
      - fails on the stand-ins
      - no tile folder
      - missing netlist and SPEF, fails
+   * - ``flat_timing``, slew
+     - not run on a clean design: the first run was on the final results
+     - the final results after the top's electrical ECO
+     - 19 pins over 320 ps at SS, worst 684.5 ps at ``u_tile0/hold4607/A``,
+       fails; the top's own sign-off run reads 0 pins over
    * - ``check_floorplan.py`` in the tile flow
      - utilization, keep-outs, macro orientation, pin sides, layers,
        four scan chains of 915 flip-flops

@@ -19,3 +19,4 @@ mud_top,timing ECO on the routed database,bc38520,routed (6_final),-96.7,-4780,+
 mud_tile,fourth back end; port registers padded after the tree; eight threads,3eb7b19,routed (6_final),+11.0,0.0,+1.2,0 (global route),"10522, 2285, 1725, 83, 10, 9, 9, 0 after iterations 0 to 7",21436 synthesized cells; cell area 4095.9 um2,whole signoff run: SIGNOFF PASS (port registers within 18.9 ps of the mean at SS)
 mud_top,against the final tile views; register port change; one timing ECO pass,4ed0ec0,routed (6_final),+26.3,0.0,+4.0,0,"9027, 1138, 568, 2, 0 (route); 9386, 1167, 673, 2, 0 (ECO route)",23120 cells (size check),whole signoff run of 62fadb8: all checks but electrical (70 slew pins at SS) and levels (head run stale)
 mud_top,second timing ECO pass with a 20% slew margin (trial; not taken),4ed0ec0,routed (5_2_route),-0.1,-0.2,-8.5,0,"9191, 1188, 711, 16, 0",,own ECO summary only: 6 slew misses at SS; hold missed
+mud_top,electrical ECO after the timing ECO (dead clk repeaters removed; 236 drivers upsized; 305 slew buffers; 34 hold buffers),ec9b2e4,routed (6_final),+23.7,0.0,+10.7,0,"9442, 1134, 657, 6, 3, 0 (first round); 1136, 14, 11, 0 (second round)",23120 cells (size check); cell area 4685.0 um2,whole signoff run: SIGNOFF PASS (0 slew pins over at SS; worst 282.5 ps)

@@ -73,3 +73,51 @@ check. ``signoff run signoff/mud_head.toml --out build/signoff/mud_head
 --record`` was made again on the tree of commit 62fadb8 with the same
 layout: SIGNOFF PASS, 27 checks, the same recorded figures (setup
 +8.7 ps, hold +6.7 ps, 9.45 mW).
+
+The head from a clean checkout
+------------------------------
+
+A clean clone of commit 23d0104, with an empty ``build/``, ran ``make
+head-views`` (synthesis, placement and the back end, four threads) in 43
+minutes, and ``signoff run signoff/mud_head.toml --out
+build/signoff/mud_head`` in that clone ended in **SIGNOFF PASS**, 27 checks:
+
+.. list-table:: Head from a clean checkout against the recorded head
+   :header-rows: 1
+
+   * - figure
+     - clean checkout
+     - recorded run
+   * - synthesized netlist
+     - the same file (``1_2_yosys.v``, same checksum)
+     - 
+   * - hold buffers at placement
+     - 69 (setup -1.5 ps after placement repair)
+     - 72 (setup -2.1 ps)
+   * - detailed route
+     - 5,394, 587, 358, 6, 0 violations
+     - 0 at the end
+   * - setup at SS
+     - +9.0 ps
+     - +8.7 ps
+   * - hold (FF)
+     - +10.8 ps
+     - +6.7 ps
+   * - port skew at SS
+     - 21.4 ps
+     - 31.1 ps
+   * - clock slew at TT
+     - 24.1 ps
+     - 25.9 ps
+   * - IR drop VDD
+     - 0.268%
+     - 0.268%
+   * - power
+     - 9.48 mW
+     - 9.45 mW
+
+The placements differ from the same netlist. The recorded head's placement
+dates from before later commits to the partition flow, and the back end
+reuses a placement that exists; whether those commits or the placer made
+the difference was not found. The clean head was not taken for the top,
+which was routed against the recorded head's views.

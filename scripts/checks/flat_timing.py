@@ -16,6 +16,10 @@ report_checks -path_delay max -group_path_count {count} -endpoint_path_count 1 -
   -format full_clock_expanded -fields {{slew cap fanout}} -digits 1 > $stem.setup.rpt
 report_checks -path_delay min -group_path_count {count} -endpoint_path_count 1 -sort_by_slack \\
   -format full_clock_expanded -fields {{slew cap fanout}} -digits 1 > $stem.hold.rpt
+# slew at every leaf pin across the hierarchy: a partition's view gives its
+# pins no limit, so only flat timing sees the slew at the cells behind them
+report_check_types -max_slew -violators > $stem.slew.rpt
+puts "SLEWCOUNT [sta::max_slew_violation_count]"
 foreach kind {{max min}} {{
   puts "RESULT $kind [sta::worst_slack_cmd $kind] [sta::total_negative_slack_cmd $kind]"
   set path_ends [find_timing_paths -path_delay $kind -group_path_count {count} -endpoint_path_count 1 -sort_by_slack]
@@ -29,7 +33,7 @@ foreach kind {{max min}} {{
 
 
 def main():
-    parser = argparse.ArgumentParser(description='setup and hold of mud_top timed flat, with every partition inside')
+    parser = argparse.ArgumentParser(description='setup, hold and slew of mud_top timed flat, with every partition inside')
     parser.add_argument('--top', default=signoff_folder('mud_top'), help='sign-off output folder of mud_top')
     parser.add_argument('--tile', default=signoff_folder('mud_tile'), help='sign-off output folder of mud_tile')
     parser.add_argument('--head', default=signoff_folder('mud_head'), help='sign-off output folder of mud_head')
@@ -67,6 +71,33 @@ def main():
                 print(f'flat_timing {mode} {corner}: sta did not finish, see {relative(stem)}.log   FAIL')
                 failed = True
                 continue
+
+            slew_count = re.search(r'^SLEWCOUNT (\d+)$', output, flags=re.M)
+            if slew_count is None or not os.path.exists(stem + '.slew.rpt'):
+                print(f'flat_timing {mode} {corner} slew: no count or report, see {relative(stem)}.log   FAIL')
+                failed = True
+            else:
+                count = int(slew_count.group(1))
+                worst = re.findall(r'^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$',
+                                   open(stem + '.slew.rpt').read(), flags=re.M)
+                if count and not worst:
+                    print(f'flat_timing {mode} {corner} slew: {count} pins over, none read from '
+                          f'{relative(stem)}.slew.rpt   FAIL')
+                    failed = True
+                else:
+                    failed |= count > 0
+                    print(f'flat_timing {mode} {corner} slew: {count} pins over the limit   '
+                          f'{"pass" if count == 0 else "FAIL"}')
+                    seen = []
+                    for pin, limit, slew, slack in worst:
+                        if pin not in seen:
+                            seen.append(pin)
+                    for pin in seen[:WORST_PATHS]:
+                        entry = next(item for item in worst if item[0] == pin)
+                        # the report is in the session's time unit: ps from the
+                        # ASAP7 Liberty, ns where a limit reads below 10
+                        scale = 1e3 if float(entry[1]) < 10 else 1.0
+                        print(f'    {float(entry[2]) * scale:8.1f} ps  {pin} (at most {float(entry[1]) * scale:.0f})')
 
             unannotated = re.search(r'Found (\d+) unannotated drivers', output)
             print(f'flat_timing {mode} {corner}: {unannotated.group(1) if unannotated else "unknown"} '
