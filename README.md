@@ -88,7 +88,7 @@ Open:
 
 - `make signoff` from a clean checkout has not been run end to end: on this
   machine it takes about seven hours (the tile's detailed route alone 2 h
-  16 min on eight threads), more than a working session. The head was built
+  16 min on eight threads), and it has not yet been run in one go. The head was built
   by `make head-views` from a clean checkout of commit 23d0104 and passes
   its whole sign-off run there, but with a different placement from the
   recorded head's (69 against 72 hold buffers at placement) from the same
