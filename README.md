@@ -86,9 +86,10 @@ their failing inputs, run on the final results.
 
 Open:
 
-- `make signoff` from a clean checkout has not been run end to end: on this
-  machine it takes about seven hours (the tile's detailed route alone 2 h
-  16 min on eight threads), and it has not yet been run in one go. The head was built
+- `make signoff` from a clean checkout has not been run end to end. From
+  the recorded stage times it would take about seven hours on this machine
+  (the tile's detailed route alone took 2 h 16 min on eight threads, the
+  top's two ECO stages 48 and 90 minutes on four). The head was built
   by `make head-views` from a clean checkout of commit 23d0104 and passes
   its whole sign-off run there, but with a different placement from the
   recorded head's (69 against 72 hold buffers at placement) from the same
