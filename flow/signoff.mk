@@ -3,24 +3,40 @@ SIGNOFF_OUT = $(SIGNOFF_ROOT)/build/signoff
 VIEWS_OUT = $(SIGNOFF_ROOT)/build/views
 
 # every level to GDS, then the sign-off command at each level and the own checks
-# The partitions' runs come first, because the top's levels check reads their
+# The two partitions are built side by side (eight and four threads), and
+# their sign-off runs overlap the top's build, which needs only their views.
+# The top's run comes after them, because its levels check reads their
 # reports. A failing level does not stop the others, and the target fails at
-# the end if any run or check failed.
-.PHONY: signoff signoff-levels views
+# the end if any build, run or check failed.
+.PHONY: signoff signoff-levels signoff-level views
 signoff:
-	$(MAKE) tile-final head-final
-	$(MAKE) tile-views head-views
-	$(MAKE) top-final top-views
-	$(MAKE) signoff-levels
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(MAKE) tile-views & tile=$$!; \
+	$(MAKE) head-views || status=1; \
+	wait $$tile || status=1; \
+	test $$status = 0 || { echo "signoff: a partition did not build"; exit 1; }; \
+	$(MAKE) top-views & top=$$!; \
+	$(MAKE) signoff-level LEVEL=mud_tile || status=1; \
+	$(MAKE) signoff-level LEVEL=mud_head || status=1; \
+	wait $$top || { echo "signoff: the top did not build"; exit 1; }; \
+	$(MAKE) signoff-level LEVEL=mud_top || status=1; \
+	$(MAKE) check-signoff || status=1; \
+	exit $$status
 
+# the sign-off command at every level on results that exist, then the own checks
 signoff-levels:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	for level in mud_tile mud_head mud_top; do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  $(MAKE) signoff-level LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) check-signoff || status=1; \
 	exit $$status
+
+signoff-level:
+	@test -n "$(LEVEL)" || { echo "signoff-level needs LEVEL"; exit 1; }
+	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL)
 
 # hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF, SDC
 # ASAP7 has one set of RC rules, so one SPEF serves every corner.
