@@ -43,6 +43,8 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set slew_target $::env(MUD_ECO_SLEW_TARGET)
+# new buffers with the points chosen for them and their loads
+set ::mud_eco_new_buffers {}
 set hold_guard $::env(MUD_ECO_HOLD_GUARD)
 
 proc mud_eco_extract {stem} {
@@ -152,6 +154,8 @@ proc mud_eco_net_slew {net} {
 }
 
 # a point on the way from the driver to a load, off the partitions
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -160,23 +164,84 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
   }
 }
+# The point is searched on a grid over the box of driver and load, widened
+# by 20 um, outside every partition, and is the one that splits the
+# Manhattan way most evenly. A point on the straight line alone is not
+# enough: where the line runs along a partition's edge, every point of it
+# lies in the partition's margin (a head output to u_tile0's lower edge runs
+# along u_tile3's), and a buffer at the driver then drove 200 um of wire.
 proc mud_eco_waypoint {dx dy lx ly blocks} {
-  foreach t {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1} {
-    set x [expr {$dx + $t * ($lx - $dx)}]
-    set y [expr {$dy + $t * ($ly - $dy)}]
-    set inside 0
-    foreach box $blocks {
-      lassign $box x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        set inside 1
-        break
+  global dbu die_box
+  lassign $die_box ox0 oy0 ox1 oy1
+  set margin [expr {20 * $dbu}]
+  set x0 [expr {max($ox0 + $dbu, min($dx, $lx) - $margin)}]
+  set x1 [expr {min($ox1 - $dbu, max($dx, $lx) + $margin)}]
+  set y0 [expr {max($oy0 + $dbu, min($dy, $ly) - $margin)}]
+  set y1 [expr {min($oy1 - $dbu, max($dy, $ly) + $margin)}]
+  set step [expr {max(2 * $dbu, int(max($x1 - $x0, $y1 - $y0) / 150))}]
+  set best {}
+  set best_cost {}
+  for {set x $x0} {$x <= $x1} {incr x $step} {
+    for {set y $y0} {$y <= $y1} {incr y $step} {
+      set inside 0
+      foreach box $blocks {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        continue
+      }
+      set m1 [expr {abs($x - $dx) + abs($y - $dy)}]
+      set m2 [expr {abs($x - $lx) + abs($y - $ly)}]
+      set cost [expr {max($m1, $m2) + 0.25 * ($m1 + $m2)}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best [list $x $y]
       }
     }
-    if {!$inside} {
-      return [list $x $y]
+  }
+  if {$best eq ""} {
+    return [list $dx $dy]
+  }
+  return $best
+}
+
+# A partition's view gives its output a driver from a lumped table and hides
+# its own wire, so a net driven by a partition is mended at a lower target:
+# in the flat check of the run of ec9b2e4, the tiles' status outputs read
+# up to 373.6 ps at u_seq, where the top's session read them at 262 ps.
+set ::mud_eco_block_target $::env(MUD_ECO_BLOCK_SLEW_TARGET)
+proc mud_eco_target {net slew_target} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return [expr {min($slew_target, $::mud_eco_block_target)}]
     }
   }
-  return [list $dx $dy]
+  return $slew_target
+}
+
+# nets over a slew, every pin counted: sign-off's count leaves out the
+# partitions' pins, whose views give no limit
+proc mud_eco_slow_nets {limit} {
+  set count 0
+  set worst 0.0
+  foreach stanet [get_nets *] {
+    set net [sta::sta_to_db_net $stanet]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set slew [mud_eco_net_slew $stanet]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > [mud_eco_target $net $limit]} {
+      incr count
+    }
+  }
+  utl::info FLW 881 [format "electrical ECO: %d nets over %.0f ps of slew at any pin (%.0f ps behind a partition), worst %.1f ps" \
+    $count $limit [expr {min($limit, $::mud_eco_block_target)}] $worst]
+  return $count
 }
 
 proc mud_eco_mend_slew {slew_target hold_guard round} {
@@ -192,12 +257,13 @@ proc mud_eco_mend_slew {slew_target hold_guard round} {
       continue
     }
     set slew [mud_eco_net_slew $stanet]
-    if {$slew > $slew_target} {
+    if {$slew > [mud_eco_target $net $slew_target]} {
       lappend slow_nets [list $slew [$net getName] $stanet]
     }
   }
   set slow_nets [lsort -real -decreasing -index 0 $slow_nets]
-  utl::info FLW 893 [format "electrical ECO: %d nets over %.0f ps of slew" [llength $slow_nets] $slew_target]
+  utl::info FLW 893 [format "electrical ECO: %d nets over %.0f ps of slew (%.0f ps behind a partition's output)" \
+    [llength $slow_nets] $slew_target [expr {min($slew_target, $::mud_eco_block_target)}]]
 
   foreach entry $slow_nets {
     lassign $entry slew name stanet
@@ -290,6 +356,14 @@ proc mud_eco_mend_slew {slew_target hold_guard round} {
         -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name eco_slew${round}_buf_$counter -net_name eco_slew${round}_net_$counter
       incr buffered
+      # the new buffer drives the load pin now; its point is kept to measure
+      # how far legalization moves it
+      set new_driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $new_driver] == 1} {
+        lappend ::mud_eco_new_buffers [list [get_full_name [get_cells -of_objects $new_driver]] $x $y $lx $ly]
+      } else {
+        utl::warn FLW 884 "electrical ECO: no single new driver found for [get_full_name $pin]"
+      }
       utl::info FLW 897 [format "electrical ECO: %s (%.1f ps) buffered at %.1f %.1f um for %s" \
         $name $slew [expr {$x / $dbu}] [expr {$y / $dbu}] [get_full_name $pin]]
     }
@@ -317,6 +391,37 @@ proc mud_eco_legalize {masters} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+  mud_eco_report_buffers
+}
+
+# how far legalization moved each new buffer from its point, and how far it
+# stands from its load
+proc mud_eco_report_buffers {} {
+  global block dbu
+  set moved 0
+  set worst_move 0
+  set worst_reach 0
+  foreach entry $::mud_eco_new_buffers {
+    lassign $entry name x y lx ly
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set move [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+    set reach [expr {(abs($cx - $lx) + abs($cy - $ly)) / double($dbu)}]
+    set worst_move [expr {max($worst_move, $move)}]
+    set worst_reach [expr {max($worst_reach, $reach)}]
+    if {$move > 20} {
+      incr moved
+      utl::warn FLW 883 [format "electrical ECO: legalization moved %s %.1f um from its point; it stands %.1f um from its load" \
+        $name $move $reach]
+    }
+  }
+  utl::info FLW 882 [format "electrical ECO: %d new buffers, %d moved over 20 um by legalization, worst move %.1f um, farthest load %.1f um" \
+    [llength $::mud_eco_new_buffers] $moved $worst_move $worst_reach]
 }
 mud_eco_legalize $masters
 
@@ -358,7 +463,7 @@ mud_eco_summary "after its first route"
 
 # second round, only if the new wires call for it
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-set slew_count [sta::max_slew_violation_count]
+set slew_count [expr {[sta::max_slew_violation_count] + [mud_eco_slow_nets 320]}]
 set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {$slew_count > 0 || $setup_wns < 0 || $hold_wns < 0} {
@@ -383,6 +488,7 @@ if {$slew_count > 0 || $setup_wns < 0 || $hold_wns < 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   mud_eco_extract 5_2_route_electrical_2
   mud_eco_summary "after its second round"
+  mud_eco_slow_nets 320
 } else {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   utl::info FLW 886 "electrical ECO: no second round"
