@@ -230,8 +230,9 @@ message of the planted fault. Until ``make signoff`` has run, it needs
      - no tile folder
      - missing netlist and SPEF, fails
    * - ``flat_timing``, slew
-     - not run on a clean design: the first run was on the final results
-     - the final results after the top's electrical ECO
+     - 0 pins over at SS and FF, on the results after the top's second
+       electrical ECO (top of 19db2a0)
+     - the results after the top's first electrical ECO (top of ec9b2e4)
      - 19 pins over 320 ps at SS, worst 684.5 ps at ``u_tile0/hold4607/A``,
        fails; the top's own sign-off run reads 0 pins over
    * - ``check_floorplan.py`` in the tile flow

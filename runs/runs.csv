@@ -20,3 +20,4 @@ mud_tile,fourth back end; port registers padded after the tree; eight threads,3e
 mud_top,against the final tile views; register port change; one timing ECO pass,4ed0ec0,routed (6_final),+26.3,0.0,+4.0,0,"9027, 1138, 568, 2, 0 (route); 9386, 1167, 673, 2, 0 (ECO route)",23120 cells (size check),whole signoff run of 62fadb8: all checks but electrical (70 slew pins at SS) and levels (head run stale)
 mud_top,second timing ECO pass with a 20% slew margin (trial; not taken),4ed0ec0,routed (5_2_route),-0.1,-0.2,-8.5,0,"9191, 1188, 711, 16, 0",,own ECO summary only: 6 slew misses at SS; hold missed
 mud_top,electrical ECO after the timing ECO (dead clk repeaters removed; 236 drivers upsized; 305 slew buffers; 34 hold buffers),ec9b2e4,routed (6_final),+23.7,0.0,+10.7,0,"9442, 1134, 657, 6, 3, 0 (first round); 1136, 14, 11, 0 (second round)",23120 cells (size check); cell area 4685.0 um2,whole signoff run: SIGNOFF PASS (0 slew pins over at SS; worst 282.5 ps)
+mud_top,electrical ECO second version (points searched off the partitions; partition-driven nets at 180 ps; 14 dead repeaters removed; 233 drivers upsized; 462 slew buffers; 33 hold buffers),19db2a0,routed (6_final),+21.8,0.0,+10.7,0,"6070, 905, 542, 1, 0 (first round); 1365, 31, 14, 0 (second round)",23120 cells (size check); cell area 4712.3 um2,whole signoff run: SIGNOFF PASS (0 slew pins over at SS; worst 287.8 ps)

@@ -162,8 +162,8 @@ same layout, but for ``qualified/reg_we``.
 
 .. image:: mud_top_routed.png
 
-The picture shows the routed top of the later run against the final tile
-views (section below): the four tiles, the head east of them, the link front ends in the west strip and the LLR stage at the east
+The picture shows the routed top after its second electrical ECO (tree of
+19db2a0, section Own checks after the second electrical ECO): the four tiles, the head east of them, the link front ends in the west strip and the LLR stage at the east
 edge.
 
 The tile with padded port registers
@@ -272,11 +272,53 @@ made it stale; the head's whole run was made again (README).
 
 An electrical ECO stage after the timing ECO then mended the slew misses,
 and the top's whole run on the tree of commit ec9b2e4 gives **SIGNOFF
-PASS** (``runs/top_electrical_eco.rst``). The picture
-``mud_top_routed.png`` above is of that layout.
+PASS** (``runs/top_electrical_eco.rst``). Its second version, on the
+tree of commit 19db2a0, passes too; the picture ``mud_top_routed.png`` is
+of that layout.
 
-Own checks on the final results
--------------------------------
+Own checks after the second electrical ECO
+------------------------------------------
+
+The top's electrical ECO was made again with buffer points searched off the
+partitions and a lower target behind the partitions' outputs
+(``runs/top_electrical_eco.rst``, section Second version), and the top's
+whole run on the tree of commit 19db2a0 gives **SIGNOFF PASS**. ``make
+check-signoff`` then ran on the sign-off folders of the tile of 3eb7b19, the
+head of 62fadb8 and that top (21 minutes, next to other runs). Excerpts:
+
+.. code-block:: text
+
+   slvt design: 0.6% (1057 of 164987 cells, tile counted 4 times) against 28%   pass
+   ir_share VDD: worst partition 0.379% + top 1.838% = 2.216% against 3%   pass
+   ir_share VSS: worst partition 0.439% + top 1.671% = 2.110% against 3%   pass
+   scan_shift mud_top: 23388 flip-flops on 24 of 24 chains, 23388 scan flip-flops in the netlist   pass
+   clock_tree mud_top func slow inter-partition registers: 3967, worst 34.3 ps from the flat mean 519.7 ps, against 30 ps   FAIL
+   clock_tree mud_top func typical inter-partition registers: 3967, worst 26.7 ps from the flat mean 392.3 ps, against 30 ps   pass
+   clock_tree mud_top func fast inter-partition registers: 3967, worst 24.8 ps from the flat mean 320.0 ps, against 30 ps   pass
+   clock_tree mud_top func typical clk slew: worst 67.4 ps at clkbuf_trunk_18/A, 4 of 52834 tree pins over 60 ps   FAIL
+   flat_timing func slow slew: 0 pins over the limit   pass
+   flat_timing func slow setup: WNS 12.0 ps, TNS 0.0 ps   pass
+   flat_timing func slow hold: WNS 10.0 ps, TNS 0.0 ps   pass
+   flat_timing func fast slew: 0 pins over the limit   pass
+   flat_timing func fast hold: WNS 1.2 ps, TNS 0.0 ps   pass
+   flat_timing shift slow setup: WNS 586.8 ps, TNS 0.0 ps   pass
+   flat_timing shift fast hold: WNS 1.2 ps, TNS 0.0 ps   pass
+   loop single RE: longest spacing 12 cycles against 16 (seen 12 x15)   pass
+
+Every flat session reports 1,805 drivers without parasitics. A session
+with ``report_parasitic_annotation -report_unannotated`` (func, SS) lists
+them: 1,269 outputs of the clock trees' dummy loads, 512 SRAM read-data
+pins in the tiles and 6 in the head whose nets the design leaves unread,
+and 18 top input ports (``reg_addr[1:0]``, ``reg_wdata[31:16]``) that drive
+nothing. None of them drives a load, so no timed path runs through them.
+
+The slew misses of the run below are gone. The 30 ps window still misses at
+SS, by 4.3 ps, at the head's SRAM clock pin on the ring inputs; the trunk's
+slew at TT misses at four trunk and pad repeaters' inputs
+(``signoff/pending``).
+
+Own checks on the results after the first electrical ECO
+--------------------------------------------------------
 
 ``make check-signoff`` ran again on the sign-off folders of the final runs
 (tile of 3eb7b19, head of 62fadb8, top after its electrical ECO on

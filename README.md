@@ -11,8 +11,8 @@ specification, the interface and the design review are in `doc/`.
 
 ![mud_top routed](runs/mud_top_routed.png)
 
-The picture shows the routed top of the sign-off run after its electrical
-ECO (`runs/top_electrical_eco.rst`): the west strip with the link front
+The picture shows the routed top of the sign-off run after its second
+electrical ECO (tree of 19db2a0, `runs/top_electrical_eco.rst`): the west strip with the link front
 end, the four tiles, the head east of the array, and the LLR stage along
 the east edge.
 
@@ -20,12 +20,12 @@ the east edge.
 
 Every level has a routed database and GDS and a whole `signoff` run, and
 each of the three runs gives **SIGNOFF PASS**: the head
-(`runs/signoff_mud_head.rst`), the tile and the top after its electrical
-ECO (`runs/signoff_tile_top.rst`, `runs/top_electrical_eco.rst`). The
-design is still not released: `make signoff` has not been run end to end
-from a clean checkout (only the head has, and passes), and own flat checks
-of the hierarchy miss on clock skew, clock slew and slew (below and in
-`signoff/pending`). Figures
+(`runs/signoff_mud_head.rst`), the tile and the top after its second
+electrical ECO (`runs/signoff_tile_top.rst`, `runs/top_electrical_eco.rst`).
+The design is still not released: `make signoff` from a clean checkout has
+built and signed off the tile and the head but not yet the top (below),
+and own flat checks of the hierarchy miss on clock skew and on trunk clock
+slew (below and in `signoff/pending`). Figures
 marked as estimates rest on global routing or on the SRAMs' typical-only
 views with a 10% derate.
 
@@ -34,10 +34,10 @@ views with a 10% derate.
 | throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | bench `workload`, head sign-off run of ba4f4f2 |
 | latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 260 cycles | bench `latency`, same run |
 | per-user ring loop | 16 cycles | 12 cycles | bench `loop`, `make check-loop` |
-| setup at SS, 909 ps | 0 ps | head +8.7 ps; tile +11.0 ps; top +23.7 ps; flat across the hierarchy +12.0 ps | head sign-off run of ba4f4f2, tile sign-off run of 3eb7b19, top sign-off run on ec9b2e4 after its electrical ECO (`runs/signoff_mud_head.rst`, `runs/signoff_tile_top.rst`, `runs/top_electrical_eco.rst`), `make check-flat-timing` on them |
+| setup at SS, 909 ps | 0 ps | head +8.7 ps; tile +11.0 ps; top +21.8 ps; flat across the hierarchy +12.0 ps | head sign-off run of ba4f4f2, tile sign-off run of 3eb7b19, top sign-off run on 19db2a0 after its second electrical ECO (`runs/signoff_mud_head.rst`, `runs/signoff_tile_top.rst`, `runs/top_electrical_eco.rst`), `make check-flat-timing` on them |
 | hold at every corner | 0 ps | head +6.7 ps; tile +1.2 ps; top +10.7 ps; flat +1.2 ps at FF | same |
-| clock slew at TT | 60 ps | head 25.9 ps; tile 17.9 ps; top 50.8 ps at its register pins; own flat check: 3 trunk pins of the top over, worst 68.8 ps at clkbuf_trunk_18/A | same, `make check-clock-tree` |
-| port registers against the mean arrival | 30 ps across the hierarchy | command's bar of 45.45 ps: head 31.2 ps, tile 18.9 ps, top 30.1 ps at SS; own flat check: top's inter-partition registers 35.8 ps from the flat mean at SS (over 30; the head's SRAM clock pin), 28.1 ps at TT, 24.1 ps at FF | sign-off runs, `make check-clock-tree` on them |
+| clock slew at TT | 60 ps | head 25.9 ps; tile 17.9 ps; top 51.4 ps at its register pins; own flat check: 4 trunk and pad repeater pins of the top over, worst 67.4 ps at clkbuf_trunk_18/A | same, `make check-clock-tree` |
+| port registers against the mean arrival | 30 ps across the hierarchy | command's bar of 45.45 ps: head 31.2 ps, tile 18.9 ps, top 28.7 ps at SS; own flat check: top's inter-partition registers 34.3 ps from the flat mean at SS (over 30; the head's SRAM clock pin), 26.7 ps at TT, 24.8 ps at FF | sign-off runs, `make check-clock-tree` on them |
 | tile utilization | 46% | 46% placed, 50.9% routed | tile placement and sign-off run of 3eb7b19 |
 | head utilization | 52% | 52.4% placed, 60.1% routed | `runs/backend_second_pass.rst` |
 | top outline | about 2:1 | 629.10 x 314.55 um (2.000) | `make check-outline`, top placement of 51dc6f5 |
@@ -45,11 +45,11 @@ views with a 10% derate.
 | SLVT share | at most 28% | tile 0.1%, head 2.7%, top 0.7%, design 0.6% on the final netlists | `make check-slvt-final` on the sign-off runs |
 | tile size | about 22,000 cells | 21,357 placed | `runs/sizing.rst` |
 | head size | about 18,000 cells | 20,883 synthesized (+16%) | head sign-off run |
-| top size | about 9,000 cells | 23,120, buffers and ties aside (sign-off's size check, 27,000 allowed) | top sign-off run on ec9b2e4, `signoff/pending` |
+| top size | about 9,000 cells | 23,120, buffers and ties aside (sign-off's size check, 27,000 allowed) | top sign-off run on 19db2a0, `signoff/pending` |
 | static IR drop | 0.5% per partition, 2.5% top, 3% together | head 0.26% VDD, 0.27% VSS; tile 0.38%, 0.44%; top 1.84%, 1.67% at the bump feed points; together 2.22% VDD, 2.11% VSS | sign-off runs, `make check-ir-share` |
 | routing | no violation | 0 at every level | sign-off runs |
 | DRC, LVS | no class beyond a stock block's | pass at every level | sign-off runs |
-| slew | 320 ps | every level's run passes; top worst 282.5 ps at SS after its electrical ECO (70 pins over before it); own flat check: 19 leaf pins over at SS, worst 684.5 ps in u_tile0 | top sign-off run on ec9b2e4 (`runs/top_electrical_eco.rst`) |
+| slew | 320 ps | every level's run passes; top worst 287.8 ps at SS after its second electrical ECO (70 pins over before the first); own flat check across the hierarchy: 0 leaf pins over at SS and FF (19 after the first ECO) | top sign-off run on 19db2a0 (`runs/top_electrical_eco.rst`), `make check-flat-timing` |
 | coverage | 90% of lines and branches | 100% at every level, no exclusion | `make ci` |
 | mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 19 | `make ci`, `runs/mutants.rst` |
 
@@ -86,35 +86,32 @@ their failing inputs, run on the final results.
 
 Open:
 
-- `make signoff` from a clean checkout has not been run end to end. From
-  the recorded stage times it would take about seven hours on this machine
-  (the tile's detailed route alone took 2 h 16 min on eight threads, the
-  top's two ECO stages 48 and 90 minutes on four). The head was built
-  by `make head-views` from a clean checkout of commit 23d0104 and passes
-  its whole sign-off run there, but with a different placement from the
-  recorded head's (69 against 72 hold buffers at placement) from the same
-  synthesized netlist. The recorded head's placement dates from before later
-  commits to the partition flow, and the back end reuses a placement that
-  exists; whether those commits or the placer made the difference was not
-  found. The recorded results
-  come from the same make rules run stage by stage, with the tile built in a
-  folder of its own, the top's finish and views made again with the padded
-  tile's GDS and views, and the top's electrical ECO run in a copy of its
-  folder (`runs/signoff_tile_top.rst`, `runs/top_electrical_eco.rst`). A
-  make of the top from this build would start again from its synthesis,
-  since the padded tile's Liberty is newer than the top's synthesis.
+- `make signoff` from a clean checkout has not yet been run to its end.
+  A run from a clean clone of commit 60f8ab8, with build/ empty, built the
+  tile and the head side by side and ran their whole sign-off runs: both
+  give **SIGNOFF PASS** (tile setup +11.0 ps, hold +1.2 ps; head setup
+  +22.3 ps, hold +10.8 ps). The clone was brought to commit 19db2a0 before
+  any of the top's stages began; that commit changed only the top's
+  electrical ECO. The tile's routed netlist and DEF are byte for byte the
+  recorded tile's (3eb7b19), and its detailed route took 2 h 30 min on
+  eight threads. The head is byte for byte the one built from a clean
+  checkout of 23d0104 earlier, and differs from the recorded head, whose
+  placement dates from before later commits to the partition flow. When
+  this was written, the run's top was in its detailed route; the top's
+  remaining stages (two ECOs, finish, views) and its sign-off run take about
+  four hours more by this run's stage times, and were not reached.
+  The recorded top was built against the recorded head; the top built
+  from the clean run will stand against the clean head.
 - Own flat checks of the hierarchy miss (`signoff/pending`): the 30 ps
-  window at the inter-partition registers at SS (35.8 ps at the head's SRAM
-  clock pin; TT and FF pass), clock slew at TT at 3 trunk pins of the top
-  (68.8 ps at clkbuf_trunk_18/A), and slew at leaf pins across the
-  hierarchy: 19 pins over 320 ps at SS. Seven sit on `u_tile0`'s input
-  buffers behind its `bc_data` pins (up to 684.5 ps), driven by buffers of
-  the top's electrical ECO that the legalizer placed about 200 um from the
-  points the stage chose; the others are the top's `u_seq` pins on the
-  tiles' status nets (up to 373.6 ps), which the top's own run, through the
-  tile's view, reads under the limit. Sign-off holds a partition's pins to
-  no slew limit, since its view gives none. Flat setup and hold, scan
-  shift, IR sharing, utilization, SLVT, reset unknowns and the loop pass.
+  window at the inter-partition registers at SS (34.3 ps at the head's SRAM
+  clock pin; TT and FF pass), and clock slew at TT at 4 trunk and pad
+  repeater pins of the top (67.4 ps at clkbuf_trunk_18/A). Slew at every
+  leaf pin across the hierarchy now passes: the top's second electrical
+  ECO put the buffers for `u_tile0`'s `bc_data` pins in the channel
+  between the tiles (its first version had left them at the head's pins,
+  205 um from their loads) and mended the nets that the tiles drive to
+  `u_seq` at a lower target. Flat setup and hold, scan shift, IR sharing,
+  utilization, SLVT, reset unknowns and the loop pass.
 - The top is far above its 9,000-cell estimate, and the locked planned cell
   counts are twice the requirements' estimates (`signoff/pending`).
 - Surviving mutants that a test through the ports cannot reach are listed in
@@ -124,9 +121,9 @@ Open:
 
 The project's sign-off is the machine's `signoff` command, configured in
 `signoff/` for each level, and only SIGNOFF PASS counts. `make signoff`
-builds every level to GDS and views, runs `signoff run` at the tile, the
-head and then the top (whose `levels` check reads the partitions' runs), and
-then the own checks of what the command does not measure
+builds every level to GDS and views, runs `signoff run` at the tile and the
+head while the top is built, then at the top (whose `levels` check reads
+the partitions' runs), and then the own checks of what the command does not measure
 (`runs/own_checks.rst`). Every miss stands in `signoff/pending` with its
 figure.
 
@@ -143,7 +140,8 @@ figure.
 | `make backend` | clock trees, routing and GDS of the partitions, from copies of their placements |
 | `make tile-final`, `head-final`, `top-final` | a level's routed database and GDS; `*-views` its LEF, Liberty by corner, netlist and SPEF |
 | `make top-timing-eco`, `top-route` | the top's routed database after its timing ECO, and after its electrical ECO and fill |
-| `make signoff` | every level to GDS, the sign-off command at every level, then `make check-signoff` |
+| `make signoff` | every level to GDS (the tile and the head side by side, their sign-off runs beside the top's build), the sign-off command at every level, then `make check-signoff` |
+| `make signoff-levels`, `make signoff-level LEVEL=mud_top` | the sign-off command on results that exist, at every level and then the own checks, or at one level |
 | `make views` | the hand-off views of every level in `build/views` |
 | `make check-signoff` | the own checks on the final results (flat timing and slew, scan shift, clock tree, IR sharing, utilization, SLVT) |
 | `make check-own-bad` | each own check on its failing input |
