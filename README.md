@@ -90,7 +90,7 @@ Open:
   A run from a clean clone of commit 60f8ab8, with build/ empty, built the
   tile and the head side by side and ran their whole sign-off runs: both
   give **SIGNOFF PASS** (tile setup +11.0 ps, hold +1.2 ps; head setup
-  +22.3 ps, hold +10.8 ps). The clone was brought to commit 19db2a0 before
+  +9.0 ps at its outputs and +22.3 ps between registers, hold +10.8 ps). The clone was brought to commit 19db2a0 before
   any of the top's stages began; that commit changed only the top's
   electrical ECO. The tile's routed netlist and DEF are byte for byte the
   recorded tile's (3eb7b19), and its detailed route took 2 h 30 min on
