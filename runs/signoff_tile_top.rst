@@ -313,7 +313,12 @@ and 18 top input ports (``reg_addr[1:0]``, ``reg_wdata[31:16]``) that drive
 nothing. None of them drives a load, so no timed path runs through them.
 
 The slew misses of the run below are gone. The 30 ps window still misses at
-SS, by 4.3 ps, at the head's SRAM clock pin on the ring inputs; the trunk's
+SS, by 4.3 ps, at one of the 3,967 registers: the head's SRAM clock pin on
+the ring inputs (+34.3 ps). The arrivals that the check wrote
+(``build/checks/clock_tree/mud_top_func_slow.log``) put every other one
+from -29.4 ps (``u_tile3``'s link receivers) to +21.7 ps, a span of
+63.7 ps with the SRAM pin, so no shift of the top's tree brings all of them
+within 30 ps: the SRAM pin hangs late on the head's own tree. The trunk's
 slew at TT misses at four trunk and pad repeaters' inputs
 (``signoff/pending``).
 

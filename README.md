@@ -104,7 +104,8 @@ Open:
   from the clean run will stand against the clean head.
 - Own flat checks of the hierarchy miss (`signoff/pending`): the 30 ps
   window at the inter-partition registers at SS (34.3 ps at the head's SRAM
-  clock pin; TT and FF pass), and clock slew at TT at 4 trunk and pad
+  clock pin, the only one of 3,967 over, whose fix lies in the head's tree;
+  TT and FF pass), and clock slew at TT at 4 trunk and pad
   repeater pins of the top (67.4 ps at clkbuf_trunk_18/A). Slew at every
   leaf pin across the hierarchy now passes: the top's second electrical
   ECO put the buffers for `u_tile0`'s `bc_data` pins in the channel
