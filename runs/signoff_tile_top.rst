@@ -318,7 +318,17 @@ the ring inputs (+34.3 ps). The arrivals that the check wrote
 (``build/checks/clock_tree/mud_top_func_slow.log``) put every other one
 from -29.4 ps (``u_tile3``'s link receivers) to +21.7 ps, a span of
 63.7 ps with the SRAM pin, so no shift of the top's tree brings all of them
-within 30 ps: the SRAM pin hangs late on the head's own tree. The trunk's
+within 30 ps: the SRAM pin hangs late on the head's own tree. A path
+report of the head built by the clean-checkout run (OpenSTA, SS, the
+sign-off SPEF) shows why: the SRAM's own clock buffer ``clkbuf_sram_0``, a
+BUFx8 like the leaf buffers and hung on the net above them, drives 25.4 fF
+(the SRAM's clock pin and its wire) with 45.3 ps of delay and 50 ps of
+slew, so the SRAM pin arrives at 333.6 ps against 317 to 320 ps at the
+head's latest flip-flops. With that head in place of the recorded one, the
+same check on the top's tree reads the SRAM pin at +39.1 ps and every other
+register under +23 ps. A stronger buffer for the SRAM's clock would bring it
+in; it was not tried, since any change to the head restarts the top from
+its synthesis. The trunk's
 slew at TT misses at four trunk and pad repeaters' inputs
 (``signoff/pending``).
 
