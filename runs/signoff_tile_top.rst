@@ -326,9 +326,16 @@ BUFx8 like the leaf buffers and hung on the net above them, drives 25.4 fF
 slew, so the SRAM pin arrives at 333.6 ps against 317 to 320 ps at the
 head's latest flip-flops. With that head in place of the recorded one, the
 same check on the top's tree reads the SRAM pin at +39.1 ps and every other
-register under +23 ps. A stronger buffer for the SRAM's clock would bring it
-in; it was not tried, since any change to the head restarts the top from
-its synthesis. The trunk's
+register under +23 ps. A trial of that head from its tree, in a folder of
+its own, with a BUFx16f in place of the BUFx8 as the SRAM's clock buffer
+and the flow otherwise unchanged (four threads, to the final report), gave
+32.7 ps of delay there and an SRAM pin arrival of 321.2 ps at SS, under
+the head's latest flip-flop (324.2 ps); the head's setup slack stayed
+non-negative and its hold at SS was +34 ps (read with the same OpenSTA
+session; the fast corner and the whole sign-off run were not run on it).
+In the top's window that would move the SRAM pin from about +39 to about
++27 ps. The change is not in the flow: any change to the head restarts the
+top from its synthesis, which the clean-checkout run had passed. The trunk's
 slew at TT misses at four trunk and pad repeaters' inputs
 (``signoff/pending``).
 
