@@ -88,20 +88,26 @@ Open:
 
 - `make signoff` from a clean checkout has not yet been run to its end.
   A run from a clean clone of commit 60f8ab8, with build/ empty, built the
-  tile and the head side by side and ran their whole sign-off runs: both
-  give **SIGNOFF PASS** (tile setup +11.0 ps, hold +1.2 ps; head setup
-  +9.0 ps at its outputs and +22.3 ps between registers, hold +10.8 ps). The clone was brought to commit 19db2a0 before
-  any of the top's stages began; that commit changed only the top's
-  electrical ECO. The tile's routed netlist and DEF are byte for byte the
-  recorded tile's (3eb7b19), and its detailed route took 2 h 30 min on
-  eight threads. The head is byte for byte the one built from a clean
-  checkout of 23d0104 earlier, and differs from the recorded head, whose
-  placement dates from before later commits to the partition flow. When
-  this was written, the run's top was in its detailed route; the top's
-  remaining stages (two ECOs, finish, views) and its sign-off run take about
-  four hours more by this run's stage times, and were not reached.
-  The recorded top was built against the recorded head; the top built
-  from the clean run will stand against the clean head.
+  tile and the head side by side (tile views after 2 h 44 min, its
+  detailed route 2 h 30 min on eight threads) and ran their whole sign-off
+  runs beside the top's build: both give **SIGNOFF PASS** (tile setup
+  +11.0 ps, hold +1.2 ps; head setup +9.0 ps at its outputs and +22.3 ps
+  between registers, hold +10.8 ps). Their `lock` check did not apply
+  there, since the clone's folder has no lock to compare with. The clone
+  was brought to commit 19db2a0 before any of the top's stages began; that
+  commit changed only the top's electrical ECO. The tile's routed netlist
+  and DEF are byte for byte the recorded tile's (3eb7b19). The head is byte
+  for byte the one built from a clean checkout of 23d0104 earlier, and
+  differs from the recorded head, whose placement dates from before later
+  commits to the partition flow. The run's top went through synthesis,
+  placement, tree, routing (1 h 21 min) and its timing ECO (56 min; own
+  summary: setup +15.5 ps, hold -1.4 ps and 77 slew misses before the
+  electrical ECO), and its electrical ECO had placed its first round (345
+  buffers, none moved over 20 um) when the run was stopped, after 5 h
+  10 min, to end this work; its electrical ECO, finish, views, sign-off run
+  and the own checks, about 2.5 hours by the recorded times, were not run.
+  The recorded top was built against the recorded head; the top of the
+  clean run stands against the clean head.
 - Own flat checks of the hierarchy miss (`signoff/pending`): the 30 ps
   window at the inter-partition registers at SS (34.3 ps at the head's SRAM
   clock pin, the only one of 3,967 over, whose fix lies in the head's tree;
