@@ -43,8 +43,12 @@ check-clock-tree:
 check-ir-share:
 	python3 $(CHECKS_SCRIPTS)/ir_share.py $(CHECKS_LEVELS)
 
+# The top's outline, channels and west strip are read from its signed-off
+# layout: make signoff places the top in its back end only, so a clean build
+# has no front-end placement of the top.
 check-utilization:
-	python3 $(CHECKS_SCRIPTS)/outline.py --final --tile-final $(CHECKS_INPUTS)/mud_tile/layout/final.odb \
+	python3 $(CHECKS_SCRIPTS)/outline.py --final --top $(CHECKS_INPUTS)/mud_top/layout/final.odb \
+	  --tile-final $(CHECKS_INPUTS)/mud_tile/layout/final.odb \
 	  --head-final $(CHECKS_INPUTS)/mud_head/layout/final.odb
 
 check-slvt-final:

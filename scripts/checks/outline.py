@@ -122,7 +122,8 @@ def main():
 
     top_path = args.top or placed('mud_top')
     if not top_path or not os.path.exists(top_path):
-        report('mud_top: no placed database of the top (3_place.odb or 3_6_place_repair_timing.odb), '
+        where = os.path.relpath(args.top, ROOT) if args.top else '3_place.odb or 3_6_place_repair_timing.odb'
+        report(f'mud_top: no database of the top ({where}), '
                'so the outline, channels and west strip are unchecked', False)
     else:
         top = geometry(top_path)
