@@ -2,8 +2,9 @@ Own checks and their failing inputs
 ===================================
 
 The project's own checks cover what ``signoff`` does not measure. Those that
-need only the RTL and the placed databases run in CI (``make check-own``):
-unknowns after reset, the ring loop, the SLVT share and the outline. The
+need only the RTL and the placed databases are in ``make check-own``:
+unknowns after reset, the ring loop, the SLVT share and the outline; CI runs
+the first two (``make check-xstate check-loop``). The
 others read the final results of every level and run in ``make signoff``
 after the sign-off runs (``make check-signoff``): setup and hold of the
 hierarchy timed flat, a scan shift through every chain, the clock tree's
@@ -17,7 +18,13 @@ Inputs
 The final-result checks read one sign-off output folder per level
 (``build/signoff/mud_tile``, ``mud_head`` and ``mud_top``, as ``make
 signoff`` writes them). ``CHECKS_INPUTS`` names another folder of the same
-layout.
+layout. The outline, channels and west strip of the top are read from the
+top's signed-off layout in ``make check-utilization``, since ``make
+signoff`` places the top only in its back end; ``make check-outline`` reads
+the front end's placement.
+
+Their results at the end of ``make signoff`` from a clean checkout are in
+``runs/clean_signoff.rst``; the sections below give the earlier runs.
 
 .. list-table::
    :header-rows: 1

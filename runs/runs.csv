@@ -21,3 +21,6 @@ mud_top,against the final tile views; register port change; one timing ECO pass,
 mud_top,second timing ECO pass with a 20% slew margin (trial; not taken),4ed0ec0,routed (5_2_route),-0.1,-0.2,-8.5,0,"9191, 1188, 711, 16, 0",,own ECO summary only: 6 slew misses at SS; hold missed
 mud_top,electrical ECO after the timing ECO (dead clk repeaters removed; 236 drivers upsized; 305 slew buffers; 34 hold buffers),ec9b2e4,routed (6_final),+23.7,0.0,+10.7,0,"9442, 1134, 657, 6, 3, 0 (first round); 1136, 14, 11, 0 (second round)",23120 cells (size check); cell area 4685.0 um2,whole signoff run: SIGNOFF PASS (0 slew pins over at SS; worst 282.5 ps)
 mud_top,electrical ECO second version (points searched off the partitions; partition-driven nets at 180 ps; 14 dead repeaters removed; 233 drivers upsized; 462 slew buffers; 33 hold buffers),19db2a0,routed (6_final),+21.8,0.0,+10.7,0,"6070, 905, 542, 1, 0 (first round); 1365, 31, 14, 0 (second round)",23120 cells (size check); cell area 4712.3 um2,whole signoff run: SIGNOFF PASS (0 slew pins over at SS; worst 287.8 ps)
+mud_tile,make signoff from a clean checkout (eight threads; layout byte for byte that of 3eb7b19),60f8ab8,routed (6_final),+11.0,0.0,+1.2,0,"detailed route 2 h 30 min",19774 cells (size check); cell area 4095.9 um2,whole signoff run: SIGNOFF PASS (27 checks)
+mud_head,make signoff from a clean checkout (four threads; beside the tile),60f8ab8,routed (6_final),+9.0,0.0,+10.8,0,"detailed route 31 min",19410 cells (size check); cell area 3558.6 um2,whole signoff run: SIGNOFF PASS (27 checks)
+mud_top,make signoff from a clean checkout (four threads; stopped once in the electrical ECO and resumed from its stamps; 15 dead repeaters removed; 244 drivers upsized; 450 slew buffers; 23 hold buffers),19db2a0,routed (6_final),+13.8,0.0,+10.6,0,"9200, 953, 598, 13, 0 (route); 9370, 1066, 655, 10, 2, 1, 1, 0 (timing ECO); 9417, 988, 587, 5, 0 and 1338, 61, 25, 0 (electrical ECO)",23120 cells (size check); cell area 4688.4 um2,whole signoff run: SIGNOFF PASS (30 checks; worst slew 313.7 ps at SS); make check-signoff: clock_tree misses (window 33.8 ps SS and 31.3 ps FF; 6 trunk pins over 60 ps at TT)

@@ -3,18 +3,18 @@ mud_head-base,bench_lanes,2
 mud_head-base,bench_latency_cycles,260
 mud_head-base,bench_loop_cycles,12
 mud_head-base,bench_re_cycles,56
-mud_head-base,cell_area_um2,3553.12
+mud_head-base,cell_area_um2,3558.56
 mud_head-base,core_area_um2,6573.25
 mud_head-base,die_area_um2,6954.66
 mud_head-base,excepted_endpoints,0
 mud_head-base,exceptions,2
-mud_head-base,hold_slack_ns,0.006683
+mud_head-base,hold_slack_ns,0.010761
 mud_head-base,period_ns,0.909
-mud_head-base,power_mw,9.45339
-mud_head-base,setup_slack_ns,0.008749
+mud_head-base,power_mw,9.47602
+mud_head-base,setup_slack_ns,0.009012
 mud_head-base,synth_cells,20883
 mud_head-base,timed_endpoints,13714
-mud_head-base,wire_length_um,86551.7
+mud_head-base,wire_length_um,87030.9
 mud_tile-base,bench_lanes,2
 mud_tile-base,bench_latency_cycles,260
 mud_tile-base,bench_loop_cycles,12
@@ -35,18 +35,18 @@ mud_top-base,bench_lanes,2
 mud_top-base,bench_latency_cycles,260
 mud_top-base,bench_loop_cycles,12
 mud_top-base,bench_re_cycles,56
-mud_top-base,cell_area_um2,4712.33
+mud_top-base,cell_area_um2,4688.37
 mud_top-base,core_area_um2,195850
 mud_top-base,die_area_um2,197883
 mud_top-base,excepted_endpoints,252
 mud_top-base,exceptions,18
-mud_top-base,hold_slack_ns,0.010687
+mud_top-base,hold_slack_ns,0.010638
 mud_top-base,latency_excess_cycles,-188
 mud_top-base,max_delays_ns,10.909
 mud_top-base,period_ns,0.909
-mud_top-base,power_mw,155.903
+mud_top-base,power_mw,155.872
 mud_top-base,re_lane_cycles,112
-mud_top-base,setup_slack_ns,0.02182
+mud_top-base,setup_slack_ns,0.013815
 mud_top-base,synth_cells,25160
 mud_top-base,timed_endpoints,24244
-mud_top-base,wire_length_um,391054
+mud_top-base,wire_length_um,390849

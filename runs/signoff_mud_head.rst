@@ -1,6 +1,10 @@
 Whole sign-off run of the head
 ==============================
 
+The runs below came before ``make signoff`` was run from a clean checkout.
+The results that the project records now are that run's
+(``runs/clean_signoff.rst``), whose head is byte for byte the clean-checkout head of 23d0104 below.
+
 ``signoff run signoff/mud_head.toml --out build/signoff/mud_head --record``
 was run on the head built by ``make head-place head-final head-views`` from
 commit 31c661a with the setup margin of 5 ps in ``flow/backend/mud_head.mk``

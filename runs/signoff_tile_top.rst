@@ -1,6 +1,10 @@
 Whole sign-off runs of the tile and the top
 ===========================================
 
+The runs below came before ``make signoff`` was run from a clean checkout.
+The results that the project records now are that run's
+(``runs/clean_signoff.rst``), whose tile is byte for byte the tile of 3eb7b19 below, and whose top was built anew with the same flow as the top of 19db2a0 below.
+
 First runs, without layout
 --------------------------
 
@@ -162,9 +166,10 @@ same layout, but for ``qualified/reg_we``.
 
 .. image:: mud_top_routed.png
 
-The picture shows the routed top after its second electrical ECO (tree of
-19db2a0, section Own checks after the second electrical ECO): the four tiles, the head east of them, the link front ends in the west strip and the LLR stage at the east
-edge.
+The picture shows the routed top of ``make signoff`` from a clean checkout
+(tree of 19db2a0, ``runs/clean_signoff.rst``), built with the same flow as
+the top of 19db2a0 below: the four tiles, the head east of them, the link
+front ends in the west strip and the LLR stage at the east edge.
 
 The tile with padded port registers
 -----------------------------------
@@ -273,8 +278,8 @@ made it stale; the head's whole run was made again (README).
 An electrical ECO stage after the timing ECO then mended the slew misses,
 and the top's whole run on the tree of commit ec9b2e4 gives **SIGNOFF
 PASS** (``runs/top_electrical_eco.rst``). Its second version, on the
-tree of commit 19db2a0, passes too; the picture ``mud_top_routed.png`` is
-of that layout.
+tree of commit 19db2a0, passes too; the picture ``mud_top_routed.png`` was
+of that layout until the clean-checkout run replaced it.
 
 Own checks after the second electrical ECO
 ------------------------------------------

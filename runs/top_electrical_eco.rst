@@ -1,6 +1,10 @@
 Top: electrical ECO on the routed database
 ==========================================
 
+The runs below came before ``make signoff`` was run from a clean checkout.
+The results that the project records now are that run's
+(``runs/clean_signoff.rst``), whose top went through the electrical ECO's second version again, from its own timing ECO.
+
 Cause
 -----
 
@@ -234,5 +238,7 @@ verdict. Excerpts::
 
 Against the first version: setup +23.7 -> +21.8 ps, hold at FF +10.7 ->
 +10.7 ps, cell area 4,685.0 -> 4,712.3 um2, wire length 392,335 ->
-391,054 um. The picture ``mud_top_routed.png`` is of this layout.
+391,054 um. The picture ``mud_top_routed.png`` was of this layout until
+the clean-checkout run (``runs/clean_signoff.rst``) replaced it with its
+own top, built with the same flow.
 
