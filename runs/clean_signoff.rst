@@ -152,10 +152,13 @@ The clock tree misses stand in ``signoff/pending``:
   repeater inputs of the top (65.6 ps at ``clkbuf_trunk_0/A``); every
   register clock pin passes (sign-off's ``clocks``, 38.8 ps).
 
-Every flat session reports 1,801 drivers without parasitics; they were not
-listed for this run (the run before listed 1,805 of the same kinds: the
-trees' dummy loads, unread SRAM read-data pins and unread register-port
-input bits).
+Every flat session reports 1,801 drivers without parasitics. A session of
+OpenSTA on this run's netlists and SS parasitics (func mode,
+``report_parasitic_annotation -report_unannotated``) lists them: 1,265
+outputs of the clock trees' dummy loads, 518 SRAM read-data pins whose nets
+the design leaves unread (512 in the tiles, 6 in the head) and 18 top input
+ports that drive nothing (``reg_addr[1:0]``, ``reg_wdata[31:16]``). None
+of them drives a load, so no timed path runs through them.
 
 Pictures
 --------
