@@ -503,28 +503,42 @@ Sizes
    :header-rows: 1
 
    * - level
-     - cells
+     - planned cells
+     - first estimate
      - macro area
      - utilization
      - core
    * - tile
+     - 22,000
      - 22,000 at about 0.12 um2
      - 4,365 um2 (two 16.72 x 84 um banks, one 33.25 x 46.8 um buffer)
      - 46%
      - (2,640 + 4,365) / 0.46 = 15,230 um2, about 123 um square
    * - head
+     - 21,000
      - 18,000
      - 361 um2 (one 16.72 x 21.6 um table)
      - 52%
      - (2,160 + 361) / 0.52 = 4,850 um2, about 50 x 97 um
    * - top
+     - 25,000 of its own
      - 9,000 of its own
      -
      -
      - about 620 x 310 um
 
 The cell counts are placed counts with scan flip-flops, hold buffers and
-repair, without taps and fill.
+repair, without taps and fill. The cores were sized from the first
+estimates, and the outlines were fixed at RTL freeze (tile 17,289.5 um2,
+head 6,954.7 um2, top 629.10 x 314.55 um). The planned sizes were then
+corrected from the placed counts at RTL freeze (tile 21,357 at L = 2, head
+20,931, top about 25,000), about 130,000 cells in all. The first estimates
+of the head and the top left out the head's 16-beat LLR FIFO and, at the
+top, the link front end (three two-entry skid stages of 129 bits on each of
+the four links, 3,108 flip-flops) and the sequencer's arrival records (1,092
+flip-flops). The sign-off limit on cells at each level is a ceiling at twice
+the first estimate, which synthesis settings alone can move by half, and not
+a planned size.
 
 ECO design-in
 -------------

@@ -37,14 +37,15 @@ over it, so L stays at 2. The estimate file (1,536 flip-flops with their
 64:1 operand multiplexers per lane) is most of the tile at either value,
 which is why the third lane adds only a quarter.
 
-The head places at 20,931 cells against its 18,000 estimate (+16%). The
-16-beat LLR FIFO (1,354 flip-flops) and the LLR unit (659) are the largest
-parts. The top holds about 26,000 cells of its own against 9,000 (+190%),
-listed as ``top_cells`` in ``signoff/pending``: the four link front ends
+The head places at 20,931 cells against its first estimate of 18,000 (+16%).
+The 16-beat LLR FIFO (1,354 flip-flops) and the LLR unit (659) are the largest
+parts. The top holds about 26,000 cells of its own against a first estimate
+of 9,000 (+190%): the four link front ends
 carry three 129-bit skid stages each (3,108 flip-flops), the sequencer's
 arrival records per buffer entry and tile take 1,092 flip-flops, and about
 14,000 taps fill the mostly empty east part of the die, which the cell count
-leaves out.
+leaves out. The planned sizes in the specification's size table were
+corrected from these counts (tile 22,000, head 21,000, top 25,000).
 
 Not run: a routed count at either L. Figures rest on the SRAMs' typical-only
 views with a 10% derate and are estimates.

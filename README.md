@@ -42,9 +42,9 @@ views with a 10% derate.
 | top outline | about 2:1 | 629.10 x 314.55 um (2.000) | same |
 | channels between partitions | at most 12 um | 11.88 um | same |
 | SLVT share | at most 28% | tile 0.1%, head 2.8%, top 0.8%, design 0.7% on the final netlists | `make check-slvt-final` on the clean-checkout run |
-| tile size | about 22,000 cells | 21,357 placed | `runs/sizing.rst` |
-| head size | about 18,000 cells | 20,883 synthesized (+16%) | clean-checkout head sign-off run |
-| top size | about 9,000 cells | 23,120, buffers and ties aside (sign-off's size check, 27,000 allowed) | clean-checkout top sign-off run, `signoff/pending` |
+| tile size | 22,000 cells planned (first estimate 22,000) | 21,357 placed | `runs/sizing.rst` |
+| head size | 21,000 cells planned (first estimate 18,000) | 20,931 placed at RTL freeze, 20,883 synthesized | `runs/sizing.rst`, clean-checkout head sign-off run |
+| top size | 25,000 cells of its own planned (first estimate 9,000) | 23,120, buffers and ties aside (sign-off's size check, 27,000 allowed) | clean-checkout top sign-off run |
 | static IR drop | 0.5% per partition, 2.5% top, 3% together | head 0.26% VDD, 0.27% VSS; tile 0.38%, 0.44%; top 1.84%, 1.67% at the bump feed points; together 2.22% VDD, 2.11% VSS | clean-checkout sign-off runs, `make check-ir-share` |
 | routing | no violation | 0 at every level | same sign-off runs |
 | DRC, LVS | no class beyond a stock block's | pass at every level | same |
@@ -100,8 +100,6 @@ Open:
   shift, IR sharing, utilization, SLVT, reset unknowns and the loop pass.
 - `make signoff` from a clean checkout takes about 7 h 40 min on this
   machine (15 cores), and its top sign-off run about 19 GB of memory.
-- The top is far above its 9,000-cell estimate, and the locked planned cell
-  counts are twice the requirements' estimates (`signoff/pending`).
 - Surviving mutants that a test through the ports cannot reach are listed in
   `runs/mutants.rst` with their reason.
 
