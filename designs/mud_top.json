@@ -37,6 +37,7 @@
   "rtl/top/mud_re_sequencer.sv",
   "rtl/top/mud_reg_counter.sv",
   "rtl/top/mud_reg_port.sv",
+  "rtl/top/mud_reset_stage.sv",
   "rtl/top/mud_seq_arrival.sv",
   "rtl/top/mud_skid_buffer.sv",
   "rtl/top/mud_top.sv"

@@ -116,8 +116,8 @@ Ports
 
 Both valid/ready interfaces follow the usual rule: a sender that raises valid
 holds its data and valid until the beat is taken. ``lnk{k}_ready`` and
-``llr_valid`` are low from the third ``clk`` cycle after ``rst_n`` falls,
-through the reset and the cycle after the synchronized reset ends.
+``llr_valid`` are low from the fourth ``clk`` cycle after ``rst_n`` falls,
+through the reset and the two cycles after the synchronized reset ends.
 
 Number formats
 --------------
@@ -260,7 +260,7 @@ Resets
      - minimum length
      - what it clears
    * - ``rst_n`` alone
-     - 48 ``clk`` cycles and 45 ns
+     - 49 ``clk`` cycles and 45 ns
      - every core register: receivers, sequencer, pipelines, FIFO, counters,
        configuration and the core side of the register port
    * - ``reg_rst_n`` alone
@@ -268,7 +268,7 @@ Resets
      - the ``reg_clk`` side of the register port, and through it the
        handshake on the core side
    * - both together
-     - as above, with ``rst_n`` released at least 4 ``reg_clk`` plus 3 ``clk``
+     - as above, with ``rst_n`` released at least 4 ``reg_clk`` plus 4 ``clk``
        cycles after ``reg_rst_n`` is asserted
      - everything
 
@@ -282,13 +282,15 @@ its acknowledge before the ``reg_clk`` side samples it again, also at the
 and count beats until the first Gram beat of a slot, and the block resumes
 at that slot. A register-port reset alone leaves traffic untouched.
 
-Each reset reaches the flip-flops through a two-flop synchronizer, so the
-ports follow it only from the third cycle, as given for ``lnk{k}_ready`` and
-``llr_valid`` with the ports. ``reg_ack`` is likewise low from the third
-``reg_clk`` cycle after ``reg_rst_n`` falls. In the first two cycles the
-ports keep what the flip-flops held, which is arbitrary at power-up, and the
-power-up value of ``reg_ack`` is not an acknowledge. A link beat taken in
-those two cycles is lost without a count, like any beat still in the front
+Each reset reaches the flip-flops through a two-flop synchronizer. The core
+reset then passes one more register, a copy beside each partition and each
+group of the top's units, so the ports follow it only from the fourth cycle,
+as given for ``lnk{k}_ready`` and ``llr_valid`` with the ports. ``reg_ack``
+is low from the third ``reg_clk`` cycle after ``reg_rst_n`` falls. In the
+first three ``clk`` cycles of a core reset the ports keep what the
+flip-flops held, which is arbitrary at power-up, and the power-up value of
+``reg_ack`` is not an acknowledge. A link beat taken in those three cycles is
+lost without a count, like any beat still in the front
 end when the reset arrives, so a sender that starts together with the block
 holds its valid low until then.
 

@@ -454,10 +454,14 @@ Clocks, resets and modes
 
 Every flip-flop has a synchronous reset or none, because ASAP7's scan
 flip-flops have no asynchronous reset. Each reset is synchronized by two
-flip-flops in the top and distributed to the partitions as a synchronous
-reset. The minimum length of each reset, alone and together, and what a reset
+flip-flops in the top. The synchronized core reset then passes one more
+register before it is used, with a copy beside each partition's ``rst_n`` pin
+and one for each group of the top's units (link front ends, sequencer and
+command delays, LLR stage, register port). A single register had driven all
+five partitions across the die in one cycle and left 1.3 ps of setup slack in
+flat timing. Every unit still leaves reset in the same cycle as every other. The minimum length of each reset, alone and together, and what a reset
 of one domain alone does, are given with the ports in the interface document.
-From the third cycle of a core reset to the cycle after it ends,
+From the fourth cycle of a core reset to the second cycle after it ends,
 ``lnk{k}_ready`` and ``llr_valid`` are low, and no register transfer starts.
 Behaviour after a reset does not depend on the power-up state, because
 every valid bit, pointer, state and handshake flip-flop is reset and any

@@ -110,7 +110,7 @@ module mud_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    core_reset_cycles = 48;
+    core_reset_cycles = 49;
     if ($rtoi(45.0 / period_ns + 0.999) > core_reset_cycles)
       core_reset_cycles = $rtoi(45.0 / period_ns + 0.999);
     u_reg.ack_limit = $rtoi(6.0 * period_ns / 10.0 + 0.999) + 4;

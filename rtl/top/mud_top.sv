@@ -52,6 +52,73 @@ module mud_top
     .rst_n_out (port_rst_n)
   );
 
+  // core reset copies
+  // The synchronized core reset reached every partition across the die in one
+  // cycle and left 1.3 ps of flat setup slack. Each partition and each group of
+  // the top's own units takes a registered copy instead, and the partitions'
+  // copies are placed beside their rst_n pins. All copies are one cycle late
+  // together, so the units leave reset in the same cycle as before.
+  logic link_rst_n;
+  logic seq_rst_n;
+  logic [3:0] tile_rst_n;
+  logic head_rst_n;
+  logic llr_rst_n;
+  logic regs_rst_n;
+
+  mud_reset_stage u_rst_link (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (link_rst_n)
+  );
+
+  mud_reset_stage u_rst_seq (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (seq_rst_n)
+  );
+
+  mud_reset_stage u_rst_tile0 (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (tile_rst_n[0])
+  );
+
+  mud_reset_stage u_rst_tile1 (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (tile_rst_n[1])
+  );
+
+  mud_reset_stage u_rst_tile2 (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (tile_rst_n[2])
+  );
+
+  mud_reset_stage u_rst_tile3 (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (tile_rst_n[3])
+  );
+
+  mud_reset_stage u_rst_head (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (head_rst_n)
+  );
+
+  mud_reset_stage u_rst_llr (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (llr_rst_n)
+  );
+
+  mud_reset_stage u_rst_regs (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (regs_rst_n)
+  );
+
   // west links
   logic [3:0][127:0] lnk_in_data;
   logic [3:0]        lnk_in_valid;
@@ -69,7 +136,7 @@ module mud_top
 
   mud_link_frontend u_link0 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (link_rst_n),
     .in_data   (lnk_in_data[0]),
     .in_valid  (lnk_in_valid[0]),
     .in_ready  (lnk_in_ready[0]),
@@ -80,7 +147,7 @@ module mud_top
 
   mud_link_frontend u_link1 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (link_rst_n),
     .in_data   (lnk_in_data[1]),
     .in_valid  (lnk_in_valid[1]),
     .in_ready  (lnk_in_ready[1]),
@@ -91,7 +158,7 @@ module mud_top
 
   mud_link_frontend u_link2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (link_rst_n),
     .in_data   (lnk_in_data[2]),
     .in_valid  (lnk_in_valid[2]),
     .in_ready  (lnk_in_ready[2]),
@@ -102,7 +169,7 @@ module mud_top
 
   mud_link_frontend u_link3 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (link_rst_n),
     .in_data   (lnk_in_data[3]),
     .in_valid  (lnk_in_valid[3]),
     .in_ready  (lnk_in_ready[3]),
@@ -164,7 +231,7 @@ module mud_top
 
   mud_re_sequencer u_seq (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (seq_rst_n),
     .sts_arrive       (sts_arrive),
     .sts_arrive_tag   (sts_arrive_tag),
     .sts_arrive_group (sts_arrive_group),
@@ -231,7 +298,7 @@ module mud_top
     .VALID_W (3)
   ) u_cmd_delay1 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (seq_rst_n),
     .in_valid  (cmd_valid[3:1]),
     .in_data   (tile_cmd[0]),
     .out_valid (delay1_valid),
@@ -243,7 +310,7 @@ module mud_top
     .VALID_W (2)
   ) u_cmd_delay2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (seq_rst_n),
     .in_valid  (delay1_valid[3:2]),
     .in_data   (tile_cmd[1]),
     .out_valid (delay2_valid),
@@ -255,7 +322,7 @@ module mud_top
     .VALID_W (1)
   ) u_cmd_delay3 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (seq_rst_n),
     .in_valid  (delay2_valid[3]),
     .in_data   (tile_cmd[2]),
     .out_valid (tile_cmd_valid[3]),
@@ -278,7 +345,7 @@ module mud_top
 
   mud_tile u_tile0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (tile_rst_n[0]),
     .lnk_data         (tile_lnk_data[0]),
     .lnk_valid        (tile_lnk_valid[0]),
     .lnk_ready        (tile_lnk_ready[0]),
@@ -320,7 +387,7 @@ module mud_top
 
   mud_tile u_tile1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (tile_rst_n[1]),
     .lnk_data         (tile_lnk_data[1]),
     .lnk_valid        (tile_lnk_valid[1]),
     .lnk_ready        (tile_lnk_ready[1]),
@@ -362,7 +429,7 @@ module mud_top
 
   mud_tile u_tile2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (tile_rst_n[2]),
     .lnk_data         (tile_lnk_data[2]),
     .lnk_valid        (tile_lnk_valid[2]),
     .lnk_ready        (tile_lnk_ready[2]),
@@ -404,7 +471,7 @@ module mud_top
 
   mud_tile u_tile3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (tile_rst_n[3]),
     .lnk_data         (tile_lnk_data[3]),
     .lnk_valid        (tile_lnk_valid[3]),
     .lnk_ready        (tile_lnk_ready[3]),
@@ -452,7 +519,7 @@ module mud_top
 
   mud_head u_head (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (head_rst_n),
     .ring_in_valid (ring_valid[4]),
     .ring_in_kind  (ring_kind[4]),
     .ring_in_tag   (ring_tag[4]),
@@ -482,7 +549,7 @@ module mud_top
   // east llr stream
   mud_llr_stage u_llr (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (llr_rst_n),
     .in_data   (head_llr_data),
     .in_valid  (head_llr_valid),
     .in_ready  (head_llr_ready),
@@ -494,7 +561,7 @@ module mud_top
   // register port
   mud_reg_port u_regs (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (regs_rst_n),
     .reg_clk          (reg_clk),
     .reg_rst_n        (port_rst_n),
     .reg_req          (reg_req),

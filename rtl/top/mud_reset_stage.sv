@@ -1,0 +1,11 @@
+module mud_reset_stage (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  always_ff @(posedge clk) begin
+    rst_n_out <= rst_n_in;
+  end
+
+endmodule
