@@ -70,7 +70,7 @@ HEAD_FINAL_GDS ?= $(TOP_ROOT)/build/backend/mud_head/results/asap7/mud_head/base
 PARTITION_VIEWS = $(TILE_FINAL_VIEWS)/mud_tile.lef $(HEAD_FINAL_VIEWS)/mud_head.lef \
   $(foreach corner,slow typ fast,$(TILE_FINAL_VIEWS)/mud_tile_$(corner).lib $(HEAD_FINAL_VIEWS)/mud_head_$(corner).lib)
 
-TOP_BE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4 \
+TOP_BE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=10 \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/mud_top/config.mk WORK_HOME=$(TOP_BE_WORK) FLOW_VARIANT=base \
   TILE_VIEWS=$(TILE_FINAL_VIEWS) HEAD_VIEWS=$(HEAD_FINAL_VIEWS) \
   TILE_GDS=$(TILE_FINAL_GDS) HEAD_GDS=$(HEAD_FINAL_GDS)
@@ -78,7 +78,8 @@ TOP_BE_PLACE = $(TOP_BE) DONT_USE_CELLS="$(PARTITION_DONT_USE)"
 
 TOP_BE_RTL = $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_ROOT)/rtl/top/*.sv)
 TOP_BE_FLOORPLAN = $(addprefix $(TOP_ROOT)/flow/mud_top/,config.mk outline.tcl floorplan.py pins.tcl \
-  partitions.tcl regions.tcl pdn.tcl bumps.tcl scan_chains.tcl) $(TOP_ROOT)/flow/common/scan_swap.tcl
+  partitions.tcl regions.tcl pdn.tcl bumps.tcl post_global_place.tcl reset_copies.tcl scan_chains.tcl) \
+  $(TOP_ROOT)/flow/common/scan_swap.tcl
 TOP_BE_CTS = $(addprefix $(TOP_ROOT)/flow/mud_top/,backend.mk pre_cts.tcl post_cts.tcl clock_points.tcl report_paths.tcl) \
   $(TOP_ROOT)/constraints/mud_top_flow.sdc
 TOP_BE_GRT = $(addprefix $(TOP_ROOT)/flow/mud_top/,pre_global_route.tcl post_global_route.tcl)

@@ -12,13 +12,21 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 20
 
-# register regions with a local tree each, and the trunk of repeaters about
-# 80 um apart that feeds them and the partition clock pins
+# register regions with a local tree each, and the trunk of repeaters that
+# feeds them and the partition clock pins
+# With repeaters 80 um apart, six trunk inputs read up to 65.6 ps of slew at
+# TT against 60 ps, and the long east branch to the LLR stage, mostly wire,
+# arrived 31 ps late at FF where the cell-heavy partition trees are quicker.
+# At 50 um the trunk's delay is mostly its repeaters, as in the partitions.
 export MUD_CLOCK_REGION = 80
 export MUD_TAP_BUFFER = BUFx12_ASAP7_75t_L
 export MUD_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
-export MUD_BRANCH_STEP = 80
+export MUD_BRANCH_STEP = 50
 export MUD_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# sinks evened out in whole pads, then to within MUD_PAD_TOLERANCE ps by
+# pad size
+export MUD_PAD_TOLERANCE = 6
+export MUD_FINE_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
 # repair after the tree and at global route, at both corners
 # The hold margin covers what a partition's abstract hides from flat timing.

@@ -85,3 +85,49 @@ proc mud_arrivals {instances pin} {
   }
   return $arrivals
 }
+
+# fine steps after the padding rounds
+# A whole pad moves a sink by about 20 ps, so the rounds leave sinks up to
+# 12 ps early. Each sink still more than MUD_PAD_TOLERANCE early gets the pad
+# right ahead of it resized, or one new pad, to the size that comes nearest
+# the target at the slow corner. A master swap keeps every wire, so the
+# timer takes the new delays without new parasitics.
+proc mud_fine_pads {sinks target prefix arrival_command} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set tolerance $::env(MUD_PAD_TOLERANCE)
+  set count 0
+  dict for {name sink} $sinks {
+    set arrival [{*}$arrival_command $name $sink]
+    if {$arrival >= $target - $tolerance} {
+      continue
+    }
+    set iterm [lindex $sink 0]
+    set pad [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match clkbuf_*pad_* [$pad getName]]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell [lindex $::env(MUD_FINE_PAD_BUFFERS) 0] \
+        -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list [get_full_name $pin]] \
+        -location [list $x $y] -buffer_name ${prefix}_$count -net_name [string map {clkbuf clknet} $prefix]_$count
+      set pad [$block findInst ${prefix}_$count]
+      incr count
+    }
+    set best_master ""
+    set best_error 0
+    foreach master_name $::env(MUD_FINE_PAD_BUFFERS) {
+      $pad swapMaster [$db findMaster $master_name]
+      set error [expr {abs([{*}$arrival_command $name $sink] - $target)}]
+      if {$best_master eq "" || $error < $best_error} {
+        set best_master $master_name
+        set best_error $error
+      }
+    }
+    $pad swapMaster [$db findMaster $best_master]
+    puts [format "clock sink %-14s %7.1f ps, %s as %s" $name [{*}$arrival_command $name $sink] [$pad getName] $best_master]
+  }
+  return $count
+}

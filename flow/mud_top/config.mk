@@ -5,7 +5,7 @@ MUD_FLOW = $(MUD_ROOT)/flow
 export DESIGN_NAME = mud_top
 export DESIGN_NICKNAME = mud_top
 export PLATFORM = asap7
-export NUM_CORES = 4
+export NUM_CORES = 10
 
 # partition abstracts
 TILE_VIEWS ?= $(MUD_ROOT)/build/mud_tile/views
@@ -65,6 +65,6 @@ export PLACE_DENSITY = 0.55
 
 # the small LLR output region made the default step bound diverge (GPL-0307)
 export MAX_PLACE_STEP_COEF = 1.02
-export POST_GLOBAL_PLACE_TCL = $(MUD_TOP_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(MUD_TOP_DIR)/post_global_place.tcl
 
 -include $(MUD_TOP_DIR)/backend.mk

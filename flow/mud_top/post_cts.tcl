@@ -222,6 +222,14 @@ dict for {name arrival} $arrivals {
 utl::info FLW 863 [format "clock sinks from %.1f to %.1f ps after %d pads, target %.1f ps" \
   [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $pads $target]
 
+set fine [mud_fine_pads $sinks $target clkbuf_fine_pad mud_sink_arrival]
+estimate_parasitics -placement
+dict for {name sink} $sinks {
+  dict set arrivals $name [mud_sink_arrival $name $sink]
+}
+utl::info FLW 864 [format "clock sinks from %.1f to %.1f ps after %d fine pads" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $fine]
+
 # constraints again, since the mean arrival moved
 source $::env(MUD_BACKEND_SDC)
 set_propagated_clock [all_clocks]
