@@ -13,6 +13,7 @@ all: place
 include flow/partitions.mk
 include flow/top.mk
 include checks.mk
+include checks_eco.mk
 include flow/backend.mk
 include flow/signoff.mk
 

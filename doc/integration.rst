@@ -1,0 +1,476 @@
+Integration
+===========
+
+Pelister-MUD is delivered as the hard block ``mud_top``, 629.10 x 314.55 um,
+routed on M1 to M7 with its supply grid on M8 and M9. It contains four
+cluster tiles ``mud_tile`` (``u_tile0`` to ``u_tile3``) and the head
+``mud_head`` (``u_head``), each hardened on M1 to M6 and signed off on its
+own. The chip places ``mud_top`` only. The partitions' views are delivered
+as well, for timing the hierarchy flat and for building the ECO revision of
+the top. Ports, beat formats, registers and resets are specified in the
+interface document.
+
+Figures in this document come from the clean-checkout ``make signoff``
+recorded at commit 7c60af5 (run record "make signoff from a clean
+checkout"), in which the tile, the head and the top each end in SIGNOFF
+PASS. Another run is named where it is used.
+
+Revisions
+---------
+
+Two revisions ship. They have the same ports, pins, pin order, outline,
+SRAMs and clock-tree buffers, so the chip floorplan, the pin assignment and
+the top-level routing serve both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - content
+     - state
+   * - base
+     - the frozen design
+     - every level passes its sign-off run. It is not released, because the
+       project's flat checks of the clock tree miss (open items below).
+   * - ECO revision
+     - the base with ECO 1 in the head (each new estimate clipped to its
+       user's constellation box) and ECO 2 in the tiles (the layer-active
+       bit), made as ECOs on the base's routed tile and head. The top keeps
+       its routed database and takes the ECO views of the partitions.
+     - no views or sign-off runs yet. ECO 1 awaits the customer's link-level
+       acceptance and ECO 2 the neighbor's interface approval.
+
+Take the base for floorplanning and the first chip-level timing. The ECO
+revision replaces the views of the three levels once its sign-off runs
+pass, and its sign-off configurations run with ``-D variant=eco``.
+
+The revisions differ in one rule for the traffic on the cluster links. Bit
+96, the lowest reserved bit of a Gram word, is stored and ignored in the
+base, so traffic for the base must not depend on it. In the ECO revision it
+is the layer-active bit of the word's row user for that group, and traffic
+must set it to 1 for every active layer, in both halves of the row and in
+the Gram of every cluster. A layer whose bit is 0 gives a zero estimate.
+
+The design-in reserves of both ECOs were measured on the base (run record
+"ECO reserves on the signed-off base"): 514.7 ps of setup slack at SS in
+the head's broadcast stage against 320 ps, 158.2 ps in the tile's lane
+operand path against 60 ps, and more than 1,000 um2 of free sites near each
+site against 20 um2.
+
+Placement of the partitions
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - view
+     - origin in ``mud_top`` (um)
+     - orientation
+   * - ``u_tile0``
+     - ``mud_tile``
+     - 25.008, 163.080
+     - N
+   * - ``u_tile1``
+     - ``mud_tile``
+     - 25.008, 19.980
+     - FS
+   * - ``u_tile2``
+     - ``mud_tile``
+     - 168.648, 19.980
+     - S
+   * - ``u_tile3``
+     - ``mud_tile``
+     - 168.648, 163.080
+     - FN
+   * - ``u_head``
+     - ``mud_head``
+     - 312.288, 96.432
+     - N
+
+In these orientations every tile's south edge faces the centre channel
+(specification, section Floorplan and clocking).
+
+Pin order
+---------
+
+The tables give every signal pin of a view in its own frame (orientation N,
+origin at the south-west corner). The position is the pin's centre, along x
+on the north and south edges and along y on the east and west edges. The
+order counts from the west end of a north or south edge and from the south
+end of an east or west edge. The first table of each view gives the span of
+each port group along its edge, and the ones after it list each group pin
+by pin. ``make doc-pins`` writes them again from the LEF views.
+
+``mud_top``
+~~~~~~~~~~~
+
+The 520 link pins take the whole west edge on M4 and M6, from the south:
+link 2, link 1, link 0 and link 3. Links 1 and 2 run to their tiles in the
+south strip and links 0 and 3 in the north strip (specification, section
+Floorplan and clocking). The LLR stream is on the east
+edge, the register port on the north edge, and the clock, reset and scan
+pins on the south edge. ``scan_in[23]`` and ``scan_out[23]`` belong to the
+register port's chain on ``reg_clk``.
+
+.. include:: generated/mud_top_pins.rst
+
+``mud_tile``
+~~~~~~~~~~~~
+
+The link pins are on the north edge. Every other pin is on the south edge,
+with the broadcast and ring pins at its east end, where ``ring_in_`` and
+``ring_out_`` alternate bit by bit.
+
+.. include:: generated/mud_tile_pins.rst
+
+``mud_head``
+~~~~~~~~~~~~
+
+The ring, broadcast, command and status pins are on the west edge, the LLR pins on
+the east edge, the configuration port on the north edge, and clock, reset
+and scan on the south edge.
+
+.. include:: generated/mud_head_pins.rst
+
+Timing budgets
+--------------
+
+Every input and output delay counts from the mean arrival of the clock at
+the level's own registers, not from its clock pin, so a budget holds
+whatever the insertion delay. The delay is the time that the block leaves
+outside itself, given as maximum and minimum in ps. The sign-off bar is the
+least maximum that the sign-off configuration accepts for the group, and
+every minimum is 0. Every level times ``func`` and ``shift`` at SS, TT and
+FF with 5% on-chip variation on cells and wires, 27 ps of setup and 8 ps
+of hold uncertainty, and 10% on the SRAMs, which have only a typical
+view. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF.
+``shift`` holds ``scan_en`` at 1 and clocks ``clk`` at 10 ns.
+
+``mud_top``
+~~~~~~~~~~~
+
+``clk`` is 909 ps in ``func`` and 10 ns in ``shift``. ``reg_clk`` is 10 ns
+in both and asynchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - clock
+     - ``func``
+     - ``shift``
+     - sign-off bar
+   * - cluster links
+     - ``lnk{k}_data``, ``lnk{k}_valid`` in, ``lnk{k}_ready`` out
+     - ``clk``
+     - 360 / 0
+     - 4000 / 0
+     - 360 in ``func``
+   * - LLR stream
+     - ``llr_ready`` in, ``llr_data``, ``llr_valid`` out (10 fF)
+     - ``clk``
+     - 450 / 0
+     - 4000 / 0
+     - 450 in ``func``
+   * - register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in,
+       ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 4500 / 0
+     - 4500 / 0
+     - 45% of ``reg_clk``
+   * - scan
+     - ``scan_en``, ``scan_in[22:0]`` in, ``scan_out[22:0]`` out
+     - ``clk``
+     - 364 / 0
+     - 4000 / 0
+     - 40% of ``clk``
+   * - register-port scan chain
+     - ``scan_in[23]`` in, ``scan_out[23]`` out
+     - ``reg_clk``
+     - 4000 / 0
+     - 4000 / 0
+     - 40% of ``reg_clk``
+   * - core reset
+     - ``rst_n`` in
+     - none
+     - at most 909 to the synchronizer, no hold
+     - at most 10000
+     -
+   * - register-port reset
+     - ``reg_rst_n`` in
+     - none
+     - at most 10000 to the synchronizer, no hold
+     - at most 10000
+     -
+
+The resets are asserted asynchronously and leave through two-flop
+synchronizers, so only their delay to the first stage is bounded. Paths
+between ``clk`` and ``reg_clk`` are bounded to 909 ps without clock latency
+and have no hold check.
+
+``mud_tile``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - ``func``
+     - sign-off bar
+   * - ``ring_in_``
+     - in
+     - 270 / 0
+     - 270
+   * - ``ring_out_``
+     - out
+     - 699 / 0
+     - 699
+   * - ``bc_``
+     - in
+     - 510 / 0
+     - 510
+   * - ``lnk_``
+     - ``lnk_data``, ``lnk_valid`` in
+     - 400 / 0
+     - 270
+   * - ``lnk_``
+     - ``lnk_ready`` out
+     - 300 / 0
+     - 300
+   * - ``cmd_``
+     - in
+     - 400 / 0
+     - 270
+   * - ``sts_``
+     - out
+     - 400 / 0
+     - 400
+   * - ``rst_n``, ``scan_``
+     - ``rst_n``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - 400 / 0
+     - 270 in, 300 out
+
+In ``shift`` every port has 4000 / 0 and a bar of 4000. The tile's
+budgets follow the ring loop: a launching register reaches its pin in
+210 ps, a hop from tile to tile takes 60 ps and the broadcast spine 300 ps,
+and ports that face the top keep 400 ps for the top's register and channel
+wire. ``lnk_ready`` passes one multiplexer before a flip-flop in the top's
+last skid stage, so 300 ps is enough there.
+
+``mud_head``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - ``func``
+     - sign-off bar
+   * - ``ring_in_``
+     - in
+     - 430 / 0
+     - 430
+   * - ``bc_``
+     - out
+     - 699 / 0
+     - 699
+   * - ``cmd_``, ``cfg_``
+     - ``cmd_*``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` in, ``cfg_rdata`` out
+     - 400 / 0
+     - 400
+   * - ``sts_``
+     - out
+     - 400 / 0
+     - 400
+   * - ``llr_``
+     - ``llr_ready`` in, ``llr_data``, ``llr_valid`` out
+     - 400 / 0
+     - 400
+   * - ``rst_n``, ``scan_``
+     - ``rst_n``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - 400 / 0
+     - 400
+
+In ``shift`` every port has 4000 / 0 and a bar of 4000. The ring word from
+tile 3 reaches the head's pin 210 ps after its register's clock and then
+runs 220 ps along the centre channel, hence 430 ps.
+
+Clock insertion delay
+---------------------
+
+Each partition builds its tree from its ``clk`` pin to one insertion-delay
+target shared by the tile and the head: 320 ps of mean late arrival at its
+register clock pins at SS (``MUD_CLOCK_LATENCY`` in
+``flow/backend/partition.mk``). After the tree the flow adds ``BUFx8``
+buffers at the ``clk`` pin until the mean on estimated wires is above 310 ps. The top's tree drives the five partition clock pins
+and its own registers, and is balanced against the late clock-tree path of
+each partition's view.
+
+.. list-table:: Arrivals at SS, in ps
+   :header-rows: 1
+
+   * - level
+     - ``clk`` pin (view frame, um)
+     - flow, estimated wires
+     - signed-off layout, flow's measure
+     - sign-off run, mean arrival
+     - view, clock-tree path (rise)
+   * - ``mud_tile``
+     - south edge, x = 42.876
+     - 314.0
+     - 299.0 (262.5 to 321.4)
+     - 279.3
+     - 237.1 to 299.5
+   * - ``mud_head``
+     - south edge, x = 26.220
+     - 323.3
+     - 300.7 (260.2 to 333.6)
+     - 280.5
+     - 231.1 to 311.2
+   * - ``mud_top``
+     - south edge, x = 162.684
+     -
+     -
+     - 494.6
+     - 189.2 to 203.7
+
+The flow's figures are the last lines of the clock-tree logs
+(``4_1_cts.log``) of the clean-checkout run. The flow's measure on the
+signed-off layout is the mean late rising arrival over every register clock
+pin, SRAM clock pins included, at SS with the layout's SPEF and the ``func``
+constraints, taken in an OpenROAD session on the sign-off run's layout and
+parasitics. The head's latest pin is its SRAM clock pin
+(``u_table.u_sram.u_macro/clk``). The sign-off run's mean arrival is its
+figure ``clock_arrival_clk_func_SS_ns``.
+At TT that figure is 206.2 ps for the tile, 206.0 ps for the head and
+374.5 ps for the top, and at FF 164.8, 163.6 and 305.1 ps. The view's
+clock-tree path is the ``min_clock_tree_path`` and ``max_clock_tree_path``
+of ``clk`` in the slow Liberty view. Both partitions come out about 20 ps
+under the target on the extracted layout and within 2 ps of each other.
+
+Power and IR drop
+-----------------
+
+Power is that of the top-level testbench's workload run at TT, with
+activity from a simulation without cell delays, so glitch power is left
+out. SRAM power is what the specification gives for analysis, 3 mW per
+``fakeram_256x128`` or ``fakeram7_64x256`` and 1.5 mW per
+``fakeram7_128x64``, so the power and drop figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - VDD drop
+     - VSS drop
+     - share of the 3% per rail
+   * - ``mud_tile``, each of four
+     - 32.7
+     - 0.379% (2.65 mV)
+     - 0.439% (3.07 mV)
+     - 0.5%
+   * - ``mud_head``
+     - 9.5
+     - 0.260% (1.82 mV)
+     - 0.268% (1.88 mV)
+     - 0.5%
+   * - ``mud_top``, own cells
+     - 15.6
+     - 1.838% (12.9 mV)
+     - 1.671% (11.7 mV)
+     - 2.5%
+   * - ``mud_top`` with the partitions
+     - 155.9
+     - 2.216%
+     - 2.110%
+     - 3%
+
+The partitions' drops add to the top's under them, so the last row adds the
+worst partition to the top (``make check-ir-share``). Each partition's drop
+is taken with its M6 supply pins as ideal sources (tile 24 pin shapes per
+rail, head 22 for VDD and 23 for VSS). The top's drop is taken with ideal
+sources at the feed points of a 50 um bump grid for each rail, VDD from
+(25, 25) um and VSS from (50, 50) um, fed at points on the M9 straps under
+each bump pad (600 for VDD and 576 for VSS, listed in
+``signoff/mud_top.power.toml``). The chip's bumps must lie on that grid for
+the top's figure to hold. The top's LEF view gives the grid's shapes on M1
+to M3 and M5 to M9 as its ``VDD`` and ``VSS`` pins.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file of each level
+     - made by
+   * - GDS
+     - ``results/asap7/LEVEL/base/6_final.gds``
+     - ``make tile-final``, ``head-final``, ``top-final``
+   * - LEF
+     - ``views/LEVEL.lef``
+     - ``make tile-views``, ``head-views``, ``top-views``
+   * - Liberty, SS, TT and FF
+     - ``views/LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the same
+   * - netlist
+     - ``results/asap7/LEVEL/base/6_final.v``
+     - the final target of the level
+   * - SPEF, every corner
+     - ``results/asap7/LEVEL/base/6_final.spef``
+     - the same
+   * - SDC, ``func`` and ``shift``
+     - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
+     - committed
+   * - routed database
+     - ``results/asap7/LEVEL/base/6_final.odb``
+     - the final target of the level
+
+The paths are under ``build/backend/LEVEL``. ``make views`` builds the views
+of all three levels and copies the GDS, netlist, SPEF, LEF, Liberty and the
+flow's written SDC (``6_final.sdc``) into ``build/views/LEVEL``. ASAP7 has
+one set of extraction rules, so one SPEF serves every corner. Each corner's
+Liberty is written in a session of its own, without the input driver of the
+constraints. The partitions' Liberty takes the SRAMs' arcs from their
+typical views, so paths through an SRAM are estimates at SS and FF. Views
+are wanted for every level of each revision, and ``make views`` builds those
+of the base.
+
+The committed mode SDCs source the sign-off helper ``/opt/signoff/sdc.tcl``
+for ``at_mean_arrival``, which sets each delay against the mean clock
+arrival by a reference pin. ``6_final.sdc`` is written out in full and needs
+no helper, but it holds the flow's repair constraints (``scan_en`` free with
+a multicycle path, or false at the top) and neither mode.
+
+Open items
+----------
+
+- The base is not released. The project's flat check of the clock tree
+  misses the 30 ps window at the inter-partition registers: 33.8 ps at SS,
+  between the head's SRAM clock pin (+33.8 ps) and ``u_tile3``'s link
+  receivers (-30.8 ps), and 31.3 ps at FF at the top's LLR stage. TT passes
+  at 28.3 ps. At TT, 6 of 52,852 flat tree pins exceed 60 ps of clock slew,
+  all trunk and pad repeater inputs of the top (65.6 ps at
+  ``clkbuf_trunk_0/A``). Flat setup (+1.3 ps) and hold (+1.2 ps) pass.
+- The ECO revision has no views and no sign-off runs yet.
+- ``make views`` builds and copies the base only, and its SDC is the flow's
+  repair SDC. Mode SDCs that need no helper are not among the views yet.
+- The top's slow Liberty view gives ``clk`` a late rising clock-tree path
+  of 203.7 ps, below its typical view's 396.9 ps and far below the 494.6 ps
+  mean arrival of the sign-off run, while its late falling path is
+  578.1 ps. That view should be checked before chip-level timing relies on
+  it.
+- ``make views`` was not run on the clean-checkout build. Its inputs, the
+  per-level views and results listed above, exist there.
+- The top holds about 26,000 cells of its own against the 9,000 estimate,
+  and the locked planned sizes are twice the estimates. The size check
+  passes (23,120 cells against 27,000 allowed).
+- ``make signoff`` from a clean checkout takes about 7 h 40 min on 15 cores,
+  and the top's sign-off run about 19 GB of memory.

@@ -1,0 +1,192 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# port groups in the order of the interface, links first
+GROUPS = re.compile(r'^(lnk\d*_|bc_|ring_in_|ring_out_|cmd_|sts_|cfg_|llr_|reg_|scan_)|^(clk|rst_n)$')
+GROUP_ORDER = ['lnk', 'bc_', 'ring_in_', 'ring_out_', 'cmd_', 'sts_', 'cfg_', 'llr_', 'reg_', 'scan_', 'clk', 'rst_n']
+EDGES = ['north', 'east', 'south', 'west']
+
+
+class LefError(Exception):
+    pass
+
+
+def read_macro(path):
+    # the one MACRO of a block view: size and pins with their shapes
+    macro = None
+    size = None
+    pins = {}
+    pin = None
+    layer = None
+    in_obs = False
+    with open(path) as lef:
+        for number, line in enumerate(lef, 1):
+            words = line.replace(';', ' ').split()
+            if not words:
+                continue
+            key = words[0]
+            if key == 'MACRO':
+                if macro is not None:
+                    raise LefError(f'{path}:{number}: a second MACRO ({words[1]})')
+                macro = words[1]
+            elif macro is None:
+                continue
+            elif key == 'SIZE':
+                size = (float(words[1]), float(words[3]))
+            elif key == 'OBS':
+                in_obs = True
+            elif key == 'PIN':
+                pin = {'name': words[1], 'direction': None, 'use': 'SIGNAL', 'shapes': []}
+                pins[words[1]] = pin
+            elif key == 'END' and len(words) > 1 and pin is not None and words[1] == pin['name']:
+                pin = None
+            elif key == 'END' and in_obs and len(words) == 1:
+                in_obs = False
+            elif pin is None or in_obs:
+                continue
+            elif key == 'DIRECTION':
+                pin['direction'] = words[1]
+            elif key == 'USE':
+                pin['use'] = words[1]
+            elif key == 'LAYER':
+                layer = words[1]
+            elif key == 'RECT':
+                corners = words[3:] if words[1] == 'MASK' else words[1:]
+                if len(corners) != 4:
+                    raise LefError(f'{path}:{number}: cannot read {line.strip()}')
+                values = [float(word) for word in corners]
+                pin['shapes'].append((layer, values))
+    if macro is None or size is None:
+        raise LefError(f'{path}: no MACRO with a SIZE')
+    return macro, size, pins
+
+
+def place(pin, size):
+    # the edge that the pin's shapes touch, its layer and its centre along that edge
+    width, height = size
+    found = set()
+    for layer, (x0, y0, x1, y1) in pin['shapes']:
+        if x0 <= 0.0:
+            found.add(('west', layer, (y0 + y1) / 2))
+        if x1 >= width:
+            found.add(('east', layer, (y0 + y1) / 2))
+        if y0 <= 0.0:
+            found.add(('south', layer, (x0 + x1) / 2))
+        if y1 >= height:
+            found.add(('north', layer, (x0 + x1) / 2))
+    edges = {edge for edge, _, _ in found}
+    if len(edges) != 1:
+        where = ', '.join(sorted(edges)) if edges else 'no edge'
+        raise LefError(f'pin {pin["name"]} touches {where}')
+    return min(found, key=lambda entry: entry[2])
+
+
+def group_of(name):
+    match = GROUPS.match(name)
+    if not match:
+        raise LefError(f'pin {name} is in no port group')
+    if match.group(2):
+        return match.group(2), match.group(2)
+    label = match.group(1)
+    return ('lnk' if label.startswith('lnk') else label), label
+
+
+def table(title, header, rows):
+    lines = [f'.. list-table:: {title}', '   :header-rows: 1', '']
+    for row in [header] + rows:
+        lines.append(f'   * - {row[0]}')
+        lines.extend(f'     - {cell}' for cell in row[1:])
+    lines.append('')
+    return lines
+
+
+def write_tables(lef_path, out_path):
+    macro, size, pins = read_macro(lef_path)
+    signals = []
+    supplies = []
+    for pin in pins.values():
+        if pin['use'] in ('POWER', 'GROUND'):
+            supplies.append(pin)
+            continue
+        if not pin['shapes']:
+            raise LefError(f'pin {pin["name"]} has no shape')
+        if pin['direction'] not in ('INPUT', 'OUTPUT'):
+            raise LefError(f'pin {pin["name"]} has direction {pin["direction"]}')
+        edge, layer, position = place(pin, size)
+        rank, label = group_of(pin['name'])
+        signals.append({'name': pin['name'], 'edge': edge, 'layer': layer, 'position': position,
+                        'direction': 'in' if pin['direction'] == 'INPUT' else 'out', 'rank': rank, 'label': label})
+    if not signals:
+        raise LefError(f'{lef_path}: no signal pins')
+
+    # order along each edge, from its west or south end
+    for edge in EDGES:
+        on_edge = sorted((pin for pin in signals if pin['edge'] == edge), key=lambda pin: (pin['position'], pin['name']))
+        for order, pin in enumerate(on_edge, 1):
+            pin['order'] = order
+
+    source = os.path.relpath(os.path.abspath(lef_path), ROOT)
+    lines = [f'.. Generated by scripts/pin_table.py from {source} (make doc-pins). Edit the script, not this file.', '']
+
+    # span of each group along each edge, where groups may interleave
+    spans = []
+    for edge in EDGES:
+        for label in sorted({pin['label'] for pin in signals if pin['edge'] == edge}):
+            members = sorted((pin for pin in signals if pin['edge'] == edge and pin['label'] == label),
+                             key=lambda pin: pin['order'])
+            first, last = members[0], members[-1]
+            layers = ', '.join(sorted({pin['layer'] for pin in members}))
+            spans.append((EDGES.index(edge), first['order'],
+                          [edge, f'{first["order"]} to {last["order"]}', f'``{label}``', str(len(members)), layers,
+                           f'{first["position"]:.3f} to {last["position"]:.3f}']))
+    lines += table(f'``{macro}`` pin order, {size[0]:g} x {size[1]:g} um',
+                   ['edge', 'order', 'group', 'pins', 'layer', 'position (um)'], [row for _, _, row in sorted(spans)])
+
+    if supplies:
+        rows = []
+        for pin in sorted(supplies, key=lambda pin: pin['name']):
+            layers = ', '.join(sorted({layer for layer, _ in pin['shapes']}))
+            rows.append([f'``{pin["name"]}``', pin['use'].lower(), layers or 'vias only', str(len(pin['shapes']))])
+        lines += table(f'``{macro}`` supply pins', ['pin', 'use', 'layer', 'shapes'], rows)
+
+    ranks = {rank: index for index, rank in enumerate(GROUP_ORDER)}
+    labels = sorted({(ranks[pin['rank']], pin['label']) for pin in signals})
+    for _, label in labels:
+        members = sorted((pin for pin in signals if pin['label'] == label),
+                         key=lambda pin: (EDGES.index(pin['edge']), pin['order']))
+        rows = [[pin['edge'], str(pin['order']), f'``{pin["name"]}``', pin['layer'], f'{pin["position"]:.3f}',
+                 pin['direction']] for pin in members]
+        lines += table(f'``{macro}`` group ``{label}``', ['edge', 'order', 'pin', 'layer', 'position (um)', 'direction'],
+                       rows)
+
+    os.makedirs(os.path.dirname(os.path.abspath(out_path)), exist_ok=True)
+    with open(out_path, 'w') as out:
+        out.write('\n'.join(lines))
+    print(f'pin_table {macro}: {len(signals)} signal pins on '
+          + ', '.join(f'{edge} {sum(pin["edge"] == edge for pin in signals)}' for edge in EDGES)
+          + f', written to {os.path.relpath(os.path.abspath(out_path), ROOT)}')
+
+
+def main():
+    parser = argparse.ArgumentParser(description='pin order of a block view as reStructuredText tables')
+    parser.add_argument('lef', help='LEF view of the block')
+    parser.add_argument('out', help='reStructuredText file to write')
+    args = parser.parse_args()
+    if not os.path.isfile(args.lef):
+        print(f'pin_table: missing view {args.lef}   FAIL')
+        return 1
+    try:
+        write_tables(args.lef, args.out)
+    except (LefError, ValueError, IndexError) as error:
+        print(f'pin_table: {error}   FAIL')
+        return 1
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
