@@ -99,17 +99,6 @@ dict for {name arrival} $arrivals {
 utl::info FLW 885 [format "clock ECO: sinks from %.1f to %.1f ps after %d pads, target %.1f ps" \
   [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $pads $target]
 
-set ::mud_tap_registers $tap_registers
-proc mud_eco_arrival {name sink} {
-  return [mud_eco_sink_arrival $name $sink $::mud_tap_registers]
-}
-set fine [mud_fine_pads $sinks $target clkbuf_eco_fine_pad mud_eco_arrival]
-dict for {name sink} $sinks {
-  dict set arrivals $name [mud_eco_arrival $name $sink]
-}
-utl::info FLW 888 [format "clock ECO: sinks from %.1f to %.1f ps after %d fine pads" \
-  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $fine]
-
 # Register clock pins far out on a tree net
 # After the top's first tree, one register (u_cmd_delay1/out_data[0]) hung on
 # a branch net of its region's tree far from the net's other loads, and read

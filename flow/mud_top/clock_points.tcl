@@ -90,8 +90,8 @@ proc mud_arrivals {instances pin} {
 # A whole pad moves a sink by about 20 ps, so the rounds leave sinks up to
 # 12 ps early. Each sink still more than MUD_PAD_TOLERANCE early gets the pad
 # right ahead of it resized, or one new pad, to the size that comes nearest
-# the target at the slow corner. A master swap keeps every wire, so the
-# timer takes the new delays without new parasitics.
+# the target at the slow corner. A master swap drops the estimated wires of
+# the cell's nets, so each size is timed after a new estimate.
 proc mud_fine_pads {sinks target prefix arrival_command} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -111,8 +111,8 @@ proc mud_fine_pads {sinks target prefix arrival_command} {
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       insert_buffer -buffer_cell [lindex $::env(MUD_FINE_PAD_BUFFERS) 0] \
-        -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list [get_full_name $pin]] \
-        -location [list $x $y] -buffer_name ${prefix}_$count -net_name [string map {clkbuf clknet} $prefix]_$count
+        -load_pins [list [get_full_name $pin]] -location [list $x $y] \
+        -buffer_name ${prefix}_$count -net_name [string map {clkbuf clknet} $prefix]_$count
       set pad [$block findInst ${prefix}_$count]
       incr count
     }
@@ -120,6 +120,7 @@ proc mud_fine_pads {sinks target prefix arrival_command} {
     set best_error 0
     foreach master_name $::env(MUD_FINE_PAD_BUFFERS) {
       $pad swapMaster [$db findMaster $master_name]
+      estimate_parasitics -placement
       set error [expr {abs([{*}$arrival_command $name $sink] - $target)}]
       if {$best_master eq "" || $error < $best_error} {
         set best_master $master_name
@@ -127,6 +128,7 @@ proc mud_fine_pads {sinks target prefix arrival_command} {
       }
     }
     $pad swapMaster [$db findMaster $best_master]
+    estimate_parasitics -placement
     puts [format "clock sink %-14s %7.1f ps, %s as %s" $name [{*}$arrival_command $name $sink] [$pad getName] $best_master]
   }
   return $count
