@@ -2,7 +2,10 @@ include $(MUD_FLOW)/backend/partition.mk
 
 # The routed tile had two port registers beside its clock port 52.0 and
 # 46.4 ps early at SS against the 45.45 ps that sign-off allows. After the
-# tree, every port register more than 20 ps early with placement wires gets
-# a pad buffer at its clock pin (port_clock_pad.tcl).
-export MUD_PORT_CLOCK_WINDOW = 20
+# tree, every port register more than MUD_PORT_CLOCK_WINDOW ps early with
+# placement wires gets a pad buffer at its clock pin (port_clock_pad.tcl).
+# Across the hierarchy the top's inter-partition registers must lie within
+# 30 ps of their flat mean, and u_tile3's link receivers read -30.8 ps there
+# with a window of 20 ps, so the window is now 12 ps.
+export MUD_PORT_CLOCK_WINDOW = 12
 export MUD_PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L

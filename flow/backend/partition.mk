@@ -10,13 +10,23 @@ export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 20
 # widest gated net before the tree and widest leaf net after it, half
 # perimeter of the sinks in um
-export MUD_CLOCK_GATE_SPAN = 16
+# At 16 um the tile's 64 estimate-entry gates became 799 copies of two or
+# three flip-flops each, and the tree builder gave every copy three BUFx8.
+# That packed the estimate file to 87% after the tree (48% before it), and
+# its detailed route took 2 h 28 min on eight threads. At 40 um there are 233
+# copies and about 70% there.
+export MUD_CLOCK_GATE_SPAN = 40
 export MUD_CLOCK_LEAF_SPAN = 24
 
 # insertion delay shared by tile and head, mean arrival at the register clock
 # pins at the slow corner, in ps
 export MUD_CLOCK_LATENCY = 320
 export MUD_CLOCK_PORT_BUFFER = BUFx8_ASAP7_75t_L
+# sizes tried for the buffer of each SRAM clock pin, and the largest slew at
+# its pin at the slow corner (75 ps there is about 55 ps at TT, where the
+# 60 ps limit binds)
+export MUD_SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export MUD_SRAM_CLOCK_SLEW = 75
 
 # repair after the tree and at global route
 # The hold margin covers the few picoseconds that hold inside a block loses

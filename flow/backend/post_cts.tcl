@@ -105,6 +105,68 @@ foreach pin $::mud_sram_clock_pins {
   incr index
 }
 
+# SRAM clock buffers sized and fed to the register arrivals
+# An SRAM clock pin loads its buffer with about 25 fF, several times a leaf's
+# load, so a leaf-sized buffer put the head's SRAM pin 34 ps after the mean
+# and outside the 30 ps window of the flat tree. Each SRAM buffer is tried on
+# its leaf's parent net and on the net one level up, at each size, and keeps
+# the pair whose pin arrival at the slow corner comes nearest the registers'
+# mean, among those that keep the pin's slew at the slow corner within
+# MUD_SRAM_CLOCK_SLEW ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_sum 0.0
+set register_count 0
+foreach sink [get_pins -hierarchical -filter is_register_clock==1 *] {
+  if {[[[[lindex [sta::sta_to_db_pin $sink] 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set register_sum [expr {$register_sum + [get_property $sink arrival_max_rise]}]
+  incr register_count
+}
+set register_mean [expr {$register_sum / $register_count}]
+for {set sram_index 0} {$sram_index < $index} {incr sram_index} {
+  set buffer [$block findInst clkbuf_sram_$sram_index]
+  set input [$buffer findITerm A]
+  set feeds [list [$input getNet]]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend feeds [[[$driver getInst] findITerm A] getNet]
+  }
+  set sram_pin [get_pins -of_objects [get_nets clknet_sram_$sram_index] -filter direction==input]
+  set best ""
+  set best_error 0
+  foreach feed $feeds {
+    $input disconnect
+    $input connect $feed
+    foreach master_name $::env(MUD_SRAM_CLOCK_BUFFERS) {
+      $buffer swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set arrival [get_property $sram_pin arrival_max_rise]
+      set slew [get_property $sram_pin slew_max]
+      set error [expr {abs($arrival - $register_mean)}]
+      puts [format "%s as %s on %s: SRAM clock pin at %.1f ps with %.1f ps of slew, register mean %.1f ps" \
+        [$buffer getName] $master_name [$feed getName] $arrival $slew $register_mean]
+      if {$slew > $::env(MUD_SRAM_CLOCK_SLEW)} {
+        continue
+      }
+      if {$best eq "" || $error < $best_error} {
+        set best [list $feed $master_name]
+        set best_error $error
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 876 "no size of [$buffer getName] keeps its SRAM clock pin within $::env(MUD_SRAM_CLOCK_SLEW) ps of slew"
+  }
+  lassign $best feed master_name
+  $input disconnect
+  $input connect $feed
+  $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  puts "[$buffer getName] is $master_name on [$feed getName]"
+}
+estimate_parasitics -placement
+
 # constraints again, with the built tree
 # The port delays count from the mean clock arrival at the registers, which
 # the constraints can find only once the tree exists.
