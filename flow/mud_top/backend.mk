@@ -26,7 +26,7 @@ export MUD_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # sinks evened out in whole pads, then to within MUD_PAD_TOLERANCE ps by
 # pad size
 export MUD_PAD_TOLERANCE = 6
-export MUD_FINE_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export MUD_FINE_PAD_BUFFERS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
 # repair after the tree and at global route, at both corners
 # The hold margin covers what a partition's abstract hides from flat timing.

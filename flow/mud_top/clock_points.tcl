@@ -87,11 +87,12 @@ proc mud_arrivals {instances pin} {
 }
 
 # fine steps after the padding rounds
-# A whole pad moves a sink by about 20 ps, so the rounds leave sinks up to
-# 12 ps early. Each sink still more than MUD_PAD_TOLERANCE early gets the pad
-# right ahead of it resized, or one new pad, to the size that comes nearest
-# the target at the slow corner. A master swap drops the estimated wires of
-# the cell's nets, so each size is timed after a new estimate.
+# A whole pad (MUD_DELAY_BUFFER, the slowest of the sizes) moves a sink by
+# about 20 ps, so the rounds leave sinks up to 12 ps early. Each sink still
+# more than MUD_PAD_TOLERANCE early gets one more pad, at the size that comes
+# nearest the target at the slow corner; the larger sizes are up to 11 ps
+# quicker. A master swap drops the estimated wires of the cell's nets, so
+# each size is timed after a new estimate.
 proc mud_fine_pads {sinks target prefix arrival_command} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -104,18 +105,14 @@ proc mud_fine_pads {sinks target prefix arrival_command} {
       continue
     }
     set iterm [lindex $sink 0]
-    set pad [[[$iterm getNet] getFirstOutput] getInst]
-    if {![string match clkbuf_*pad_* [$pad getName]]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      insert_buffer -buffer_cell [lindex $::env(MUD_FINE_PAD_BUFFERS) 0] \
-        -load_pins [list [get_full_name $pin]] -location [list $x $y] \
-        -buffer_name ${prefix}_$count -net_name [string map {clkbuf clknet} $prefix]_$count
-      set pad [$block findInst ${prefix}_$count]
-      incr count
-    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(MUD_DELAY_BUFFER) \
+      -load_pins [list [get_full_name $pin]] -location [list $x $y] \
+      -buffer_name $prefix -net_name [string map {clkbuf clknet} $prefix]]]
+    incr count
     set best_master ""
     set best_error 0
     foreach master_name $::env(MUD_FINE_PAD_BUFFERS) {
@@ -129,7 +126,8 @@ proc mud_fine_pads {sinks target prefix arrival_command} {
     }
     $pad swapMaster [$db findMaster $best_master]
     estimate_parasitics -placement
-    puts [format "clock sink %-14s %7.1f ps, %s as %s" $name [{*}$arrival_command $name $sink] [$pad getName] $best_master]
+    puts [format "clock sink %-14s %7.1f ps, from %7.1f ps with %s as %s" $name \
+      [{*}$arrival_command $name $sink] $arrival [$pad getName] $best_master]
   }
   return $count
 }
