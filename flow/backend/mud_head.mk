@@ -19,3 +19,9 @@ export SLEW_MARGIN = 20
 # (rd_out[1] to u_finalize.u_quadrature.partial[33]) that repair at global
 # route had met, so setup repairs aim 5 ps above zero.
 export SETUP_SLACK_MARGIN = 5
+
+# Port registers more than 12 ps before the head's mean clock arrival get a
+# pad at their clock pin, as in the tile, so that the top's inter-partition
+# registers stay within 30 ps of their flat mean (port_clock_pad.tcl).
+export MUD_PORT_CLOCK_WINDOW = 12
+export MUD_PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L

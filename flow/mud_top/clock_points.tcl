@@ -88,9 +88,11 @@ proc mud_arrivals {instances pin} {
 
 # fine steps after the padding rounds
 # A whole pad (MUD_DELAY_BUFFER, the slowest of the sizes) moves a sink by
-# about 20 ps, so the rounds leave sinks up to 12 ps early. Each sink still
-# more than MUD_PAD_TOLERANCE early gets one more pad, at the size that comes
-# nearest the target at the slow corner; the larger sizes are up to 11 ps
+# about 20 ps, so the rounds leave sinks up to 12 ps early, and a pad added
+# to a sink just past that bound puts it up to 13 ps late. Each sink still
+# more than MUD_PAD_TOLERANCE early gets one more pad, and each sink as late
+# behind a pad of its own has that pad resized; the size kept is the one
+# nearest the target at the slow corner. The larger sizes are up to 11 ps
 # quicker. A master swap drops the estimated wires of the cell's nets, so
 # each size is timed after a new estimate.
 proc mud_fine_pads {sinks target prefix arrival_command} {
@@ -101,18 +103,20 @@ proc mud_fine_pads {sinks target prefix arrival_command} {
   set count 0
   dict for {name sink} $sinks {
     set arrival [{*}$arrival_command $name $sink]
-    if {$arrival >= $target - $tolerance} {
+    set iterm [lindex $sink 0]
+    set pad [[[$iterm getNet] getFirstOutput] getInst]
+    if {$arrival < $target - $tolerance} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(MUD_DELAY_BUFFER) \
+        -load_pins [list [get_full_name $pin]] -location [list $x $y] \
+        -buffer_name $prefix -net_name [string map {clkbuf clknet} $prefix]]]
+      incr count
+    } elseif {$arrival <= $target + $tolerance || ![string match clkbuf_*pad* [$pad getName]]} {
       continue
     }
-    set iterm [lindex $sink 0]
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(MUD_DELAY_BUFFER) \
-      -load_pins [list [get_full_name $pin]] -location [list $x $y] \
-      -buffer_name $prefix -net_name [string map {clkbuf clknet} $prefix]]]
-    incr count
     set best_master ""
     set best_error 0
     foreach master_name $::env(MUD_FINE_PAD_BUFFERS) {
