@@ -23,9 +23,12 @@ export MUD_TAP_BUFFER = BUFx12_ASAP7_75t_L
 export MUD_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
 export MUD_BRANCH_STEP = 50
 export MUD_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-# sinks evened out in whole pads, then to within MUD_PAD_TOLERANCE ps by
-# pad size
-export MUD_PAD_TOLERANCE = 6
+# sinks evened out in whole pads, then to within MUD_PAD_TOLERANCE ps by the
+# size of their tap or pad, with one more pad for a sink still MUD_PAD_ADD ps
+# early
+export MUD_PAD_TOLERANCE = 4
+export MUD_PAD_ADD = 9
+export MUD_TAP_SIZES = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export MUD_FINE_PAD_BUFFERS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
 # repair after the tree and at global route, at both corners

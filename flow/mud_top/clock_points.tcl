@@ -89,23 +89,53 @@ proc mud_arrivals {instances pin} {
 # fine steps after the padding rounds
 # A whole pad (MUD_DELAY_BUFFER, the slowest of the sizes) moves a sink by
 # about 20 ps, so the rounds leave sinks up to 12 ps early, and a pad added
-# to a sink just past that bound puts it up to 13 ps late. Each sink still
-# more than MUD_PAD_TOLERANCE early gets one more pad, and each sink as late
-# behind a pad of its own has that pad resized; the size kept is the one
-# nearest the target at the slow corner. The larger sizes are up to 11 ps
-# quicker. A master swap drops the estimated wires of the cell's nets, so
-# each size is timed after a new estimate.
+# to a sink just past that bound puts it up to 13 ps late. Each sink more
+# than MUD_PAD_TOLERANCE from the target at the slow corner is then tuned by
+# size: a tap by its own buffer (the sizes move its registers over about
+# 10 ps), a sink behind a pad by that pad (the larger sizes are up to 11 ps
+# quicker than the pad). A sink still more than MUD_PAD_ADD early gets one
+# more pad, sized the same way. A master swap drops the estimated wires of
+# the cell's nets, so each size is timed after a new estimate.
+proc mud_size_to_target {inst masters target name sink arrival_command} {
+  set db [ord::get_db]
+  set best_master ""
+  set best_error 0
+  foreach master_name $masters {
+    $inst swapMaster [$db findMaster $master_name]
+    estimate_parasitics -placement
+    set error [expr {abs([{*}$arrival_command $name $sink] - $target)}]
+    if {$best_master eq "" || $error < $best_error} {
+      set best_master $master_name
+      set best_error $error
+    }
+  }
+  $inst swapMaster [$db findMaster $best_master]
+  estimate_parasitics -placement
+  return $best_master
+}
+
 proc mud_fine_pads {sinks target prefix arrival_command} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set tolerance $::env(MUD_PAD_TOLERANCE)
   set count 0
   dict for {name sink} $sinks {
     set arrival [{*}$arrival_command $name $sink]
+    if {abs($arrival - $target) <= $tolerance} {
+      continue
+    }
     set iterm [lindex $sink 0]
-    set pad [[[$iterm getNet] getFirstOutput] getInst]
-    if {$arrival < $target - $tolerance} {
+    set steps {}
+    if {[lindex $sink 1] eq "tap"} {
+      set tap [$iterm getInst]
+      lappend steps "[$tap getName] as [mud_size_to_target $tap $::env(MUD_TAP_SIZES) $target $name $sink $arrival_command]"
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string match clkbuf_*pad* [$driver getName]]
+        && abs([{*}$arrival_command $name $sink] - $target) > $tolerance} {
+      lappend steps "[$driver getName] as [mud_size_to_target $driver $::env(MUD_FINE_PAD_BUFFERS) $target $name $sink $arrival_command]"
+    }
+    if {[{*}$arrival_command $name $sink] < $target - $::env(MUD_PAD_ADD)} {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -114,24 +144,10 @@ proc mud_fine_pads {sinks target prefix arrival_command} {
         -load_pins [list [get_full_name $pin]] -location [list $x $y] \
         -buffer_name $prefix -net_name [string map {clkbuf clknet} $prefix]]]
       incr count
-    } elseif {$arrival <= $target + $tolerance || ![string match clkbuf_*pad* [$pad getName]]} {
-      continue
+      lappend steps "new [$pad getName] as [mud_size_to_target $pad $::env(MUD_FINE_PAD_BUFFERS) $target $name $sink $arrival_command]"
     }
-    set best_master ""
-    set best_error 0
-    foreach master_name $::env(MUD_FINE_PAD_BUFFERS) {
-      $pad swapMaster [$db findMaster $master_name]
-      estimate_parasitics -placement
-      set error [expr {abs([{*}$arrival_command $name $sink] - $target)}]
-      if {$best_master eq "" || $error < $best_error} {
-        set best_master $master_name
-        set best_error $error
-      }
-    }
-    $pad swapMaster [$db findMaster $best_master]
-    estimate_parasitics -placement
-    puts [format "clock sink %-14s %7.1f ps, from %7.1f ps with %s as %s" $name \
-      [{*}$arrival_command $name $sink] $arrival [$pad getName] $best_master]
+    puts [format "clock sink %-14s %7.1f ps, from %7.1f ps: %s" $name \
+      [{*}$arrival_command $name $sink] $arrival [join $steps ", "]]
   }
   return $count
 }
