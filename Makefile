@@ -14,6 +14,7 @@ include flow/partitions.mk
 include flow/top.mk
 include checks.mk
 include checks_eco.mk
+include eco/eco.mk
 include flow/backend.mk
 include flow/signoff.mk
 

@@ -177,3 +177,60 @@ that covers it. Run names are the ``+test=`` names of the top-level testbench.
        marks the slot lost. Its REs are erased and counted and the block
        resumes at the next slot.
      - ``errors`` (missing Gram beat)
+   * - E1
+     - high
+     - A new ECO 2 flip-flop hung on the nearest clock leaf can sit behind a
+       clock gate of the estimate file. It then keeps the bit of an earlier
+       step while its gate is shut, so an active layer's operands are zeroed.
+       Scan shift opens every gate and does not show it.
+     - Each new flip-flop takes the clock net of the registers that it works
+       with in the patched RTL, on the nearest leaf of that net. The bit
+       stays with its step context beside the context's y, one flip-flop for
+       each of the three contexts. Two flip-flops by step parity cannot hold
+       it, because the half-0 word is read two cycles after the command,
+       while up to two earlier steps still use their bits.
+     - ECO ``layers`` (lone REs whose steps alternate active and inactive
+       layers on each step accumulator and context, then saturating
+       traffic), ECO ``vectors`` case ``eco_layers``
+   * - E2
+     - medium
+     - Zeroing every operand of an inactive step gates 2 x 48 + 24 = 120 bits
+       at L = 2, about 130 cells a tile, beyond the 100-cell room. The 48
+       estimate gates would sit after the bypass mux in the loop's cycle 2
+       and do nothing, since a zero Gram entry already zeroes the product.
+     - Only the Gram entries, ahead of the lanes' Booth digit registers, and
+       the matched-filter entry, ahead of ``step_y``, are forced to zero
+       (72 bits).
+     - ECO ``layers`` and ``vectors``, and synthesis of the patched step
+       scheduler alone: 84 cells more, 3 of them flip-flops
+   * - E3
+     - medium
+     - Running the same configurations with variant ``eco`` named no start
+       database, so a legalization that moves 260 tile cells or a clock
+       buffer would still pass.
+     - Each level of the ECO revision has its own configuration
+       (``signoff/variant/LEVEL.eco.toml``) with the same locked limits, a
+       [frozen] table on the base's routed database and its own goals,
+       among them added and moved cells within 1%.
+     - function sign-off of the ECO revision at every level (design, bench,
+       coverage, mutants)
+   * - E4
+     - high
+     - After a core reset in mid-slot, receivers that take everything from
+       the next slot's first Gram beat also take the rest of the old slot's
+       matched-filter words, which hang the buffer or leave as wrong LLRs
+       without a flag.
+     - Already fixed by S1: the receiver keeps the slot bit of the Gram word
+       it resumed at and discards matched-filter words until one carries it.
+     - ``reset_core`` in both revisions, with one layer off in every slot in
+       the ECO revision
+   * - E5
+     - high
+     - A lost Gram beat leaves a bank incomplete, so the diagonal pass never
+       runs and the links stall. In the ECO revision a stale word would also
+       give a stale layer-active bit.
+     - Already fixed by S6: the slot is lost, its REs are erased and counted,
+       and the block resumes at the next slot.
+     - ``errors`` (missing Gram beat) in both revisions, with one layer off in
+       every slot in the ECO revision, and ECO ``vectors`` case
+       ``eco_lostslot``

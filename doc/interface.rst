@@ -496,3 +496,35 @@ in bits [59:30], each a 30-bit two's complement integer. ``ring_*_kind`` is 0
 for a step sum and 1 for a diagonal sum. The tag is {bank, group[3:0], final,
 slot[2:0], user[2:0]} for a step and {bank, group[3:0], 4'b0000, user[2:0]}
 for a diagonal sum, whose value is in the in-phase field.
+
+ECO revision
+------------
+
+The ECO revision has the ports, beats, registers and timing of the base
+revision. Two fields gain a meaning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - base revision
+     - ECO revision
+   * - bit 96 of a Gram beat
+     - stored with the other reserved bits and ignored
+     - layer-active bit of row user u in group g, 1 for an active layer,
+       read from the half-0 word (h = 0) only
+   * - ``BANK{b}_USER{u}`` [1:0]
+     - modulation order of the LLRs
+     - also selects the box to which each part of user u's estimates is
+       clipped, +-362, +-486, +-553 or +-585 for orders 0 to 3
+
+A sender sets bit 96 to 1 for every active layer, and writes the same value
+into both halves of a row and into the Gram of every cluster. Traffic for the
+base revision need not set it. The other reserved bits of Gram beats stay
+ignored in both revisions.
+
+A layer whose bit is 0 in every cluster has a zero estimate, and its LLR
+beats are those of a zero estimate, without the erasure flag. Where the two
+halves of a row disagree, the half-0 bit holds. Where clusters disagree, the
+clusters whose bit is 0 leave their share out of the user's sum and the others
+contribute theirs. The specification gives the arithmetic.

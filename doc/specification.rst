@@ -553,3 +553,97 @@ slack at SS. The slot configuration banks sit next to it, so the clip taps the
 modulation order of the RE's own slot. ECO 2 uses one spare bit of the Gram
 word, which the receiver already writes and the bank already reads out, and
 the lane operand path keeps at least 60 ps of slack.
+
+ECO revision
+------------
+
+The ECO revision is the base design with two functional changes: the head
+clips every new estimate to its user's constellation box, and each tile reads
+a layer-active bit from the Gram rows. Ports, registers, formats, the step
+schedule and the 12-cycle loop are those of the base revision. The revision's
+RTL, reference model and testbench are the base ones with the patches in
+``eco/`` applied.
+
+Constellation clip
+~~~~~~~~~~~~~~~~~~
+
+Each part of a new estimate is clipped to the box of its user's modulation
+order m, taken from the configuration bank of the RE's slot bit like the
+LLR settings:
+
+.. code-block:: text
+
+   x_u = clip( sat12( (S * R_u + 2^24) >> 25 ), B_m )
+   clip(v, B) = min(B, max(-B, v)),   B_m = (2^(m + 1) - 1) * A
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - A
+     - box half-width B_m
+   * - QPSK
+     - 362
+     - 362
+   * - 16-QAM
+     - 162
+     - 486
+   * - 64-QAM
+     - 79
+     - 553
+   * - 256-QAM
+     - 39
+     - 585
+
+B_m is the outermost amplitude of the Gray-mapped PAM that the LLR units
+assume. The in-phase and quadrature parts are clipped separately, in cycle 12
+ahead of the broadcast register, and every box lies inside the 12-bit range,
+so the clip also does the saturation. The clipped estimate is the one that is
+broadcast, so it is the value that later steps of the RE use in both sweeps
+and the value from which the LLRs of a final estimate are formed.
+
+Layer-active bit
+~~~~~~~~~~~~~~~~
+
+Bit 96 of a Gram word, the lowest spare bit, is the layer-active bit of the
+row's user u in group g, 1 for an active layer. The bit of the half-0 word
+(address 16g + 2u) decides for the whole step, and the bit of the half-1 word
+is stored and ignored. When the bit is 0, tile c forms the local partial sum
+of user u's step with the step's Gram entries and its matched-filter entry
+forced to zero, so P_c = 0. The estimate operands are not gated, because a
+zero Gram entry already makes each product zero. The diagonal pass reads the
+diagonal entries as in the base revision, so R_u and T_u do not depend on the
+bit.
+
+The tile takes the bit from the half-0 word, which it reads in cycle T + 1,
+and keeps it in the step's context, so each of the three contexts holds the
+bit of its own step. The Gram operand of every lane and the y of the step are
+forced to zero from that context, ahead of the Booth digit registers and of
+the step's y register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of user u in the RE's group
+     - outcome
+   * - 0 in every cluster
+     - S = 0, so x_u is zero after both sweeps, and its products in the
+       other users' steps are zero
+   * - 0 for every user
+     - every estimate stays zero. The RE gives its eight LLR beats as usual,
+       without the erasure flag, and each is the beat of a zero estimate:
+       LLRs 0 and 1 are zero, and LLRs 2i and 2i + 1 above them take the
+       distance d_i at v = 0 (d_1 = 2^(n - 1) A, d_2 = -2^(n - 2) A,
+       d_3 = -2A) with the user's weight w
+   * - half 0 and half 1 differ
+     - half 0 decides
+   * - differ between clusters
+     - the tiles whose bit is 0 contribute a zero partial sum and the others
+       their partial sums, so S is the sum over the active clusters, scaled
+       by R_u of the full diagonal sum
+   * - differ between groups or slots
+     - each step reads the bit of its own group from its own bank, so every
+       RE uses the bits of its group and slot
+
+The base revision stores bit 96 with the rest of the spare bits and ignores
+it.

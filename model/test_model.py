@@ -218,9 +218,8 @@ def test_uncommitted_slot_never_starts():
 # committed cases
 
 def test_cases_match_the_model():
-    for folder in sorted(gen_cases.CASES_FOLDER.iterdir()):
-        if not folder.is_dir():
-            continue
+    for name in gen_cases.CASES:
+        folder = gen_cases.CASES_FOLDER / name
         links, writes, meta = model.read_case(folder)
         result = model.run_block(links, writes)
         assert not result.pending, folder.name

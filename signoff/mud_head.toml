@@ -1,6 +1,5 @@
 include = ["signoff/mud_head.limits.toml", "signoff/variant/mud_head.$variant.toml", "signoff/mud_head.coverage.toml"]
 name = "mud_head-$variant"
-design = "designs/mud_head.json"
 
 [vars]
 variant = "base"

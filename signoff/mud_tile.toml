@@ -1,6 +1,5 @@
 include = ["signoff/mud_tile.limits.toml", "signoff/variant/mud_tile.$variant.toml", "signoff/mud_tile.coverage.toml"]
 name = "mud_tile-$variant"
-design = "designs/mud_tile.json"
 
 [vars]
 variant = "base"

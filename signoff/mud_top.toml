@@ -1,6 +1,5 @@
 include = ["signoff/mud_top.limits.toml", "signoff/variant/mud_top.$variant.toml", "signoff/mud_top.coverage.toml", "signoff/mud_top.power.toml"]
 name = "mud_top-$variant"
-design = "designs/mud_top.json"
 patience = 4
 
 [vars]

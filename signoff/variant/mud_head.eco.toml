@@ -1,0 +1,1 @@
+design = "designs/mud_head.eco.json"

@@ -1,0 +1,1 @@
+design = "designs/mud_tile.eco.json"
