@@ -62,7 +62,7 @@ The local partial sum of tile c is
    P_c = (y_cu << 10) - sum over j != u of G_cuj * x_j
 
 with the complex product (a + jb)(c + jd) = (ac - bd) + j(ad + bc). Each part
-fits 28 bits (|y << 10| < 2^21 and seven products below 2^23 each), and the
+fits 28 bits (``|y << 10| < 2^21`` and seven products below 2^23 each), and the
 ring sum S = P_0 + P_1 + P_2 + P_3 fits 30 bits.
 
 The diagonal sum D_u is the sum over the clusters of the in-phase part of
@@ -87,7 +87,7 @@ The LLRs of user u are computed from its final estimate, its SINR term and the
 modulation order m and scale s_u of the configuration bank of the RE's slot
 bit. With n = m + 1 bits per part and the half-spacing A = 362, 162, 79, 39 for
 QPSK, 16-QAM, 64-QAM and 256-QAM (the unit-power constellation at 512 is 1.0),
-each part v (a = |v|) gives the max-log distances of the Gray-mapped PAM:
+each part v (``a = |v|``) gives the max-log distances of the Gray-mapped PAM:
 
 .. list-table::
    :header-rows: 1
