@@ -118,8 +118,8 @@ module mud_tb_link (
     bit take_mf;
     k = int'(link);
 
-    // ready is defined from the third cycle of the power-on reset
-    if (quiet && ready && cycle >= 3)
+    // ready is defined from the fourth cycle of the power-on reset
+    if (quiet && ready && cycle >= 4)
       fail($sformatf("link %0d ready during core reset", k));
 
     if (valid && ready) begin

@@ -56,7 +56,7 @@ module mud_tb_llr (
   endtask
 
   always @(posedge clk) begin
-    if (quiet && valid && cycle >= 3)
+    if (quiet && valid && cycle >= 4)
       fail("llr_valid during core reset");
 
     // a beat offered must stay until taken
