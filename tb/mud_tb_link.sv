@@ -136,8 +136,8 @@ module mud_tb_link (
     end
 
     // a beat taken while ready is still undefined would be lost, so the
-    // sender starts in the third cycle, as one reset with the block does
-    if (cycle >= 2 && (!valid || ready)) begin
+    // sender starts in the fourth cycle, as one reset with the block does
+    if (cycle >= 3 && (!valid || ready)) begin
       skip_dropped(k);
       take_gram = 0;
       take_mf = 0;
