@@ -10,12 +10,13 @@ export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 20
 # widest gated net before the tree and widest leaf net after it, half
 # perimeter of the sinks in um
-# At 16 um the tile's 64 estimate-entry gates became 799 copies of two or
-# three flip-flops each, and the tree builder gave every copy three BUFx8.
-# That packed the estimate file to 87% after the tree (48% before it), and
-# its detailed route took 2 h 28 min on eight threads. At 40 um there are 233
-# copies and about 70% there.
-export MUD_CLOCK_GATE_SPAN = 40
+# At 16 um the tile's 64 estimate-entry gates become 799 copies of two or
+# three flip-flops each, and the tree builder gives every copy three BUFx8,
+# which packs the estimate file to 87% after the tree (48% before it). A
+# rebuild at 40 um (233 copies, 75% there) took as long in detailed route
+# (the same CPU time in every iteration), and its longer enable nets and one
+# lone-sink copy broke the slew limits at sign-off, so the span stays 16 um.
+export MUD_CLOCK_GATE_SPAN = 16
 export MUD_CLOCK_LEAF_SPAN = 24
 
 # insertion delay shared by tile and head, mean arrival at the register clock
