@@ -73,6 +73,14 @@ Changes after the freeze:
   synchronizer of `reg_clk` signals. The bench (15 runs), coverage and the
   mutant runs of the top pass with the change; the interface section on the
   register port says so.
+- `mud_top`: each partition and each group of the top's units takes a
+  registered copy of the synchronized core reset (`mud_reset_stage`), the
+  partitions' copies placed beside their `rst_n` pins. Reason: flat setup
+  on the clean-checkout run was +1.3 ps on the path from the reset
+  synchronizer to `u_tile3`'s estimate valid bits. The minimum core reset is
+  49 cycles, and the ports follow a core reset from its fourth cycle; the
+  bench runs its reset tests at 49 cycles, and its link senders start in the
+  fourth cycle of the power-on reset.
 
 ## Closed and open
 
@@ -86,6 +94,21 @@ with their failing inputs, run on its results.
 
 Open:
 
+- Fixes of the clean-checkout run's misses are in the flow but not yet
+  measured on a complete build (`runs/base_closure.rst`): the head's SRAM
+  clock buffer is sized and fed to the register mean, the tile and the head
+  pad their port registers to within 12 ps, the top's trunk has a repeater
+  every 50 um and its sinks are sized toward the target, and the core reset
+  has a registered copy for each partition. The head was rebuilt with them
+  and passes its sign-off run but for gate-level runs that the bench's
+  power-on assumptions broke, now fixed in the bench. A tile rebuilt with
+  coarser clock-gate copies failed two slew limits and did not route
+  faster, so the flow keeps the previous copies. The top was rebuilt
+  through its timing ECO; its sign-off run and the own checks were not run
+  on it. The next clean-checkout `make signoff` gives the measured figures.
+- The ECO revision (`eco/`, `runs/eco_reserves.rst`) has its RTL, model,
+  bench and cases, with sign-off's function checks passing at every level;
+  its layouts are not complete.
 - Own flat checks of the hierarchy miss on the clean-checkout run
   (`signoff/pending`, `runs/clean_signoff.rst`): the 30 ps window at the
   inter-partition registers, 33.8 ps at SS between the head's SRAM clock
@@ -99,7 +122,10 @@ Open:
   synchronized reset into `u_tile3`) and hold (+1.2 ps), flat slew, scan
   shift, IR sharing, utilization, SLVT, reset unknowns and the loop pass.
 - `make signoff` from a clean checkout takes about 7 h 40 min on this
-  machine (15 cores), and its top sign-off run about 19 GB of memory.
+  machine (15 cores), and its top sign-off run about 19 GB of memory. The
+  top now runs on ten threads (its first detailed route 32 min in place of
+  52); the tile's detailed route (2 h 30 min on eight threads) is still the
+  longest stage, and its cause is not found.
 - Surviving mutants that a test through the ports cannot reach are listed in
   `runs/mutants.rst` with their reason.
 
@@ -127,6 +153,9 @@ figure.
 | `make tile-final`, `head-final`, `top-final` | a level's routed database and GDS; `*-views` its LEF, Liberty by corner, netlist and SPEF |
 | `make top-timing-eco`, `top-route` | the top's routed database after its timing ECO, and after its electrical ECO and fill |
 | `make signoff` | every level to GDS (the tile and the head side by side, their sign-off runs beside the top's build), the sign-off command at every level, then `make check-signoff` |
+| `make eco-tree` | the ECO revision's tree (RTL, model, bench, cases) in `build/eco/tree`, from the patches in `eco/` |
+| `make check-eco-reserve` | setup slack and free sites at both ECO sites on the signed-off head and tile (`check-eco-reserve-bad` shows it failing) |
+| `make doc-pins` | the pin tables of `doc/integration.rst`, from the LEF views |
 | `make signoff-levels`, `make signoff-level LEVEL=mud_top` | the sign-off command on results that exist, at every level and then the own checks, or at one level |
 | `make views` | the hand-off views of every level in `build/views` |
 | `make check-signoff` | the own checks on the final results (flat timing and slew, scan shift, clock tree, IR sharing, utilization, SLVT) |
