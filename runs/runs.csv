@@ -24,3 +24,6 @@ mud_top,electrical ECO second version (points searched off the partitions; parti
 mud_tile,make signoff from a clean checkout (eight threads; layout byte for byte that of 3eb7b19),60f8ab8,routed (6_final),+11.0,0.0,+1.2,0,"detailed route 2 h 30 min",19774 cells (size check); cell area 4095.9 um2,whole signoff run: SIGNOFF PASS (27 checks)
 mud_head,make signoff from a clean checkout (four threads; beside the tile),60f8ab8,routed (6_final),+9.0,0.0,+10.8,0,"detailed route 31 min",19410 cells (size check); cell area 3558.6 um2,whole signoff run: SIGNOFF PASS (27 checks)
 mud_top,make signoff from a clean checkout (four threads; stopped once in the electrical ECO and resumed from its stamps; 15 dead repeaters removed; 244 drivers upsized; 450 slew buffers; 23 hold buffers),19db2a0,routed (6_final),+13.8,0.0,+10.6,0,"9200, 953, 598, 13, 0 (route); 9370, 1066, 655, 10, 2, 1, 1, 0 (timing ECO); 9417, 988, 587, 5, 0 and 1338, 61, 25, 0 (electrical ECO)",23120 cells (size check); cell area 4688.4 um2,whole signoff run: SIGNOFF PASS (30 checks; worst slew 313.7 ps at SS); make check-signoff: clock_tree misses (window 33.8 ps SS and 31.3 ps FF; 6 trunk pins over 60 ps at TT)
+mud_head,SRAM clock buffer sized and fed to the register mean,3a035f8,sign-off run,+9.2,0.0,+12.9,0,0,cell area 3550.4 um2,"SRAM clock pin +4.3 ps from the register mean with placement wires (+35.8 before); gatesim failed on the bench's power-on assumptions, fixed in dac01b5 and later; runs/base_closure.rst"
+mud_tile,clock-gate copies per 40 um,3a035f8,sign-off run,+8.7,0.0,+3.1,0,0,cell area 3803.7 um2,FAIL electrical (358.8 ps at SS on gate enables) and clocks (332.8 ps at TT); detailed route 2 h 39 min; span back to 16 um in 7fd2ea4; runs/base_closure.rst
+mud_top,trunk every 50 um and sink sizing,122ea7a,global route (5_1),-3.0,not read,+10.0,0,not run,not read,tree sinks 611.8 to 623.4 ps at SS (607.8 to 633.0 with whole pads); first detailed route 32 min on ten threads; runs/base_closure.rst
