@@ -15,6 +15,7 @@ include flow/top.mk
 include checks.mk
 include checks_eco.mk
 include eco/eco.mk
+include flow/eco.mk
 include flow/backend.mk
 include flow/signoff.mk
 

@@ -1,0 +1,582 @@
+utl::set_metrics_stage "eco__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# base database
+set base $::env(MUD_ECO_BASE)
+read_db $base/6_final.odb
+read_sdc $base/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# pins of every signal net and where their cells stand
+proc eco_net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Nets whose pins changed or moved lose their wires, and the incremental
+# global route gives them new guides.
+proc eco_unroute {} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name pins} [eco_net_signatures] {
+    if {[dict exists $::nets_before $name] && [dict get $::nets_before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
+  }
+  return $count
+}
+
+proc eco_is_new {inst} {
+  return [expr {![dict exists $::cells_before [$inst getName]]}]
+}
+
+proc eco_is_fill {master} {
+  return [expr {[string match FILLER* $master] || [string match DECAP* $master]}]
+}
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# worst setup and hold slack of the paths through new cells, in ps
+proc eco_slack {label} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[eco_is_new $inst] && ![eco_is_fill [[$inst getMaster] getName]]} {
+      lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]]]
+    }
+  }
+  set result {}
+  foreach kind {max min} {
+    set paths [find_timing_paths -path_delay $kind -through $pins -sort_by_slack -group_path_count 1]
+    lappend result [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+  }
+  utl::info FLW 916 [format "ECO %s: paths through new cells setup %.1f ps, hold %.1f ps; design setup %.1f ps, hold %.1f ps" \
+    $label {*}$result [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  return $result
+}
+
+# Only new cells move: every other placed cell is locked while the
+# legalizer runs.
+proc eco_legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![eco_is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+set ::cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set ::cells_before [$inst getName] [[$inst getMaster] getName]
+}
+set ::nets_before [eco_net_signatures]
+
+# The router keeps its state from here to the end of the incremental route, so
+# it sees every edit below.
+source $::env(MUD_FLOW)/backend/pre_global_route.tcl
+global_route -start_incremental
+
+# functional patch
+proc eco_create_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_create_inst {name master} {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    utl::error FLW 901 "ECO: no master $master"
+  }
+  odb::dbInst_create [ord::get_db_block] $cell $name
+}
+
+proc eco_connect {inst_name pin net_name} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [$block findNet $net_name]
+}
+
+proc eco_destroy_inst {name} {
+  odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+}
+
+proc eco_destroy_net {name} {
+  odb::dbNet_destroy [[ord::get_db_block] findNet $name]
+}
+
+source $::env(MUD_ECO_PATCH)
+set new_cells {}
+set new_flops {}
+foreach inst [$block getInsts] {
+  if {[eco_is_new $inst]} {
+    lappend new_cells $inst
+    if {[[$inst getMaster] isSequential]} {
+      lappend new_flops $inst
+    }
+  }
+}
+set removed [expr {[dict size $::cells_before] - [llength [$block getInsts]] + [llength $new_cells]}]
+utl::info FLW 902 "ECO: [llength $new_cells] cells added ([llength $new_flops] flip-flops), $removed removed"
+
+# targets of the new cells
+# Each new cell goes to the mean of the cells that it connects to, over a few
+# rounds so that new cells that feed each other settle together. Clock and
+# scan pins are connected later and do not count, nor do nets of over 40 pins.
+set targets [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[dict exists $targets [$neighbour getName]]} {
+          lassign [dict get $targets [$neighbour getName]] x y
+        } elseif {![eco_is_new $neighbour]} {
+          lassign [eco_centre $neighbour] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set targets [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+}
+
+# room at each target
+# Fill and decap cells in the target's row and the rows beside it, half a
+# micron either side of the cell, give the legalizer free sites there. The
+# gaps are filled again after routing.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fill_rows [dict create]
+foreach inst [$block getInsts] {
+  if {[eco_is_fill [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend fill_rows [expr {($y - [$core yMin]) / $row_height}] $inst
+  }
+}
+set fill_removed 0
+foreach inst $new_cells {
+  set name [$inst getName]
+  if {![dict exists $targets $name]} {
+    utl::error FLW 903 "ECO: $name connects to no placed cell"
+  }
+  lassign [dict get $targets $name] x y
+  set width [[$inst getMaster] getWidth]
+  set x0 [expr {$x - $width / 2 - $dbu / 2}]
+  set x1 [expr {$x + $width / 2 + $dbu / 2}]
+  set row [expr {($y - [$core yMin]) / $row_height}]
+  foreach key [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $fill_rows $key]} {
+      continue
+    }
+    set kept {}
+    foreach fill [dict get $fill_rows $key] {
+      set box [$fill getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+        odb::dbInst_destroy $fill
+        incr fill_removed
+      } else {
+        lappend kept $fill
+      }
+    }
+    dict set fill_rows $key $kept
+  }
+  set x [expr {max([$core xMin], min($x - $width / 2, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($y - $row_height / 2, [$core yMax] - $row_height))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 904 "ECO: $fill_removed fill and decap cells removed around the targets"
+
+eco_legalize
+set worst_move 0.0
+foreach inst $new_cells {
+  lassign [dict get $targets [$inst getName]] x y
+  lassign [eco_centre $inst] cx cy
+  set worst_move [expr {max($worst_move, (abs($cx - $x) + abs($cy - $y)) / double($dbu))}]
+}
+utl::info FLW 905 [format "ECO: new cells legalized, the farthest %.1f um from its target" $worst_move]
+
+# clock of each new flip-flop
+# A flop takes the clock of the register that it works with in the patched
+# RTL (MUD_ECO_CLOCK_OF, NEW=PARTNER, % for an index and * for any text),
+# behind the same clock gates, from the nearest leaf buffer that drives
+# registers there. Gate copies of the tree count as their original.
+# a register's name without escapes or the synthesis suffix ($_DFFE_PP_)
+proc eco_plain {name} {
+  return [regsub {\$_[A-Z0-9_]+_$} [string map {\\ {}} $name] {}]
+}
+
+proc eco_gate_path {net} {
+  set gates {}
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list [[lindex [$net getBTerms] 0] getName] $gates]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [regsub {_copy[0-9]+$} [eco_plain [$inst getName]] {}]
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return [list "" $gates]
+}
+
+proc eco_partners {flop} {
+  set name [eco_plain [$flop getName]]
+  foreach rule $::env(MUD_ECO_CLOCK_OF) {
+    lassign [split $rule =] pattern partner
+    set expression "^[string map {% ([0-9]+) * .*} [regsub -all {[][$().]} $pattern {\\&}]]$"
+    if {![regexp $expression $name -> index]} {
+      continue
+    }
+    set glob [string map [list % $index \[ {\[} \] {\]}] $partner]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {$inst ne $flop && [[$inst getMaster] isSequential] && [string match $glob [eco_plain [$inst getName]]]} {
+        lappend found $inst
+      }
+    }
+    return $found
+  }
+  return {}
+}
+
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![$master isBlock]
+        && ![string match ICG* [$master getName]] && ![eco_is_new $inst]} {
+      dict set leaves [$net getName] [eco_gate_path $net]
+      break
+    }
+  }
+}
+
+foreach flop $new_flops {
+  set partners [eco_partners $flop]
+  if {[llength $partners] == 0} {
+    utl::error FLW 906 "ECO: [$flop getName] has no partner register in MUD_ECO_CLOCK_OF"
+  }
+  set domains [lsort -unique [lmap partner $partners {eco_gate_path [[$partner findITerm CLK] getNet]}]]
+  if {[llength $domains] != 1} {
+    utl::error FLW 907 "ECO: the partners of [$flop getName] sit behind different clock gates: $domains"
+  }
+  set domain [lindex $domains 0]
+  lassign [eco_centre $flop] fx fy
+  set best ""
+  set best_distance 0
+  dict for {leaf path} $leaves {
+    if {$path ne $domain} {
+      continue
+    }
+    lassign [eco_centre [[[$block findNet $leaf] getFirstOutput] getInst]] bx by
+    set distance [expr {abs($bx - $fx) + abs($by - $fy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 908 "ECO: no leaf net behind the clock of [$flop getName]"
+  }
+  [$flop findITerm CLK] connect [$block findNet $best]
+  utl::info FLW 909 [format "ECO: %s clocked from %s, %.1f um from its leaf buffer, like %s" [$flop getName] $best \
+    [expr {$best_distance / double($dbu)}] [[lindex $partners 0] getName]]
+}
+
+# scan chain of each new flip-flop
+# A flop joins the chain of its clock domain that passes nearest, ahead of
+# the chain element (flop or output buffer) where that adds the least wire.
+# SDFHx1 has QN only, so the chain gains one inversion, as every link does.
+proc eco_scan_domain {inst} {
+  lassign [eco_gate_path [[$inst findITerm CLK] getNet]] root
+  return "$root [string index [[$inst getMaster] getName] 3]"
+}
+
+# the chain element that a flop's QN reaches through buffers
+proc eco_chain_next {flop} {
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI" && [string match SDF* $master]} {
+        return $iterm
+      }
+      if {[string match scan_out_buffer_* [$inst getName]] && $pin eq "A"} {
+        return $iterm
+      }
+      if {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+# the chain element (flop or scan_in port) that feeds a scan input
+proc eco_chain_previous {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [lindex [$net getBTerms] 0]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc eco_point {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+foreach flop $new_flops {
+  set domain [eco_scan_domain $flop]
+  set here [eco_centre $flop]
+  set nearest ""
+  set nearest_distance 0
+  foreach inst [$block getInsts] {
+    if {[eco_is_new $inst] || ![string match SDF* [[$inst getMaster] getName]] || [eco_scan_domain $inst] ne $domain} {
+      continue
+    }
+    set distance [eco_distance [eco_centre $inst] $here]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 910 "ECO: no scan chain in the clock domain of [$flop getName]"
+  }
+
+  # ahead of the nearest flop, or ahead of the element after it
+  set after [eco_chain_next $nearest]
+  set before [eco_chain_previous [$nearest findITerm SI]]
+  if {$after eq "NULL" || $before eq "NULL"} {
+    utl::error FLW 911 "ECO: [$nearest getName] is on no complete scan chain"
+  }
+  set nearest_point [eco_centre $nearest]
+  set after_point [eco_point $after]
+  set before_point [eco_point $before]
+  set cost_after [expr {[eco_distance $nearest_point $here] + [eco_distance $here $after_point] \
+    - [eco_distance $nearest_point $after_point]}]
+  set cost_before [expr {[eco_distance $before_point $here] + [eco_distance $here $nearest_point] \
+    - [eco_distance $before_point $nearest_point]}]
+  set target [expr {$cost_after <= $cost_before ? $after : [$nearest findITerm SI]}]
+  set chain_net [$target getNet]
+  [$flop findITerm SI] connect $chain_net
+  $target disconnect
+  $target connect [[$flop findITerm QN] getNet]
+  [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
+  utl::info FLW 912 "ECO: [$flop getName] joins the scan chain ahead of [[$target getInst] getName], next to [$nearest getName]"
+}
+
+global_connect
+utl::info FLW 913 "ECO: [eco_unroute] nets to route"
+global_route -end_incremental
+estimate_parasitics -global_routing
+lassign [eco_slack "at global route"] setup hold
+
+# Repair, where the new paths need it, changes only new cells and nets: the
+# base's cells and nets are held with dont-touch while it runs. Setup aims
+# 15 ps above the flow's margin, since the head's first ECO read 8 ps worse
+# once routed and extracted than at global route (+11.8 against +3.6 ps).
+set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 15}]
+if {$setup < $setup_margin || $hold < $::env(HOLD_SLACK_MARGIN)} {
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![eco_is_new $inst]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $::nets_before [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  eco_legalize
+  global_connect
+  utl::info FLW 917 "ECO: [eco_unroute] nets to route after repair"
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  eco_slack "after repair at global route"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/eco_placed.odb
+
+# A pin that the new cells leave without an access point stops the detailed
+# route (DRT-1231) on a net that the ECO did not touch, as the first run of
+# the tile did after 2 h 10 min. Such nets lose their wires too: those that
+# pin access finds before the route, and any that the router still stops on.
+# Macro pins have no preferred access point and are left out.
+pin_access
+set blocked {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+        || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[llength [$iterm getPrefAccessPoints]] == 0} {
+      odb::dbWire_destroy [$net getWire]
+      lappend blocked "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+utl::info FLW 918 "ECO: [llength $blocked] routed pins without an access point, their nets to route: $blocked"
+
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $::env(LOG_DIR)/5_eco_route_$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  if {$attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin]} {
+    utl::error FLW 919 "ECO: detailed route failed: $message"
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+  utl::warn FLW 920 "ECO: detailed route stopped at $inst_name/$pin, routing [$net getName] again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+if {![design_is_routed]} {
+  utl::error FLW 914 "ECO: unrouted nets after the detailed route"
+}
+
+# fill the gaps again
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The database is written before the extraction, which drops the router's
+# patches.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_route.spef
+read_spef $::env(RESULTS_DIR)/eco_route.spef
+eco_slack "routed and extracted"
+
+# cells added and removed, fill and decap aside
+set added 0
+foreach inst [$block getInsts] {
+  if {[eco_is_new $inst] && ![eco_is_fill [[$inst getMaster] getName]]} {
+    incr added
+  }
+}
+set gone 0
+dict for {name master} $::cells_before {
+  if {[$block findInst $name] eq "NULL" && ![eco_is_fill $master]} {
+    incr gone
+  }
+}
+utl::info FLW 915 "ECO: $added cells added and $gone removed, fill and decap aside"
