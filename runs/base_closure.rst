@@ -173,8 +173,51 @@ between 684.9 and 708.5 ps and padded them in whole pads again (98 pads),
 so the routed tree keeps the coarse balance of the whole pads; the sizing
 pass runs only at the tree stage.
 
-Not run in this session: the top's sign-off run and the own checks of the
-hierarchy on the rebuilt levels, so the clock window, the trunk slew and the
-flat setup on the core reset are not measured after the fixes. The next
-clean-checkout ``make signoff`` builds every level from the committed flow,
-with the tile at 16 um groups.
+The electrical ECO ended at setup -37.9 ps, hold +9.3 ps and 6 slew misses
+in its own summary. Back end of the top: placement 10 min, tree 17 min,
+global route 6 min, detailed route 32 min, timing ECO 33 min, electrical
+ECO 45 min, finish and views 4 min, about 2 h 30 min on ten threads beside
+other runs (5 h 12 min on four threads in the clean-checkout run).
+
+A partial sign-off run of this top (parasitics, slack, clocks, electrical)
+and the own checks of the hierarchy ran on it, with the rebuilt head and the
+40 um tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - clean-checkout run
+     - this rebuild
+   * - sign-off ``clocks`` (port registers, clock slew at TT)
+     - pass, 37.3 ps, 38.8 ps
+     - pass, 31.9 ps, 51.2 ps
+   * - sign-off setup at SS
+     - +13.8 ps
+     - -42.1 ps, ``scan_in[6]`` into ``u_tile1/scan_in[2]`` (4 endpoints)
+   * - sign-off slew
+     - pass
+     - 6 pins over at SS, on long nets of ``u_regs``' link counters
+   * - own window at SS, inter-partition registers
+     - 33.8 ps
+     - 75.2 ps (the top's link front ends, LLR stage and reset copies
+       +47 to +75 ps, the tiles' link receivers down to -57 ps)
+   * - own flat setup at SS, hold at FF
+     - +1.3 ps, +1.2 ps
+     - -43.4 ps (``u_llr`` read pointer to ``llr_data``), -23.9 ps (link
+       inputs into the front ends)
+
+The window is worse because the top's own registers came out about 60 ps
+late against the tiles. The tree scripts even out a partition by its clock
+pin plus the latest register arrival of its view, and the 40 um tile's
+latest register is the flip-flop behind the lone-sink gate copy (332.8 ps
+of clock slew), which made every tile look about 60 ps later than its port
+registers. The tiles' pins were therefore driven early, and the timing
+failures above follow from that skew. The measure is fragile against such
+an outlier: the mean arrival of a partition's port registers would stand
+for them better than its latest register. This top is not signed off, and
+its figures are not recorded in ``runs/signoff.csv``.
+
+Not run in this session: a complete sign-off run of any rebuilt top, and a
+build of the committed flow (tile at 16 um groups). The next clean-checkout
+``make signoff`` builds every level from it.

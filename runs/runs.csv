@@ -27,3 +27,4 @@ mud_top,make signoff from a clean checkout (four threads; stopped once in the el
 mud_head,SRAM clock buffer sized and fed to the register mean,3a035f8,sign-off run,+9.2,0.0,+12.9,0,0,cell area 3550.4 um2,"SRAM clock pin +4.3 ps from the register mean with placement wires (+35.8 before); gatesim failed on the bench's power-on assumptions, fixed in dac01b5 and later; runs/base_closure.rst"
 mud_tile,clock-gate copies per 40 um,3a035f8,sign-off run,+8.7,0.0,+3.1,0,0,cell area 3803.7 um2,FAIL electrical (358.8 ps at SS on gate enables) and clocks (332.8 ps at TT); detailed route 2 h 39 min; span back to 16 um in 7fd2ea4; runs/base_closure.rst
 mud_top,trunk every 50 um and sink sizing,122ea7a,global route (5_1),-3.0,not read,+10.0,0,not run,not read,tree sinks 611.8 to 623.4 ps at SS (607.8 to 633.0 with whole pads); first detailed route 32 min on ten threads; runs/base_closure.rst
+mud_top,rebuilt with the head of 3a035f8 and the 40 um tile; ten threads,122ea7a,routed (6_final),-42.1,not read,+7.1,0,not run,not read,"partial sign-off run: clocks pass (port skew 31.9 ps; clock slew 51.2 ps at TT), slack fails (scan_in[6] into u_tile1), electrical fails (6 slew pins at SS); own window 75.2 ps at SS from a tile view whose latest register is an outlier; runs/base_closure.rst"

@@ -103,9 +103,13 @@ Open:
   and passes its sign-off run but for gate-level runs that the bench's
   power-on assumptions broke, now fixed in the bench. A tile rebuilt with
   coarser clock-gate copies failed two slew limits and did not route
-  faster, so the flow keeps the previous copies. The top was rebuilt
-  through its timing ECO; its sign-off run and the own checks were not run
-  on it. The next clean-checkout `make signoff` gives the measured figures.
+  faster, so the flow keeps the previous copies. The top was rebuilt on ten
+  threads against that tile: its tree's balance by each partition's latest
+  register took the tile's outlier flip-flop for the tile's latency, so its
+  own registers came out about 60 ps late, and its partial sign-off run
+  (setup -42.1 ps) and the own window (75.2 ps) fail. Balancing by the mean
+  of a partition's port registers is the next step. The next clean-checkout
+  `make signoff` gives the figures of the committed flow.
 - The ECO revision (`eco/`, `runs/eco_reserves.rst`) has its RTL, model,
   bench and cases, with sign-off's function checks passing at every level;
   its layouts are not complete.
