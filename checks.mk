@@ -56,12 +56,14 @@ check-slvt-final:
 	  --head $(CHECKS_INPUTS)/mud_head/layout/final.v --top $(CHECKS_INPUTS)/mud_top/layout/final.v
 
 # every own check, on the final results of make signoff
+# The checks write to folders of their own and run four at a time, each
+# one's output printed whole when it ends (45 min one after another in the
+# clean-checkout run of 60f8ab8). -k lets every check run to its verdict;
+# make then fails if any failed.
+SIGNOFF_CHECKS = check-flat-timing check-clock-tree check-scan-shift check-xstate check-loop \
+  check-utilization check-slvt-final check-ir-share
 check-signoff:
-	@status=0; \
-	for target in check-xstate check-loop check-utilization check-slvt-final check-ir-share \
-	  check-scan-shift check-clock-tree check-flat-timing; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; exit $$status
+	@$(MAKE) --no-print-directory -k -j4 --output-sync=target $(SIGNOFF_CHECKS)
 
 check-first-pass-inputs:
 	python3 $(CHECKS_ROOT)/tests/checks/first_pass_inputs.py

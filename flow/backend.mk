@@ -6,8 +6,9 @@ include $(BACKEND_ROOT)/flow/stamp.mk
 
 # Thread counts are pinned, since a detailed route repeats exactly only at a
 # fixed count. The tile's detailed route is the longest stage of the block
-# (about 3.5 hours on four threads), so it gets eight; the head gets four.
-BACKEND_CORES_tile = 8
+# (about 3.5 hours on four threads, 2.5 hours on eight), so it gets eleven;
+# the head gets four, which fills the machine's fifteen cores while both run.
+BACKEND_CORES_tile = 11
 BACKEND_CORES_head = 4
 
 # $(1) short name, $(2) design
@@ -20,9 +21,9 @@ $(1)_BE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(BACK
 $(1)_BE_SETTINGS = $(BACKEND_SCRIPTS)/partition.mk $(BACKEND_SCRIPTS)/$(2).mk
 $(1)_BE_SDC = $(addprefix $(BACKEND_ROOT)/constraints/$(2)_,flow.sdc func.sdc shift.sdc)
 $(1)_BE_CTS_SOURCES = $$($(1)_BE_SETTINGS) $$($(1)_BE_SDC) \
-  $(addprefix $(BACKEND_SCRIPTS)/,split_sinks.tcl pre_cts.tcl post_cts.tcl port_clock_pad.tcl report_paths.tcl clock_slew.tcl)
+  $(addprefix $(BACKEND_SCRIPTS)/,split_sinks.tcl pre_cts.tcl post_cts.tcl port_clock_pad.tcl port_registers.tcl report_paths.tcl clock_slew.tcl)
 $(1)_BE_GRT_SOURCES = $(addprefix $(BACKEND_SCRIPTS)/,pre_global_route.tcl post_global_route.tcl)
-$(1)_BE_VIEWS_SOURCES = $$($(1)_BE_SDC) $(addprefix $(BACKEND_SCRIPTS)/,corner_libs.tcl views.tcl)
+$(1)_BE_VIEWS_SOURCES = $$($(1)_BE_SDC) $(addprefix $(BACKEND_SCRIPTS)/,corner_libs.tcl views.tcl port_registers.tcl)
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-report $(1)-routed-png $(1)-backend-clean
 $(1)-cts: $$($(1)_BE_RESULTS)/4_cts.odb
@@ -74,9 +75,12 @@ $$($(1)_BE_WORK)/views/$(2).lef: $$($(1)_BE_RESULTS)/6_final.gds $(STAMP_DIR)/$(
 	test -s $$($(1)_BE_WORK)/views/$(2)_slow.lib
 	test -s $$($(1)_BE_WORK)/views/$(2)_typ.lib
 	test -s $$($(1)_BE_WORK)/views/$(2)_fast.lib
+	for corner in slow typ fast; do \
+	  grep -q '^port_register_mean ' $$($(1)_BE_WORK)/views/$(2)_$$$$corner.latency || exit 1; \
+	done
 	touch $$@
 
-$$(foreach corner,slow typ fast,$$($(1)_BE_WORK)/views/$(2)_$$(corner).lib): $$($(1)_BE_WORK)/views/$(2).lef ;
+$$(foreach corner,slow typ fast,$$($(1)_BE_WORK)/views/$(2)_$$(corner).lib $$($(1)_BE_WORK)/views/$(2)_$$(corner).latency): $$($(1)_BE_WORK)/views/$(2).lef ;
 
 # timing, tree and clock slew of one stage, a session for each mode and corner
 $(1)-report:

@@ -40,7 +40,7 @@ $(ECO_BE_STAMPS)/session.sha: FORCE
 	@$(STAMP) $@ $(ECO_BE_SCRIPTS)/eco.tcl $(ECO_BE_ROOT)/flow/backend/pre_global_route.tcl
 
 $(ECO_BE_STAMPS)/views_tile.sha $(ECO_BE_STAMPS)/views_head.sha: $(ECO_BE_STAMPS)/views_%.sha: FORCE
-	@$(STAMP) $@ $(addprefix $(ECO_BE_ROOT)/flow/backend/,views.tcl corner_libs.tcl) \
+	@$(STAMP) $@ $(addprefix $(ECO_BE_ROOT)/flow/backend/,views.tcl corner_libs.tcl port_registers.tcl) \
 	  $(ECO_BE_ROOT)/constraints/mud_$*_func.sdc
 
 # kit views for the patch: every flavour's cells and the SRAMs
@@ -117,6 +117,9 @@ $$($(1)_ECO_WORK)/views/$(2).lef: $$($(1)_ECO_RESULTS)/6_final.gds $(ECO_BE_STAM
 	test -s $$($(1)_ECO_WORK)/views/$(2)_slow.lib
 	test -s $$($(1)_ECO_WORK)/views/$(2)_typ.lib
 	test -s $$($(1)_ECO_WORK)/views/$(2)_fast.lib
+	for corner in slow typ fast; do \
+	  grep -q '^port_register_mean ' $$($(1)_ECO_WORK)/views/$(2)_$$$$corner.latency || exit 1; \
+	done
 	touch $$@
 
 .PHONY: eco-$(1) eco-$(1)-patch
@@ -142,7 +145,7 @@ ECO_TOP_ORFS = $(ECO_BE_ORFS) DESIGN_CONFIG=$(ECO_BE_ROOT)/flow/mud_top/config.m
 $(ECO_TOP_RESULTS)/6_final.odb: $(ECO_BASE_top)/6_final.odb
 	rm -rf $(ECO_TOP_WORK)
 	mkdir -p $(ECO_TOP_RESULTS)
-	cp $(addprefix $(ECO_BASE_top)/,$(ECO_TOP_KEPT)) $(ECO_TOP_RESULTS)/
+	cp -p $(addprefix $(ECO_BASE_top)/,$(ECO_TOP_KEPT)) $(ECO_TOP_RESULTS)/
 
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.odb $(tile_ECO_WORK)/views/mud_tile.lef \
   $(head_ECO_WORK)/views/mud_head.lef
@@ -185,7 +188,7 @@ check-eco-flops-bad:
 	  elif grep -Eq "$$expect" $(ECO_CHECKS)/bad/$$name.out; then echo "eco_flops $$name failed its bad input, as it must"; \
 	  else echo "eco_flops $$name failed, but not on the planted fault (see $(ECO_CHECKS)/bad/$$name.out)"; status=1; fi; }; \
 	for fault in clock chain; do \
-	  case $$fault in clock) expect='clocked behind .*u_estimates.*FAIL';; chain) expect='on 0 scan chains.*FAIL';; esac; \
+	  case $$fault in clock) expect='FAIL: clocked behind .*u_estimates';; chain) expect='FAIL: on 0 scan chains';; esac; \
 	  run $$fault "$$expect" $(ECO_FLOPS) --level mud_tile --base $(ECO_BASE_tile)/6_final.odb \
 	    --eco $(ECO_CHECKS)/bad/$$fault.odb --clock-of '$(ECO_CLOCK_OF_tile)'; \
 	done; \

@@ -3,8 +3,9 @@ SIGNOFF_OUT = $(SIGNOFF_ROOT)/build/signoff
 VIEWS_OUT = $(SIGNOFF_ROOT)/build/views
 
 # every level to GDS, then the sign-off command at each level and the own checks
-# The two partitions are built side by side (eight and four threads), and
-# their sign-off runs overlap the top's build, which needs only their views.
+# The two partitions are built side by side (eleven and four threads), the
+# top on twelve, and their sign-off runs overlap the top's build, which needs
+# only their views.
 # The top's run comes after them, because its levels check reads their
 # reports. A failing level does not stop the others, and the target fails at
 # the end if any build, run or check failed.

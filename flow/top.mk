@@ -68,9 +68,10 @@ HEAD_FINAL_VIEWS ?= $(TOP_ROOT)/build/backend/mud_head/views
 TILE_FINAL_GDS ?= $(TOP_ROOT)/build/backend/mud_tile/results/asap7/mud_tile/base/6_final.gds
 HEAD_FINAL_GDS ?= $(TOP_ROOT)/build/backend/mud_head/results/asap7/mud_head/base/6_final.gds
 PARTITION_VIEWS = $(TILE_FINAL_VIEWS)/mud_tile.lef $(HEAD_FINAL_VIEWS)/mud_head.lef \
-  $(foreach corner,slow typ fast,$(TILE_FINAL_VIEWS)/mud_tile_$(corner).lib $(HEAD_FINAL_VIEWS)/mud_head_$(corner).lib)
+  $(foreach corner,slow typ fast,$(TILE_FINAL_VIEWS)/mud_tile_$(corner).lib $(HEAD_FINAL_VIEWS)/mud_head_$(corner).lib \
+    $(TILE_FINAL_VIEWS)/mud_tile_$(corner).latency $(HEAD_FINAL_VIEWS)/mud_head_$(corner).latency)
 
-TOP_BE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=10 \
+TOP_BE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=12 \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/mud_top/config.mk WORK_HOME=$(TOP_BE_WORK) FLOW_VARIANT=base \
   TILE_VIEWS=$(TILE_FINAL_VIEWS) HEAD_VIEWS=$(HEAD_FINAL_VIEWS) \
   TILE_GDS=$(TILE_FINAL_GDS) HEAD_GDS=$(HEAD_FINAL_GDS)

@@ -6,7 +6,7 @@
 # paths arrive early. Every sink more than 12 ps before the latest at the
 # slow corner gets small buffers right ahead of it, as after the tree. A tap
 # counts with the mean arrival at its registers, a partition with its clock
-# pin plus the late insertion delay of its view.
+# pin plus the mean latency of its port registers.
 source [file join [file dirname [info script]] clock_points.tcl]
 
 set block [ord::get_db_block]
@@ -60,7 +60,7 @@ proc mud_eco_sink_arrival {name sink tap_registers} {
     return [mud_mean [mud_arrivals [dict get $tap_registers $name] CLK]]
   }
   set pin [get_pins $name/[[$iterm getMTerm] getName]]
-  return [expr {[get_property $pin arrival_max_rise] + [mud_partition_latency $detail $::env(SLOW_LIB_FILES)]}]
+  return [expr {[get_property $pin arrival_max_rise] + [mud_partition_port_latency $detail $::env(SLOW_LIB_FILES)]}]
 }
 
 set arrivals [dict create]

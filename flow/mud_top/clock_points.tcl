@@ -1,7 +1,6 @@
 # insertion delay of a partition from its view, in ps
 # The view gives the earliest and latest register of the partition's own tree.
-# Its port registers are leaves, which sit at the late end, so the late value
-# stands for them.
+# Reported beside the port-register latency below; the tree does not use it.
 proc mud_partition_latency {master libs} {
   set lib [lsearch -inline -glob $libs "*/${master}_*.lib"]
   set channel [open $lib]
@@ -10,6 +9,26 @@ proc mud_partition_latency {master libs} {
   set start [string first {pin("clk")} $text]
   if {$start < 0 || ![regexp -start $start {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $text -> latency]} {
     utl::error FLW 851 "$lib: no clock tree path on $master/clk"
+  }
+  return $latency
+}
+
+# clock latency of a partition's port registers, in ps, from the file that
+# its views step writes beside each corner's Liberty
+# The top's registers talk only to the port registers. A tile whose latest
+# register was one outlier far from any port put the top's tree 60 ps late
+# when it was balanced against the view's latest register.
+proc mud_partition_port_latency {master libs} {
+  set lib [lsearch -inline -glob $libs "*/${master}_*.lib"]
+  set file [file rootname $lib].latency
+  if {![file exists $file]} {
+    utl::error FLW 852 "$file: no port-register latency of $master"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^port_register_mean ([-\d.]+)$} $text -> latency]} {
+    utl::error FLW 853 "$file: no port_register_mean line"
   }
   return $latency
 }

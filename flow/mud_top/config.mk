@@ -5,7 +5,7 @@ MUD_FLOW = $(MUD_ROOT)/flow
 export DESIGN_NAME = mud_top
 export DESIGN_NICKNAME = mud_top
 export PLATFORM = asap7
-export NUM_CORES = 10
+export NUM_CORES = 12
 
 # partition abstracts
 TILE_VIEWS ?= $(MUD_ROOT)/build/mud_tile/views

@@ -170,14 +170,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # arrival that a sink stands for: the mean at a tap's registers, or a
-# partition's clock pin plus the insertion delay of its view
+# partition's clock pin plus the mean latency of its port registers
 proc mud_sink_arrival {name sink} {
   lassign $sink iterm kind detail
   if {$kind eq "tap"} {
     return [mud_mean [mud_arrivals $detail CLK]]
   }
   set pin [get_pins $name/[[$iterm getMTerm] getName]]
-  return [expr {[get_property $pin arrival_max_rise] + [mud_partition_latency $detail $::env(SLOW_LIB_FILES)]}]
+  return [expr {[get_property $pin arrival_max_rise] + [mud_partition_port_latency $detail $::env(SLOW_LIB_FILES)]}]
 }
 
 # sinks evened out

@@ -24,13 +24,15 @@ set all_arrivals [lsort -real [mud_arrivals $registers CLK]]
 set port_registers [mud_partition_registers]
 set port_arrivals [lsort -real [mud_arrivals $port_registers CLK]]
 
-# partitions, by their clock pin and the insertion delay of their view
+# partitions, by their clock pin and the mean latency of their port registers
 set partition_arrivals {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set latency [mud_partition_latency [[$inst getMaster] getName] $::env([string toupper $corner]_LIB_FILES)]
+    set libs $::env([string toupper $corner]_LIB_FILES)
+    set latency [mud_partition_port_latency [[$inst getMaster] getName] $libs]
+    set latest [mud_partition_latency [[$inst getMaster] getName] $libs]
     set pin_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    dict set partition_arrivals [$inst getName] [list $pin_arrival $latency [expr {$pin_arrival + $latency}]]
+    dict set partition_arrivals [$inst getName] [list $pin_arrival $latency [expr {$pin_arrival + $latency}] $latest]
   }
 }
 set partition_mean [mud_mean [lmap entry [dict values $partition_arrivals] {lindex $entry 2}]]
@@ -58,8 +60,9 @@ foreach channel [list stdout $out] {
   puts $channel [format "  partition-path registers %d: arrival %.1f min, %.1f mean, %.1f max ps" [llength $port_arrivals] \
     [lindex $port_arrivals 0] [mud_mean $port_arrivals] [lindex $port_arrivals end]]
   dict for {partition entry} $partition_arrivals {
-    lassign $entry pin_arrival latency total
-    puts $channel [format "  %s: clk pin %.1f ps + view %.1f ps = %.1f ps" $partition $pin_arrival $latency $total]
+    lassign $entry pin_arrival latency total latest
+    puts $channel [format "  %s: clk pin %.1f ps + port registers %.1f ps = %.1f ps (view's latest register %.1f ps)" \
+      $partition $pin_arrival $latency $total $latest]
   }
   puts $channel [format "  partition-path registers against the partitions' mean %.1f ps: %+.1f to %+.1f ps" $partition_mean \
     [expr {[lindex $port_arrivals 0] - $partition_mean}] [expr {[lindex $port_arrivals end] - $partition_mean}]]
