@@ -9,7 +9,7 @@ CHECKS_LEVELS = --tile $(CHECKS_INPUTS)/mud_tile --head $(CHECKS_INPUTS)/mud_hea
 
 .PHONY: check-xstate check-loop check-slvt check-outline check-own check-own-bad
 .PHONY: check-flat-timing check-scan-shift check-clock-tree check-ir-share check-utilization check-slvt-final
-.PHONY: check-signoff check-first-pass-inputs
+.PHONY: check-signoff check-first-pass-inputs check-signoff-eco
 
 check-xstate:
 	python3 $(CHECKS_SCRIPTS)/xstate.py
@@ -64,6 +64,47 @@ SIGNOFF_CHECKS = check-flat-timing check-clock-tree check-scan-shift check-xstat
   check-utilization check-slvt-final check-ir-share
 check-signoff:
 	@$(MAKE) --no-print-directory -k -j4 --output-sync=target $(SIGNOFF_CHECKS)
+
+# the same own checks on the ECO revision: its sign-off runs' folders, the
+# patched RTL standing in for the base's files, and outputs of their own
+ECO_CHECKS_INPUTS ?= $(CHECKS_ROOT)/build/signoff-eco
+ECO_CHECKS_OUT = $(CHECKS_ROOT)/build/checks-eco
+ECO_CHECKS_LEVELS = --tile $(ECO_CHECKS_INPUTS)/mud_tile --head $(ECO_CHECKS_INPUTS)/mud_head --top $(ECO_CHECKS_INPUTS)/mud_top
+ECO_CHECKS_RTL = $(sort $(wildcard $(CHECKS_ROOT)/build/eco/tree/rtl/*/*.sv))
+ECO_SIGNOFF_CHECKS = check-eco-flat-timing check-eco-clock-tree check-eco-scan-shift check-eco-xstate \
+  check-eco-loop check-eco-utilization check-eco-slvt-final check-eco-ir-share check-eco-flops
+.PHONY: $(ECO_SIGNOFF_CHECKS)
+
+check-signoff-eco:
+	@test -n "$(ECO_CHECKS_RTL)" || { echo "check-signoff-eco: no patched RTL in build/eco/tree (make eco-tree)"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j4 --output-sync=target $(ECO_SIGNOFF_CHECKS)
+
+check-eco-flat-timing:
+	python3 $(CHECKS_SCRIPTS)/flat_timing.py $(ECO_CHECKS_LEVELS) --out $(ECO_CHECKS_OUT)/flat_timing
+
+check-eco-clock-tree:
+	python3 $(CHECKS_SCRIPTS)/clock_tree.py $(ECO_CHECKS_LEVELS) --out $(ECO_CHECKS_OUT)/clock_tree
+
+check-eco-scan-shift:
+	python3 $(CHECKS_SCRIPTS)/scan_shift.py $(ECO_CHECKS_LEVELS) --out $(ECO_CHECKS_OUT)/scan_shift
+
+check-eco-xstate:
+	python3 $(CHECKS_SCRIPTS)/xstate.py --replace $(ECO_CHECKS_RTL) --out $(ECO_CHECKS_OUT)/xstate
+
+check-eco-loop:
+	python3 $(CHECKS_SCRIPTS)/loop.py --replace $(ECO_CHECKS_RTL) --out $(ECO_CHECKS_OUT)/loop
+
+check-eco-utilization:
+	python3 $(CHECKS_SCRIPTS)/outline.py --final --top $(ECO_CHECKS_INPUTS)/mud_top/layout/final.odb \
+	  --tile-final $(ECO_CHECKS_INPUTS)/mud_tile/layout/final.odb \
+	  --head-final $(ECO_CHECKS_INPUTS)/mud_head/layout/final.odb
+
+check-eco-slvt-final:
+	python3 $(CHECKS_SCRIPTS)/slvt.py --final --tile $(ECO_CHECKS_INPUTS)/mud_tile/layout/final.v \
+	  --head $(ECO_CHECKS_INPUTS)/mud_head/layout/final.v --top $(ECO_CHECKS_INPUTS)/mud_top/layout/final.v
+
+check-eco-ir-share:
+	python3 $(CHECKS_SCRIPTS)/ir_share.py $(ECO_CHECKS_LEVELS)
 
 check-first-pass-inputs:
 	python3 $(CHECKS_ROOT)/tests/checks/first_pass_inputs.py

@@ -2,16 +2,17 @@ SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIGNOFF_OUT = $(SIGNOFF_ROOT)/build/signoff
 VIEWS_OUT = $(SIGNOFF_ROOT)/build/views
 
-# every level to GDS, then the sign-off command at each level and the own checks
+# every level of both revisions to GDS, then the sign-off command at each
+# level and the own checks
 # The two partitions are built side by side (eleven and four threads), the
 # top on twelve, and their sign-off runs overlap the top's build, which needs
 # only their views.
 # The top's run comes after them, because its levels check reads their
 # reports. A failing level does not stop the others, and the target fails at
 # the end if any build, run or check failed.
-.PHONY: signoff signoff-levels signoff-level views
+.PHONY: signoff signoff-levels signoff-level signoff-eco-level views
 signoff:
-	@mkdir -p $(SIGNOFF_OUT)
+	@mkdir -p $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
 	@status=0; \
 	$(MAKE) tile-views & tile=$$!; \
 	$(MAKE) head-views || status=1; \
@@ -20,9 +21,16 @@ signoff:
 	$(MAKE) top-views & top=$$!; \
 	$(MAKE) signoff-level LEVEL=mud_tile || status=1; \
 	$(MAKE) signoff-level LEVEL=mud_head || status=1; \
+	$(MAKE) eco-tile eco-head || status=1; \
+	$(MAKE) signoff-eco-level LEVEL=mud_tile || status=1; \
+	$(MAKE) signoff-eco-level LEVEL=mud_head || status=1; \
 	wait $$top || { echo "signoff: the top did not build"; exit 1; }; \
-	$(MAKE) signoff-level LEVEL=mud_top || status=1; \
+	$(MAKE) eco-top || status=1; \
+	$(MAKE) signoff-level LEVEL=mud_top & top_run=$$!; \
+	$(MAKE) signoff-eco-level LEVEL=mud_top || status=1; \
+	wait $$top_run || status=1; \
 	$(MAKE) check-signoff || status=1; \
+	$(MAKE) check-signoff-eco || status=1; \
 	exit $$status
 
 # the sign-off command at every level on results that exist, then the own checks
@@ -38,6 +46,20 @@ signoff-levels:
 signoff-level:
 	@test -n "$(LEVEL)" || { echo "signoff-level needs LEVEL"; exit 1; }
 	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL)
+
+# the ECO revision's runs read its own results, with the base's routed
+# databases as the start of their frozen check
+ECO_SIGNOFF_OUT = $(SIGNOFF_ROOT)/build/signoff-eco
+ECO_SIGNOFF_DEFS_mud_tile = -D variant=eco -D synth=build/eco/synth/mud_tile/results/asap7/mud_tile/base \
+  -D routed=build/eco/backend/mud_tile/results/asap7/mud_tile/base
+ECO_SIGNOFF_DEFS_mud_head = -D variant=eco -D synth=build/eco/synth/mud_head/results/asap7/mud_head/base \
+  -D routed=build/eco/backend/mud_head/results/asap7/mud_head/base
+ECO_SIGNOFF_DEFS_mud_top = -D variant=eco -D synth=build/eco/backend/mud_top/results/asap7/mud_top/base \
+  -D routed=build/eco/backend/mud_top/results/asap7/mud_top/base \
+  -D tile=build/eco/backend/mud_tile -D head=build/eco/backend/mud_head
+signoff-eco-level:
+	@test -n "$(ECO_SIGNOFF_DEFS_$(LEVEL))" || { echo "signoff-eco-level needs LEVEL"; exit 1; }
+	signoff run signoff/$(LEVEL).toml $(ECO_SIGNOFF_DEFS_$(LEVEL)) --out $(ECO_SIGNOFF_OUT)/$(LEVEL)
 
 # hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF, SDC
 # ASAP7 has one set of RC rules, so one SPEF serves every corner.
