@@ -133,12 +133,13 @@ $(TOP_BE_RESULTS)/5_2_timing_eco.odb: $(TOP_BE_RESULTS)/5_1_grt.odb
 # slew at the slowest corner (80% of the 320 ps limit, which leaves room for
 # the new wires) are mended, nets driven by a partition over 180 ps (its view
 # hides its own wire and driver: the flat check read up to 146 ps more at
-# the loads), and a driver is upsized only while its path keeps 30 ps of
-# hold slack.
+# the loads), a driver is upsized only while its path keeps 30 ps of hold
+# slack, and a far load gets a chain of buffers through the channels, one
+# every 80 um of the way.
 $(TOP_BE_RESULTS)/5_route.odb: $(TOP_BE_RESULTS)/5_2_timing_eco.odb $(STAMP_DIR)/top_electrical_eco.sha
 	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/mud_top/electrical_eco.tcl RUN_LOG_NAME_STEM=5_2_electrical_eco \
 	  MUD_ECO_INPUT=5_2_timing_eco.odb MUD_ECO_SLEW_TARGET=256 MUD_ECO_BLOCK_SLEW_TARGET=180 \
-	  MUD_ECO_HOLD_GUARD=30
+	  MUD_ECO_HOLD_GUARD=30 MUD_ECO_BUFFER_SPACING=80
 	$(TOP_BE_PLACE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/5_route.odb $(TILE_FINAL_GDS) $(HEAD_FINAL_GDS)

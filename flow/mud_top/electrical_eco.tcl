@@ -209,6 +209,96 @@ proc mud_eco_waypoint {dx dy lx ly blocks} {
   return $best
 }
 
+# The way through the channels from a driver to a load, on a 4 um grid
+# Only M7 crosses a partition, and it runs north and south, so a net that
+# must go east or west past a partition detours through the channels. In the
+# top rebuilt with the 40 um tile (runs/base_closure.rst), one buffer halfway
+# between a link counter and its load in the channel east of u_tile3 left
+# 137 um across u_tile3, which the router took round through the channels,
+# and the load read 497 ps at SS. The way is searched breadth first, moving
+# east or west only off the partitions, and returned as points from the load
+# back to the driver.
+proc mud_eco_channel_way {dx dy lx ly} {
+  global dbu die_box blocks
+  lassign $die_box ox0 oy0 ox1 oy1
+  set step [expr {4 * $dbu}]
+  set columns [expr {($ox1 - $ox0) / $step + 1}]
+  set rows [expr {($oy1 - $oy0) / $step + 1}]
+  set start [list [expr {($dx - $ox0) / $step}] [expr {($dy - $oy0) / $step}]]
+  set goal [list [expr {($lx - $ox0) / $step}] [expr {($ly - $oy0) / $step}]]
+  set came [dict create $start {}]
+  set queue [list $start]
+  set head 0
+  while {$head < [llength $queue]} {
+    set cell [lindex $queue $head]
+    incr head
+    if {$cell eq $goal} {
+      break
+    }
+    lassign $cell i j
+    set free [mud_eco_free $i $j]
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set ni [expr {$i + $di}]
+      set nj [expr {$j + $dj}]
+      if {$ni < 0 || $nj < 0 || $ni >= $columns || $nj >= $rows} {
+        continue
+      }
+      set next [list $ni $nj]
+      if {[dict exists $came $next]} {
+        continue
+      }
+      if {$di != 0 && $next ne $goal && (($cell ne $start && !$free) || ![mud_eco_free $ni $nj])} {
+        continue
+      }
+      dict set came $next $cell
+      lappend queue $next
+    }
+  }
+  if {![dict exists $came $goal]} {
+    return {}
+  }
+  set way {}
+  for {set cell $goal} {$cell ne ""} {set cell [dict get $came $cell]} {
+    lassign $cell i j
+    lappend way [list [expr {$ox0 + $i * $step}] [expr {$oy0 + $j * $step}] [mud_eco_free $i $j]]
+  }
+  return $way
+}
+
+proc mud_eco_free {i j} {
+  global dbu die_box blocks
+  set x [expr {[lindex $die_box 0] + $i * 4 * $dbu}]
+  set y [expr {[lindex $die_box 1] + $j * 4 * $dbu}]
+  foreach box $blocks {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# points for a chain of buffers along the way, from the load back, one
+# every MUD_ECO_BUFFER_SPACING um of way or at the first point off a
+# partition after that
+proc mud_eco_chain_points {way} {
+  global dbu
+  set spacing [expr {$::env(MUD_ECO_BUFFER_SPACING) * $dbu}]
+  set points {}
+  set run 0
+  set last [lindex $way 0]
+  foreach point [lrange $way 1 end-1] {
+    lassign $point x y free
+    incr run [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+    set last $point
+    if {$run >= $spacing && $free} {
+      lappend points [list $x $y]
+      set run 0
+    }
+  }
+  return $points
+}
+
 # A partition's view gives its output a driver from a lumped table and hides
 # its own wire, so a net driven by a partition is mended at a lower target:
 # in the flat check of the run of ec9b2e4, the tiles' status outputs read
@@ -350,22 +440,40 @@ proc mud_eco_mend_slew {slew_target hold_guard round} {
     }
     foreach load $far {
       lassign $load pin lx ly
-      lassign [mud_eco_waypoint $dx $dy $lx $ly $blocks] x y
-      incr counter
-      insert_buffer -load_pins [list $pin] -buffer_cell BUFx8_ASAP7_75t_R \
-        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-        -buffer_name eco_slew${round}_buf_$counter -net_name eco_slew${round}_net_$counter
-      incr buffered
-      # the new buffer drives the load pin now; its point is kept to measure
-      # how far legalization moves it
-      set new_driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-      if {[llength $new_driver] == 1} {
-        lappend ::mud_eco_new_buffers [list [get_full_name [get_cells -of_objects $new_driver]] $x $y $lx $ly]
-      } else {
-        utl::warn FLW 884 "electrical ECO: no single new driver found for [get_full_name $pin]"
+      set way [mud_eco_channel_way $dx $dy $lx $ly]
+      set points [mud_eco_chain_points $way]
+      if {[llength $way] == 0} {
+        utl::warn FLW 889 [format "electrical ECO: no way through the channels from %s's driver to %s" $name [get_full_name $pin]]
       }
-      utl::info FLW 897 [format "electrical ECO: %s (%.1f ps) buffered at %.1f %.1f um for %s" \
-        $name $slew [expr {$x / $dbu}] [expr {$y / $dbu}] [get_full_name $pin]]
+      if {[llength $points] < 2} {
+        set points [list [mud_eco_waypoint $dx $dy $lx $ly $blocks]]
+      }
+      # a chain is built from the load back, each buffer driving the one
+      # before it
+      set target $pin
+      set reach [list $lx $ly]
+      foreach point $points {
+        lassign $point x y
+        incr counter
+        insert_buffer -load_pins [list $target] -buffer_cell BUFx8_ASAP7_75t_R \
+          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+          -buffer_name eco_slew${round}_buf_$counter -net_name eco_slew${round}_net_$counter
+        incr buffered
+        # the new buffer drives the load pin now; its point is kept to measure
+        # how far legalization moves it
+        set new_driver [get_pins -quiet -of_objects [get_nets -of_objects $target] -filter "direction==output"]
+        if {[llength $new_driver] == 1} {
+          set new_buffer [get_full_name [get_cells -of_objects $new_driver]]
+          lappend ::mud_eco_new_buffers [list $new_buffer $x $y {*}$reach]
+          set target [get_pins $new_buffer/A]
+        } else {
+          utl::error FLW 884 "electrical ECO: no single new driver found for [get_full_name $target]"
+        }
+        set reach [list $x $y]
+        utl::info FLW 897 [format "electrical ECO: %s (%.1f ps) buffered at %.1f %.1f um for %s (%d of a chain of %d, way %.0f um)" \
+          $name $slew [expr {$x / $dbu}] [expr {$y / $dbu}] [get_full_name $pin] \
+          [expr {[lsearch -exact $points $point] + 1}] [llength $points] [expr {4.0 * max(0, [llength $way] - 1)}]]
+      }
     }
   }
 
