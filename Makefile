@@ -18,6 +18,7 @@ include eco/eco.mk
 include flow/eco.mk
 include flow/backend.mk
 include flow/signoff.mk
+include flow/views.mk
 
 # the top is placed against the placed partitions' abstracts
 place:

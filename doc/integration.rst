@@ -405,49 +405,215 @@ to M3 and M5 to M9 as its ``VDD`` and ``VSS`` pins.
 Views
 -----
 
+``make views`` delivers the views of every level of both revisions, each
+level in a folder of its own, ``build/views/REVISION/LEVEL`` with REVISION
+``base`` or ``eco``.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file of each level
-     - made by
+     - file
+     - taken from
    * - GDS
+     - ``LEVEL.gds``
      - ``results/asap7/LEVEL/base/6_final.gds``
-     - ``make tile-final``, ``head-final``, ``top-final``
    * - LEF
+     - ``LEVEL.lef``
      - ``views/LEVEL.lef``
-     - ``make tile-views``, ``head-views``, ``top-views``
    * - Liberty, SS, TT and FF
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - ``views/LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - the same
    * - netlist
+     - ``LEVEL.v``
      - ``results/asap7/LEVEL/base/6_final.v``
-     - the final target of the level
    * - SPEF, every corner
+     - ``LEVEL.spef``
      - ``results/asap7/LEVEL/base/6_final.spef``
-     - the same
    * - SDC, ``func`` and ``shift``
-     - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
-     - committed
-   * - routed database
-     - ``results/asap7/LEVEL/base/6_final.odb``
-     - the final target of the level
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - written from ``constraints/LEVEL_func.sdc`` and ``LEVEL_shift.sdc``
 
-The paths are under ``build/backend/LEVEL``. ``make views`` builds the views
-of all three levels and copies the GDS, netlist, SPEF, LEF, Liberty and the
-flow's written SDC (``6_final.sdc``) into ``build/views/LEVEL``. ASAP7 has
-one set of extraction rules, so one SPEF serves every corner. Each corner's
-Liberty is written in a session of its own, without the input driver of the
-constraints. The partitions' Liberty takes the SRAMs' arcs from their
-typical views, so paths through an SRAM are estimates at SS and FF. Views
-are wanted for every level of each revision, and ``make views`` builds those
-of the base.
+The sources are under ``build/backend/LEVEL`` for the base and under
+``build/eco/backend/LEVEL`` for the ECO revision, beside each level's routed
+database (``6_final.odb``). The base's files are made by ``make tile-final``,
+``head-final`` and ``top-final`` and the ``*-views`` targets, which
+``make signoff`` runs, and the ECO revision's by ``make eco-tile``,
+``eco-head`` and ``eco-top``. The ECO revision's top keeps the base's netlist
+and SPEF. Its GDS is merged again with the ECO partitions' layouts, and its
+Liberty is written against their views.
 
-The committed mode SDCs source the sign-off helper ``/opt/signoff/sdc.tcl``
-for ``at_mean_arrival``, which sets each delay against the mean clock
-arrival by a reference pin. ``6_final.sdc`` is written out in full and needs
-no helper, but it holds the flow's repair constraints (``scan_en`` free with
-a multicycle path, or false at the top) and neither mode.
+``make views`` builds nothing. It looks for every file of every revision
+first, and when one is missing it names each missing file and the target
+that makes it, and fails before writing any view. ``make views
+VIEWS_REVISIONS=base`` delivers the base alone. ASAP7 has one set of
+extraction rules, so one SPEF serves every corner. Each corner's Liberty is
+written in a session of its own, without the input driver of the
+constraints. The partitions' Liberty takes the SRAMs' arcs from their typical
+views, so paths through an SRAM are estimates at SS and FF.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The committed mode SDCs source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
+for ``at_mean_arrival``, which chip integration does not have. That procedure
+sets every port delay against the mean clock arrival at the level's
+registers, by a ``-reference_pin`` on a register that it picks at each
+corner. ``scripts/views/write_sdc.py`` loads a level's final netlist and SPEF
+in OpenSTA once at each of SS, TT and FF, the top with the partitions' views
+of the same revision, reads the committed SDC as the sign-off timing reads
+it (trees built, clocks propagated) and writes it out with ``write_sdc``.
+The script then changes what does not stand alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - ``write_sdc``
+     - stand-alone SDC
+   * - clocks, uncertainty, propagated clocks, case analysis, drivers,
+       loads, maximum delays and false paths
+     - written
+     - as written
+   * - 5% derates on cells and nets
+     - one line each for early and late, without ``-cell_delay`` or
+       ``-net_delay``
+     - a ``-cell_delay`` and a ``-net_delay`` line each, as committed
+   * - 10% derates on the SRAMs and partitions
+     - by the corner's library (``mud_tile_slow/mud_tile``), so they match
+       nothing at another corner
+     - by cell in any library (``*/mud_tile``)
+   * - port delays
+     - against the register that ``at_mean_arrival`` picked at the session's corner
+     - against one register for every corner, with its offset (below)
+   * - units
+     - not written
+     - ``set_units -time ps -capacitance fF``
+   * - reasons of the exceptions
+     - not written
+     - not written, they stand in the committed SDCs
+
+The pick of ``at_mean_arrival`` differs between corners, and no register stays within
+half a picosecond of the picks at SS and FF together, because the branches
+of a tree scale differently between corners. The base tile's pick at SS
+arrives 4.1 ps after the pick at FF when both are timed at FF, and
+``write_sdc``'s file alone gives the tile 100.6 ps of setup slack at FF
+against 96.5 ps with the committed SDC. Each clock therefore references one
+register whose late and early arrivals follow the picks most closely at SS
+and FF, and every delay carries that register's offset from the picks, the
+late offset on ``-max`` and the early one on ``-min`` (OpenSTA keeps one
+reference pin for both). Among the registers within 0.25 ps at SS and FF,
+the one nearest the pick at TT is taken. The file's first comment lines name
+the script, the source SDC and the revision, and give each clock's register,
+offsets and residuals.
+
+.. list-table:: Base revision, residuals against the picks of ``at_mean_arrival``, in ps
+   :header-rows: 1
+
+   * - level
+     - mode
+     - clock
+     - offset, late and early
+     - SS and FF
+     - TT
+   * - ``mud_tile``
+     - ``func``
+     - ``clk``
+     - +9.58, +9.78
+     - 0.46
+     - 0.41
+   * - ``mud_tile``
+     - ``shift``
+     - ``clk``
+     - +0.56, +0.91
+     - 0.21
+     - 0.01
+   * - ``mud_head``
+     - ``func``
+     - ``clk``
+     - +4.39, +4.22
+     - 0.03
+     - 0.34
+   * - ``mud_head``
+     - ``shift``
+     - ``clk``
+     - -1.38, -1.07
+     - 0.10
+     - 0.03
+   * - ``mud_top``
+     - ``func``, ``shift``
+     - ``clk``
+     - +9.89, +6.69
+     - 0.24
+     - 3.00
+   * - ``mud_top``
+     - ``func``, ``shift``
+     - ``reg_clk``
+     - +0.10, +0.21
+     - 0.17
+     - 0.02
+
+``scripts/views/check_sdc.py`` times each written SDC at SS and FF on the
+same netlist and SPEF, read alone by ``read_sdc`` in a fresh OpenSTA session
+without the sign-off procedures, against the committed SDC read as the sign-off timing
+reads it. It fails when the written file sources a file or names the sign-off procedures,
+when ``read_sdc`` warns, when the worst setup or hold slack differs by more
+than 0.5 ps, or when any port's own worst setup or hold slack differs by
+more than 0.5 ps or is constrained in one file only. ``make views`` runs it
+on every SDC that it writes. ``make check-views-sdc-bad`` shows it failing
+on the base tile's ``func`` SDC with its first input delay dropped
+(``bc_data[0]`` loses its hold check) and on the committed SDC, which needs
+the sign-off procedures.
+
+.. list-table:: Base revision, worst slack with the committed and the written SDC, in ps
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup at SS
+     - setup at FF
+     - hold at SS
+     - hold at FF
+   * - ``mud_tile``
+     - ``func``
+     - 11.03, 10.57
+     - 96.50, 96.04
+     - 10.00, 10.00
+     - 1.22, 1.22
+   * - ``mud_tile``
+     - ``shift``
+     - 5377.32, 5377.52
+     - 5670.54, 5670.34
+     - 24.01, 24.01
+     - 1.22, 1.22
+   * - ``mud_head``
+     - ``func``
+     - 9.07, 9.05
+     - 90.87, 90.89
+     - 33.78, 33.78
+     - 10.76, 10.76
+   * - ``mud_head``
+     - ``shift``
+     - 5527.48, 5527.55
+     - 5723.77, 5723.70
+     - 41.60, 41.60
+     - 16.01, 16.01
+   * - ``mud_top``
+     - ``func``
+     - 14.17, 13.93
+     - 204.85, 204.61
+     - 30.38, 30.38
+     - 10.64, 10.64
+   * - ``mud_top``
+     - ``shift``
+     - 576.18, 576.18
+     - 745.82, 745.82
+     - 30.38, 30.38
+     - 10.64, 10.64
+
+Every port's worst setup and hold slack agrees within 0.5 ps as well (371
+ports of the tile, 261 of the head and 750 of the top). These figures are
+on the flow's SPEF of each level, not on the sign-off runs' extraction.
 
 Open items
 ----------
@@ -460,15 +626,64 @@ Open items
   all trunk and pad repeater inputs of the top (65.6 ps at
   ``clkbuf_trunk_0/A``). Flat setup (+1.3 ps) and hold (+1.2 ps) pass.
 - The ECO revision has no views and no sign-off runs yet.
-- ``make views`` builds and copies the base only, and its SDC is the flow's
-  repair SDC. Mode SDCs that need no helper are not among the views yet.
-- The top's slow Liberty view gives ``clk`` a late rising clock-tree path
-  of 203.7 ps, below its typical view's 396.9 ps and far below the 494.6 ps
-  mean arrival of the sign-off run, while its late falling path is
-  578.1 ps. That view should be checked before chip-level timing relies on
-  it.
-- ``make views`` was not run on the clean-checkout build. Its inputs, the
-  per-level views and results listed above, exist there.
+- ``make views`` delivers the base revision, checked at every level and
+  mode. For the ECO revision it fails, naming the ECO tile's and the ECO
+  top's results, which ``make eco-tile`` and ``make eco-top`` have not made
+  yet. The ECO head's SDCs were written and checked on their own and pass.
+- The stand-alone SDCs are checked at SS and FF only. At TT the top's
+  ``clk`` delays lie 3.0 ps from the committed SDC's, whose pick at TT lies
+  1.9 ps from the mean of the registers' late and early arrivals, while the
+  written reference lies 1.1 ps from it. At the other levels both agree
+  within 0.5 ps at TT.
+- The clock-tree paths of ``clk`` in the top's Liberty views leave out the
+  partitions' own trees. ``write_timing_model`` takes the earliest and the
+  latest sink by its latency including the clock-tree path of a partition's
+  view, and then writes only the delay from ``clk`` to that sink's pin. It
+  also times without the derates. An OpenROAD session at each corner on the
+  routed top with its SPEF, the partitions' views of that corner and the
+  ``func`` constraints, set up as ``flow/mud_top/views.tcl`` sets it up,
+  writes the same figures and reads these latencies:
+
+  .. list-table:: Rising clock latency of the top without derates, in ps
+     :header-rows: 1
+
+     * - corner
+       - sink
+       - to the pin
+       - inside the partition
+       - latency
+       - view
+     * - SS, latest
+       - ``u_head/clk``
+       - 203.72
+       - 311.20
+       - 514.92
+       - 203.7
+     * - SS, earliest
+       - ``u_tile3/clk``
+       - 189.16
+       - 237.06
+       - 426.22
+       - 189.2
+     * - TT, earliest
+       - ``u_head/clk``
+       - 154.35
+       - 169.91
+       - 324.26
+       - 154.4
+     * - FF, earliest
+       - ``u_head/clk``
+       - 130.35
+       - 134.82
+       - 265.17
+       - 130.3
+
+  The top's own latest register at SS, in ``u_link3``'s skid stage, comes
+  1.2 ps earlier (513.73 ps, 539.42 ps with the 5% late derate). At TT and
+  FF the latest sinks are the top's own registers, and the views' 396.9 and
+  331.0 ps are right. Until the views carry the partitions' latency, chip
+  integration takes the top's insertion delay from the sign-off runs'
+  arrivals.
 - The top holds about 26,000 cells of its own against the 9,000 estimate,
   and the locked planned sizes are twice the estimates. The size check
   passes (23,120 cells against 27,000 allowed).

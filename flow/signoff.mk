@@ -31,6 +31,7 @@ signoff:
 	wait $$top_run || status=1; \
 	$(MAKE) check-signoff || status=1; \
 	$(MAKE) check-signoff-eco || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # the sign-off command at every level on results that exist, then the own checks
@@ -61,19 +62,14 @@ signoff-eco-level:
 	@test -n "$(ECO_SIGNOFF_DEFS_$(LEVEL))" || { echo "signoff-eco-level needs LEVEL"; exit 1; }
 	signoff run signoff/$(LEVEL).toml $(ECO_SIGNOFF_DEFS_$(LEVEL)) --out $(ECO_SIGNOFF_OUT)/$(LEVEL)
 
-# hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF, SDC
-# ASAP7 has one set of RC rules, so one SPEF serves every corner.
+# hand-off views of every level and revision in build/views/REVISION/LEVEL:
+# GDS, LEF, Liberty by corner, netlist, SPEF and a stand-alone SDC for each
+# mode, each SDC checked against the committed one
+# The views are taken from the finished builds of make signoff and make eco,
+# and nothing is built here, so that the signed-off results are never
+# rebuilt under their views. A missing file fails the target before anything
+# is written. VIEWS_REVISIONS=base delivers the base revision alone.
+VIEWS_REVISIONS ?= base eco
 views:
-	$(MAKE) tile-views head-views top-views
-	@for level in mud_tile mud_head mud_top; do \
-	  work=$(SIGNOFF_ROOT)/build/backend/$$level; \
-	  results=$$work/results/asap7/$$level/base; \
-	  mkdir -p $(VIEWS_OUT)/$$level || exit 1; \
-	  for file in $$results/6_final.gds $$results/6_final.v $$results/6_final.sdc $$results/6_final.spef \
-	    $$work/views/$$level.lef $$work/views/$${level}_slow.lib $$work/views/$${level}_typ.lib \
-	    $$work/views/$${level}_fast.lib; do \
-	    test -f $$file || { echo "missing view $$file"; exit 1; }; \
-	    cp $$file $(VIEWS_OUT)/$$level/ || exit 1; \
-	  done; \
-	done
-	@echo "views in $(VIEWS_OUT)"
+	python3 $(SIGNOFF_ROOT)/scripts/views/hand_off.py --revisions $(VIEWS_REVISIONS) --out $(VIEWS_OUT) \
+	  --work $(VIEWS_OUT)/work
