@@ -9,3 +9,13 @@ include $(MUD_FLOW)/backend/partition.mk
 # with a window of 20 ps, so the window is now 12 ps.
 export MUD_PORT_CLOCK_WINDOW = 12
 export MUD_PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+
+# The rebuilt tile of b8cda74 missed slew by 2.9 ps at five enable pins of
+# estimate entry 0's gate copies (322.9 ps at SS), which repair at global
+# route had met, so repairs aim 20% below the limits, as in the head.
+export SLEW_MARGIN = 20
+
+# A BUFx16f on the north SRAM's clock pin, at the die's edge, raised the
+# tile's VSS drop to 0.543% against 0.5% (a BUFx8 there gave 0.44%), so
+# the tile's SRAM clock buffers stop at BUFx12.
+export MUD_SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
