@@ -19,3 +19,8 @@ export SLEW_MARGIN = 20
 # tile's VSS drop to 0.543% against 0.5% (a BUFx8 there gave 0.44%), so
 # the tile's SRAM clock buffers stop at BUFx12.
 export MUD_SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Hold at FF came out at +0.8 ps on the extracted tile of b8cda74 after
+# repair to 10 ps at global route, and the flat timing of the hierarchy
+# reads a few picoseconds worse, so the tile repairs to 20 ps.
+export HOLD_SLACK_MARGIN = 20
