@@ -37,7 +37,8 @@ $(ECO_BE_STAMPS)/patch.sha: FORCE
 	@$(STAMP) $@ $(ECO_BE_SCRIPTS)/eco_patch.py
 
 $(ECO_BE_STAMPS)/session.sha: FORCE
-	@$(STAMP) $@ $(ECO_BE_SCRIPTS)/eco.tcl $(ECO_BE_ROOT)/flow/backend/pre_global_route.tcl
+	@$(STAMP) $@ $(addprefix $(ECO_BE_SCRIPTS)/,eco.tcl route_nets.tcl route_scratch.tcl) \
+	  $(ECO_BE_ROOT)/flow/backend/pre_global_route.tcl
 
 $(ECO_BE_STAMPS)/views_tile.sha $(ECO_BE_STAMPS)/views_head.sha: $(ECO_BE_STAMPS)/views_%.sha: FORCE
 	@$(STAMP) $@ $(addprefix $(ECO_BE_ROOT)/flow/backend/,views.tcl corner_libs.tcl port_registers.tcl) \
@@ -72,7 +73,7 @@ $$($(1)_ECO_SYNTH): $(ECO_BE_STAMPS)/tree_$(1).sha $(ECO_BE_ROOT)/flow/$(2)/conf
 	$(MAKE) --no-print-directory -f $(ECO_BE_ROOT)/eco/eco.mk eco-tree
 	$(ECO_BE_ORFS) DESIGN_CONFIG=$(ECO_BE_ROOT)/flow/$(2)/config.mk WORK_HOME=$$($(1)_ECO_SYNTH_WORK) \
 	  DONT_USE_CELLS="$(ECO_BE_SYNTH_DONT_USE)" \
-	  VERILOG_FILES="$(ECO_BE_TREE)/rtl/common/mud_pkg.sv $$$$(filter-out %/mud_pkg.sv,$$$$(sort $$$$(wildcard $(ECO_BE_TREE)/rtl/common/*.sv))) $$$$(sort $$$$(wildcard $(ECO_BE_TREE)/rtl/$(3)/*.sv))" \
+	  VERILOG_FILES="$(ECO_BE_TREE)/rtl/common/mud_pkg.sv $$$$(LC_ALL=C ls $(ECO_BE_TREE)/rtl/common/*.sv $(ECO_BE_TREE)/rtl/$(3)/*.sv | grep -v '/common/mud_pkg.sv$$$$' | tr '\n' ' ')" \
 	  synth
 	test -s $$@
 

@@ -38,10 +38,11 @@ proc eco_net_signatures {} {
 }
 
 # Nets whose pins changed or moved lose their wires, and the incremental
-# global route gives them new guides.
+# global route gives them new guides. The names of those with two pins or
+# more, which need a route, are returned.
 proc eco_unroute {} {
   set block [ord::get_db_block]
-  set count 0
+  set names {}
   dict for {name pins} [eco_net_signatures] {
     if {[dict exists $::nets_before $name] && [dict get $::nets_before $name] eq $pins} {
       continue
@@ -50,9 +51,11 @@ proc eco_unroute {} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr count
+    if {[llength $pins] > 1} {
+      lappend names $name
+    }
   }
-  return $count
+  return $names
 }
 
 proc eco_is_new {inst} {
@@ -108,6 +111,8 @@ foreach inst [$block getInsts] {
   dict set ::cells_before [$inst getName] [[$inst getMaster] getName]
 }
 set ::nets_before [eco_net_signatures]
+source $::env(MUD_FLOW)/eco/route_nets.tcl
+set ::wires_before [mud_wire_signatures]
 
 # The router keeps its state from here to the end of the incremental route, so
 # it sees every edit below.
@@ -463,15 +468,21 @@ foreach flop $new_flops {
 }
 
 global_connect
-utl::info FLW 913 "ECO: [eco_unroute] nets to route"
+set changed [eco_unroute]
+utl::info FLW 913 "ECO: [llength $changed] nets to route"
 global_route -end_incremental
 estimate_parasitics -global_routing
 lassign [eco_slack "at global route"] setup hold
 
 # Repair, where the new paths need it, changes only new cells and nets: the
-# base's cells and nets are held with dont-touch while it runs. Setup aims
-# 15 ps above the flow's margin, since the head's first ECO read 8 ps worse
-# once routed and extracted than at global route (+11.8 against +3.6 ps).
+# base's cells are held with dont-touch while it runs, and so is every base
+# net that is unchanged or reaches an input of a base cell. This version of
+# repair_timing checks neither when it swaps pins or moves loads: holding
+# every base net stopped it on a pin swap of a new cell (ODB-0372 on
+# eco_cell_436/A), and holding only the unchanged ones on a buffer ahead of
+# a base register (ODB-0370 on u_llr.quarter_order[0]/D). Setup aims 15 ps
+# above the flow's margin, since the head's first ECO read 8 ps worse once
+# routed and extracted than at global route (+11.8 against +3.6 ps).
 set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 15}]
 if {$setup < $setup_margin || $hold < $::env(HOLD_SLACK_MARGIN)} {
   global_route -start_incremental
@@ -482,70 +493,86 @@ if {$setup < $setup_margin || $hold < $::env(HOLD_SLACK_MARGIN)} {
       lappend held $inst
     }
   }
+  set free [dict create]
+  foreach name $changed {
+    dict set free $name 1
+  }
   foreach net [$block getNets] {
-    if {[dict exists $::nets_before [$net getName]]} {
+    if {![dict exists $::nets_before [$net getName]]} {
+      continue
+    }
+    set hold_net [expr {![dict exists $free [$net getName]]}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![eco_is_new [$iterm getInst]]} {
+        set hold_net 1
+      }
+    }
+    if {$hold_net} {
       $net setDoNotTouch 1
       lappend held $net
     }
   }
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  # Past the flow's margin, setup repair of the head went on to rebuffer a
+  # held register's output and stopped there, its moves so far kept
+  # (RSZ-0074 on bc_data[13]/QN, whose global-route tree reached one of its
+  # three pins). That stop is taken, and the slack below decides.
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap} message]} {
+    if {$message ne "RSZ-0074"} {
+      error $message
+    }
+    utl::warn FLW 921 "ECO: setup repair stopped on RSZ-0074, its repairs so far kept"
+  }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   foreach object $held {
     $object setDoNotTouch 0
   }
   eco_legalize
   global_connect
-  utl::info FLW 917 "ECO: [eco_unroute] nets to route after repair"
+  set changed [eco_unroute]
+  utl::info FLW 917 "ECO: [llength $changed] nets to route after repair"
   global_route -end_incremental
   estimate_parasitics -global_routing
-  eco_slack "after repair at global route"
+  lassign [eco_slack "after repair at global route"] setup hold
+  if {$setup < $::env(SETUP_SLACK_MARGIN) || $hold < 0} {
+    utl::error FLW 922 [format "ECO: paths through new cells at setup %.1f ps and hold %.1f ps after repair" $setup $hold]
+  }
 }
 
 orfs_write_db $::env(RESULTS_DIR)/eco_placed.odb
 
-# A pin that the new cells leave without an access point stops the detailed
-# route (DRT-1231) on a net that the ECO did not touch, as the first run of
-# the tile did after 2 h 10 min. Such nets lose their wires too: those that
-# pin access finds before the route, and any that the router still stops on.
-# Macro pins have no preferred access point and are left out.
-pin_access
-set blocked {}
+# Only the changed nets, and the few held nets that mud_route_nets names in
+# the log, are routed, and every other net keeps the base's wires. A
+# detailed route of the whole tile took 2 h 30 min on eight threads and
+# stopped twice on a pin (DRT-1231) of a net that the ECO had not touched.
+# mud_route_nets stops the flow if the nets cannot be routed clean, and it
+# never falls back to a full route.
+set new_cells {}
 foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
-        || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[llength [$iterm getPrefAccessPoints]] == 0} {
-      odb::dbWire_destroy [$net getWire]
-      lappend blocked "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
+  if {[eco_is_new $inst] && ![eco_is_fill [[$inst getMaster] getName]]} {
+    lappend new_cells [$inst getName]
   }
 }
-utl::info FLW 918 "ECO: [llength $blocked] routed pins without an access point, their nets to route: $blocked"
+set routed [mud_route_nets $changed $::env(RESULTS_DIR)/eco_route $new_cells]
 
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $::env(LOG_DIR)/5_eco_route_$attempt.log
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  if {$attempt == 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin]} {
-    utl::error FLW 919 "ECO: detailed route failed: $message"
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-  utl::warn FLW 920 "ECO: detailed route stopped at $inst_name/$pin, routing [$net getName] again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set skip [dict create]
+foreach name $routed {
+  dict set skip $name 1
+}
+set removed 0
+dict for {name signature} $::wires_before {
+  if {[$block findNet $name] eq "NULL"} {
+    dict set skip $name 1
+    incr removed
   }
 }
+set moved [mud_wires_changed $::wires_before [mud_wire_signatures] $skip]
+if {[llength $moved] > 0} {
+  utl::error FLW 919 "ECO: [llength $moved] nets that the ECO did not route differ from the base's wires:\
+    [lrange $moved 0 9]"
+}
+utl::info FLW 920 "ECO: [llength $routed] nets routed, $removed nets of removed cells gone, every other net with the\
+  base's wires"
+
 if {![design_is_routed]} {
   utl::error FLW 914 "ECO: unrouted nets after the detailed route"
 }
