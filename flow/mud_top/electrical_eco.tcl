@@ -583,6 +583,11 @@ if {$slew_count > 0 || $setup_wns < 0 || $hold_wns < 0} {
   }
   global_route -start_incremental
   lassign [mud_eco_mend_slew 288 $hold_guard 2] upsized buffered left
+  # The first round's buffers can cost setup: in the run of b8cda74 they
+  # took the top from +1.3 ps after the timing ECO to -41.9 ps.
+  if {$setup_wns < 0} {
+    repair_timing -setup -setup_margin 10 -verbose
+  }
   if {$hold_wns < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
