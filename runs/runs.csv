@@ -28,3 +28,7 @@ mud_head,SRAM clock buffer sized and fed to the register mean,3a035f8,sign-off r
 mud_tile,clock-gate copies per 40 um,3a035f8,sign-off run,+8.7,0.0,+3.1,0,0,cell area 3803.7 um2,FAIL electrical (358.8 ps at SS on gate enables) and clocks (332.8 ps at TT); detailed route 2 h 39 min; span back to 16 um in 7fd2ea4; runs/base_closure.rst
 mud_top,trunk every 50 um and sink sizing,122ea7a,global route (5_1),-3.0,not read,+10.0,0,not run,not read,tree sinks 611.8 to 623.4 ps at SS (607.8 to 633.0 with whole pads); first detailed route 32 min on ten threads; runs/base_closure.rst
 mud_top,rebuilt with the head of 3a035f8 and the 40 um tile; ten threads,122ea7a,routed (6_final),-42.1,not read,+7.1,0,not run,not read,"partial sign-off run: clocks pass (port skew 31.9 ps; clock slew 51.2 ps at TT), slack fails (scan_in[6] into u_tile1), electrical fails (6 slew pins at SS); own window 75.2 ps at SS from a tile view whose latest register is an outlier; runs/base_closure.rst"
+mud_tile,make signoff from a clean checkout (eleven threads),b8cda74,sign-off run,+14.2,0.0,+0.8,0,"10543, 2204, 1807, 35, 1, 1, 0 (route)",cell area 4109.3 um2; 26624 placed cells; 51.0%,"SIGNOFF FAIL: ir (VSS 0.543% at clkbuf_sram_1, a BUFx16f) and electrical (5 enable pins at 322.9 ps at SS); detailed route 2 h 19 min; fixes in 56c6864 and adf9848 not yet run; runs/clean_signoff_b8cda74.rst"
+mud_head,make signoff from a clean checkout (four threads),b8cda74,sign-off run,+9.2,0.0,+12.9,0,"5410, 648, 399, 11, 0 (route)",cell area 3550.4 um2; 26581 placed cells; 60.1%,SIGNOFF PASS (34 checks); detailed route 48.6 min beside the tile; runs/clean_signoff_b8cda74.rst
+mud_tile,ECO revision on the tile of b8cda74 (route of the changed nets only),4fd8a83,sign-off run (ECO),+12.1,not read,+0.8,not run,"0 in the ECO route (347 nets, 452 s); sign-off: 61 routing violations and 3 shorts at the new flip-flops",141 cells added; 0 moved,"SIGNOFF FAIL: routing, drc, lvs (shorts at u_step.context_active_q), ir and electrical as the base, record; frozen and goals pass; runs/eco_physical.rst"
+mud_head,ECO revision on the head of b8cda74 (route of the changed nets only),4fd8a83,sign-off run (ECO),-0.5,-0.5,+13.1,not run,"0 in the ECO route (275 nets, 392 s); sign-off: 40 corner-spacing violations on M2 and M3",126 cells added; 0 moved,"SIGNOFF FAIL: routing and drc (corner spacing beside the rerouted nets), slack (-0.5 ps into u_finalize.bc_data[17]), record; frozen and goals pass; runs/eco_physical.rst"

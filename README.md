@@ -156,12 +156,14 @@ figure.
 | `make backend` | clock trees, routing and GDS of the partitions, from copies of their placements |
 | `make tile-final`, `head-final`, `top-final` | a level's routed database and GDS; `*-views` its LEF, Liberty by corner, netlist and SPEF |
 | `make top-timing-eco`, `top-route` | the top's routed database after its timing ECO, and after its electrical ECO and fill |
-| `make signoff` | every level to GDS (the tile and the head side by side, their sign-off runs beside the top's build), the sign-off command at every level, then `make check-signoff` |
+| `make signoff` | every level of the base and the ECO revision to GDS (the tile and the head side by side, their sign-off runs and the ECO partitions beside the top's build), the sign-off command at every level of both, `make check-signoff` and `check-signoff-eco`, then `make views` |
 | `make eco-tree` | the ECO revision's tree (RTL, model, bench, cases) in `build/eco/tree`, from the patches in `eco/` |
+| `make eco-tile`, `eco-head`, `eco-top` | the ECO revision's layouts, by the ECO script on the base's routed databases, and their views; `make signoff-eco-level LEVEL=...` its sign-off run |
+| `make check-signoff-eco`, `check-eco-flops` | the own checks on the ECO revision, and the check that each new flip-flop sits on an existing clock leaf and scan chain (`check-eco-flops-bad`) |
 | `make check-eco-reserve` | setup slack and free sites at both ECO sites on the signed-off head and tile (`check-eco-reserve-bad` shows it failing) |
 | `make doc-pins` | the pin tables of `doc/integration.rst`, from the LEF views |
 | `make signoff-levels`, `make signoff-level LEVEL=mud_top` | the sign-off command on results that exist, at every level and then the own checks, or at one level |
-| `make views` | the hand-off views of every level in `build/views` |
+| `make views` | the hand-off views of every level and revision in `build/views/REVISION/LEVEL`, with a stand-alone SDC per mode checked against the committed one (`check-views-sdc-bad` shows the check failing) |
 | `make check-signoff` | the own checks on the final results (flat timing and slew, scan shift, clock tree, IR sharing, utilization, SLVT) |
 | `make check-own-bad` | each own check on its failing input |
 | `make model-test`, `make cases` | the reference model's tests, and its generated cases |
