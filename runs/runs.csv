@@ -32,3 +32,4 @@ mud_tile,make signoff from a clean checkout (eleven threads),b8cda74,sign-off ru
 mud_head,make signoff from a clean checkout (four threads),b8cda74,sign-off run,+9.2,0.0,+12.9,0,"5410, 648, 399, 11, 0 (route)",cell area 3550.4 um2; 26581 placed cells; 60.1%,SIGNOFF PASS (34 checks); detailed route 48.6 min beside the tile; runs/clean_signoff_b8cda74.rst
 mud_tile,ECO revision on the tile of b8cda74 (route of the changed nets only),4fd8a83,sign-off run (ECO),+12.1,not read,+0.8,not run,"0 in the ECO route (347 nets, 452 s); sign-off: 61 routing violations and 3 shorts at the new flip-flops",141 cells added; 0 moved,"SIGNOFF FAIL: routing, drc, lvs (shorts at u_step.context_active_q), ir and electrical as the base, record; frozen and goals pass; runs/eco_physical.rst"
 mud_head,ECO revision on the head of b8cda74 (route of the changed nets only),4fd8a83,sign-off run (ECO),-0.5,-0.5,+13.1,not run,"0 in the ECO route (275 nets, 392 s); sign-off: 40 corner-spacing violations on M2 and M3",126 cells added; 0 moved,"SIGNOFF FAIL: routing and drc (corner spacing beside the rerouted nets), slack (-0.5 ps into u_finalize.bc_data[17]), record; frozen and goals pass; runs/eco_physical.rst"
+mud_top,make signoff from a clean checkout (twelve threads; partition views of the same run),b8cda74,sign-off run,-31.8,-90.5,+7.2,0,"9260, 1243, 605, 25, 3, 0 (route); 9434, 1179, 752, 6, 0 (timing ECO); 9490, 1193, 760, 16, 1, 1, 0 and 2691, 94, 54, 0 (electrical ECO)",23138 cells of its own; cell area 4757.1 um2,"SIGNOFF FAIL: slack (u_seq, after the electrical ECO's buffers; +1.3 ps after the timing ECO), electrical (3 pins, 500.2 ps at a link counter across u_tile3), levels (the tile), record; clocks pass (port skew 32.7 ps, clock slew 57.1 ps at TT); tree sinks 609.4 to 621.7 ps at CTS, 609.7 to 634.9 ps routed; runs/clean_signoff_b8cda74.rst"

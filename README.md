@@ -94,25 +94,26 @@ with their failing inputs, run on its results.
 
 Open:
 
-- Fixes of the clean-checkout run's misses are in the flow but not yet
-  measured on a complete build (`runs/base_closure.rst`): the head's SRAM
-  clock buffer is sized and fed to the register mean, the tile and the head
-  pad their port registers to within 12 ps, the top's trunk has a repeater
-  every 50 um and its sinks are sized toward the target, and the core reset
-  has a registered copy for each partition. The head was rebuilt with them
-  and passes its sign-off run but for gate-level runs that the bench's
-  power-on assumptions broke, now fixed in the bench. A tile rebuilt with
-  coarser clock-gate copies failed two slew limits and did not route
-  faster, so the flow keeps the previous copies. The top was rebuilt on ten
-  threads against that tile: its tree's balance by each partition's latest
-  register took the tile's outlier flip-flop for the tile's latency, so its
-  own registers came out about 60 ps late, and its partial sign-off run
-  (setup -42.1 ps) and the own window (75.2 ps) fail. Balancing by the mean
-  of a partition's port registers is the next step. The next clean-checkout
-  `make signoff` gives the figures of the committed flow.
-- The ECO revision (`eco/`, `runs/eco_reserves.rst`) has its RTL, model,
-  bench and cases, with sign-off's function checks passing at every level;
-  its layouts are not complete.
+- A second `make signoff` from a clean checkout, of b8cda74 with the
+  closure fixes (`runs/clean_signoff_b8cda74.rst`), built every level in
+  5 h 36 min beside other runs and does not sign off (hold +7.2 ps at the
+  top, port skew 32.7 ps, clock slew 57.1 ps at TT). The head passes
+  (setup +9.2 ps, hold +12.9 ps). The tile fails its IR drop (VSS 0.543%
+  at a BUFx16f that the tree script chose for an SRAM clock pin at the
+  die's edge) and its slew limit (five gate enables at 322.9 ps at SS).
+  The top fails setup (-31.8 ps in `u_seq`, where the electrical ECO's
+  buffers loaded a weak gate) and slew (3 pins, 500.2 ps at a link counter
+  whose load lies across a tile). The flow now stops the tile's SRAM clock
+  buffers at BUFx12, repairs the tile 20% below the slew limit and to 20 ps
+  of hold, chains the electrical ECO's buffers through the channels, and
+  repairs setup in the ECO's second round. None of these is run yet.
+- The ECO revision's layouts are built by the ECO script on the base's
+  routed partitions, with a route of the changed nets alone (452 s for
+  the tile, against a full detailed route of 2 h before). On the base of
+  b8cda74 the tile and the head pass their frozen checks and goals (141
+  and 126 cells added, none moved) and fail routing and DRC beside the
+  rerouted nets (`runs/eco_physical.rst`); the ECO top is not built on
+  that base yet.
 - Own flat checks of the hierarchy miss on the clean-checkout run
   (`signoff/pending`, `runs/clean_signoff.rst`): the 30 ps window at the
   inter-partition registers, 33.8 ps at SS between the head's SRAM clock
@@ -125,11 +126,14 @@ Open:
   restarts the top from synthesis. Flat setup (+1.3 ps, on the top's
   synchronized reset into `u_tile3`) and hold (+1.2 ps), flat slew, scan
   shift, IR sharing, utilization, SLVT, reset unknowns and the loop pass.
-- `make signoff` from a clean checkout takes about 7 h 40 min on this
-  machine (15 cores), and its top sign-off run about 19 GB of memory. The
-  top now runs on ten threads (its first detailed route 32 min in place of
-  52); the tile's detailed route (2 h 30 min on eight threads) is still the
-  longest stage, and its cause is not found.
+- `make signoff` of the base took 7 h 40 min in the first clean-checkout
+  run; the second reached the end of the top's sign-off run after 6 h 29
+  min, with the top on twelve threads, other runs beside it, and the own
+  checks still to come. The tile's detailed route (2 h 19 min
+  on eleven threads) is the longest stage: the router waits on its slowest
+  workers, in the estimate file, where the tree's gate copies raise the
+  local density from 48% to 87%. The base and the ECO revision together
+  within 6 hours are not shown.
 - Surviving mutants that a test through the ports cannot reach are listed in
   `runs/mutants.rst` with their reason.
 
