@@ -96,7 +96,7 @@ Tile: port skew 18.6 ps, clock slew 17.8 ps at TT, IR 0.54% (VSS), 33.0 mW,
 Top: port skew 32.7 ps, clock slew 57.1 ps at TT, IR 1.86%, 157.7 mW, 23,138
 cells of its own. The top's sign-off run took 53 min, its DRC ending last
 (3,175 s after the run's start), and ended at 07:54, 6 h 29 min after the
-start of ``make signoff``; the own checks followed.
+start of ``make signoff``.
 
 Causes and fixes
 ----------------
@@ -158,10 +158,43 @@ The top's sign-off ``clocks`` check passes (16 items).
 Not run or not shown
 --------------------
 
+Own checks
+----------
+
+``make check-signoff`` ran four checks at a time after the top's run, and
+``make signoff`` ended after 6 h 42 min (402 min). The clock window of the
+inter-partition registers, 33.8 ps at SS and 31.3 ps at FF in the first
+clean-checkout run, is now 30.1 ps at SS (0.1 ps over), 25.0 ps at TT and
+25.1 ps at FF, and no tree pin exceeds 60 ps of slew at TT (worst 58.7 ps;
+6 pins over in the first run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock window, 30 ps
+     - FAIL at SS (30.1 ps), pass at TT (25.0 ps) and FF (25.1 ps)
+   * - tree slew at TT, 60 ps
+     - pass, worst 58.7 ps at ``clkbuf_leaf_20_clknet_tap_1/A``
+   * - flat setup and hold
+     - FAIL: setup -31.8 ps at SS (the top's path above); hold +10.5 ps at
+       SS and +0.8 ps at FF (inside the tile)
+   * - flat slew
+     - FAIL: 24 leaf pins over 320 ps at SS, 3 at FF, on the top's link
+       counters
+   * - IR share
+     - FAIL: the tile's VSS 0.543% against its 0.5%; together 2.32% VDD,
+       2.23% VSS against 3%
+   * - scan shift
+     - pass, 23,397 flip-flops on 24 chains
+   * - reset unknowns, loop, utilization, SLVT
+     - pass (tile 51.0% and head 60.1% final; SLVT 0.7% of the design)
+
 The run is not the one that the closure asks for. The tile and the top fail
-sign-off, the own checks across the hierarchy therefore judge levels that are
-not signed off (``check-ir-share`` fails on the tile's 0.543%, and the rest
-ran after this record was written), and the fixes above need a new run. The
+sign-off, the own checks judge levels that are not signed off, and the fixes
+above need a new run. The margin of the core reset path was not read out of
+the flat timing reports for this record. The
 run time includes the load of other runs beside it and is not a figure for
 an idle machine. The ECO revision is not part of this run: ``make signoff``
 of b8cda74 builds the base only, and the ECO layouts on this base are in

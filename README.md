@@ -127,9 +127,10 @@ Open:
   synchronized reset into `u_tile3`) and hold (+1.2 ps), flat slew, scan
   shift, IR sharing, utilization, SLVT, reset unknowns and the loop pass.
 - `make signoff` of the base took 7 h 40 min in the first clean-checkout
-  run; the second reached the end of the top's sign-off run after 6 h 29
-  min, with the top on twelve threads, other runs beside it, and the own
-  checks still to come. The tile's detailed route (2 h 19 min
+  run and 6 h 42 min in the second, with the top on twelve threads, the own
+  checks four at a time and other runs beside it. In the second run the own
+  clock window is 30.1 ps at SS (0.1 ps over), 25.0 ps at TT and 25.1 ps at
+  FF, and no tree pin exceeds 60 ps at TT. The tile's detailed route (2 h 19 min
   on eleven threads) is the longest stage: the router waits on its slowest
   workers, in the estimate file, where the tree's gate copies raise the
   local density from 48% to 87%. The base and the ECO revision together
