@@ -136,6 +136,9 @@ check-own-bad:
 	  --head $(CHECKS_BAD)/clock_tree/mud_head --out $(CHECKS_BAD)/clock_tree; \
 	run flat-timing 'func slow setup: WNS -.*FAIL' python3 $(CHECKS_SCRIPTS)/flat_timing.py $(CHECKS_LEVELS) \
 	  --modes func --sdc func=$(CHECKS_BAD)/mud_top_func_600ps.sdc --out $(CHECKS_BAD)/flat_timing; \
+	if grep -Eq 'func slow core reset setup: .*FAIL' $(CHECKS_BAD)/flat-timing.out; then \
+	  echo "flat-timing's core reset margin failed its bad input, as it must"; \
+	else echo "flat-timing's core reset margin did not fail at 600 ps (see $(CHECKS_BAD)/flat-timing.out)"; status=1; fi; \
 	run flat-missing 'missing .*absent.*FAIL' python3 $(CHECKS_SCRIPTS)/flat_timing.py \
 	  --tile $(CHECKS_BAD)/absent --head $(CHECKS_INPUTS)/mud_head --top $(CHECKS_INPUTS)/mud_top --out $(CHECKS_BAD)/flat_missing; \
 	exit $$status

@@ -10,6 +10,13 @@ from levels import (MODES, PARTITIONS, ROOT, missing, netlist, relative, run_sta
 CORNERS = ('slow', 'fast')
 WORST_PATHS = 10
 
+# The core reset leaves the synchronizer for a registered copy beside each
+# partition and group of top units, and from there reaches every register
+# in one cycle. Its paths must keep this margin in flat timing, setup at SS
+# and hold at FF, since the ECO revision adds loads to every copy.
+RESET_MARGIN = 10.0
+RESET_STARTS = 'u_rst_sync/u_sync/q* u_rst_*/rst_n_out*'
+
 REPORT_TCL = '''report_parasitic_annotation
 set stem {stem}
 report_checks -path_delay max -group_path_count {count} -endpoint_path_count 1 -sort_by_slack \\
@@ -27,6 +34,19 @@ foreach kind {{max min}} {{
     set start [get_full_name [get_property $path_end startpoint]]
     set end [get_full_name [get_property $path_end endpoint]]
     puts "PATH $kind [get_property $path_end slack] $start $end"
+  }}
+}}
+set reset_starts [get_cells -quiet {{{reset}}}]
+puts "RESETSTARTS [llength $reset_starts]"
+foreach kind {{max min}} {{
+  if {{[llength $reset_starts] == 0}} {{
+    break
+  }}
+  set path_ends [find_timing_paths -from $reset_starts -path_delay $kind -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end $path_ends {{
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    puts "RESET $kind [get_property $path_end slack] $start $end"
   }}
 }}
 '''
@@ -63,7 +83,7 @@ def main():
         for mode in args.modes:
             stem = os.path.join(args.out, f'{mode}_{corner}')
             script = session('mud_top', netlists, spefs, corner, sdc[mode])
-            script += REPORT_TCL.format(stem=stem, count=WORST_PATHS)
+            script += REPORT_TCL.format(stem=stem, count=WORST_PATHS, reset=RESET_STARTS)
             status, output = run_sta(script, stem + '.log')
             results = {kind: (float(wns), float(tns)) for kind, wns, tns in
                        re.findall(r'^RESULT (max|min) (\S+) (\S+)$', output, flags=re.M)}
@@ -111,6 +131,23 @@ def main():
                 paths = sorted(paths, key=lambda path: float(path[0]))[:WORST_PATHS]
                 for slack, start, end in paths:
                     print(f'    {float(slack):8.1f} ps  {start} -> {end}')
+
+            # core reset margin, setup at the slow corner and hold at the fast one
+            if mode != 'func':
+                continue
+            kind, name = ('max', 'setup') if corner == 'slow' else ('min', 'hold')
+            starts = re.search(r'^RESETSTARTS (\d+)$', output, flags=re.M)
+            reset = re.findall(rf'^RESET {kind} (\S+) (\S+) (\S+)$', output, flags=re.M)
+            if starts is None or int(starts.group(1)) == 0 or not reset:
+                print(f'flat_timing {mode} {corner} core reset {name}: no reset register or path found   FAIL')
+                failed = True
+                continue
+            slack, start, end = reset[0]
+            verdict = 'pass' if float(slack) >= RESET_MARGIN else 'FAIL'
+            failed |= float(slack) < RESET_MARGIN
+            print(f'flat_timing {mode} {corner} core reset {name}: {float(slack):.1f} ps from '
+                  f'{starts.group(1)} registers, at least {RESET_MARGIN:.0f}   {verdict}')
+            print(f'    {float(slack):8.1f} ps  {start} -> {end}')
     return 1 if failed else 0
 
 
