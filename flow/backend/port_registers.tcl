@@ -2,21 +2,18 @@
 # shared by the tree step (port_clock_pad.tcl) and the views (views.tcl).
 
 # The flow's constraints leave scan_en free, which puts every register on a
-# port path; the scan ports are therefore left out, as in the functional
-# mode that sign-off judges.
+# port path, so scan_en is left out. The chains' first and last registers
+# stay in: the chains cross the partitions, and the hierarchy's window holds
+# them too (the head's first scan register of a chain read -30.1 ps from the
+# flat mean at SS on the run of b8cda74).
 proc mud_port_clock_pins {} {
   set inputs {}
   foreach port [all_inputs] {
-    if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "clk"} {
+    if {[get_full_name $port] ni {clk scan_en}} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_* [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set data_pins {}
   foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
     lappend data_pins [get_property $path_end endpoint]
