@@ -37,7 +37,7 @@ $(ECO_BE_STAMPS)/patch.sha: FORCE
 	@$(STAMP) $@ $(ECO_BE_SCRIPTS)/eco_patch.py
 
 $(ECO_BE_STAMPS)/session.sha: FORCE
-	@$(STAMP) $@ $(addprefix $(ECO_BE_SCRIPTS)/,eco.tcl route_nets.tcl route_scratch.tcl) \
+	@$(STAMP) $@ $(addprefix $(ECO_BE_SCRIPTS)/,eco.tcl route_nets.tcl route_scratch.tcl route_check.tcl) \
 	  $(ECO_BE_ROOT)/flow/backend/pre_global_route.tcl
 
 $(ECO_BE_STAMPS)/views_tile.sha $(ECO_BE_STAMPS)/views_head.sha: $(ECO_BE_STAMPS)/views_%.sha: FORCE

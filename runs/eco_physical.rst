@@ -89,27 +89,205 @@ above the flow's margin.
    [INFO FLW-0916] ECO after repair at global route: paths through new cells setup 11.8 ps, hold 22.0 ps; design setup 11.8 ps, hold -16.4 ps
    [INFO FLW-0916] ECO routed and extracted: paths through new cells setup 3.6 ps, hold 13.9 ps; design setup 3.6 ps, hold 8.8 ps
 
+With the 15 ps target, repair stopped the head's ECO three times. Holding
+every base net stopped it on a pin swap of a new cell, and holding only the
+unchanged nets on a buffer ahead of a base register:
+
+.. code-block:: text
+
+   [ERROR ODB-0372] Attempt to disconnect iterm eco_cell_436/A of dont_touch net _05828_
+   [ERROR ODB-0370] Attempt to disconnect term D of dont_touch instance u_llr.quarter_order\[0\]$_DFF_P_
+
+This version of ``repair_timing`` checks neither hold when it swaps pins or
+moves loads, so pin swaps are now off, and a base net is held when it is
+unchanged or reaches an input of a base cell. Past its first eleven
+endpoints the repair then went on to rebuffer a held register's output, whose
+global-route tree reached one of its three pins, and stopped there with its
+moves kept:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_finalize.bc_data\[13\]$_DFF_P_/QN' and net '_19264_' at grid (5985, 61275): found route to 1 pins, expected 3
+   [INFO FLW-0916] ECO after repair at global route: paths through new cells setup 20.6 ps, hold 22.0 ps; design setup 18.9 ps, hold -16.4 ps
+
+A full global route ahead of the repair did not avoid it. The script takes
+that stop with a warning and fails if the paths through new cells are then
+below the flow's margins at global route.
+
 Routing of the changed nets
 ---------------------------
 
-The tile's first run routed the whole tile again, since this OpenROAD's
-detailed router routes every net that has a guide once it runs in a new
-session, and stopped in the third iteration, 2 h 10 min in, on a pin of the
-estimate file that no new cell touches:
+The first ECO runs routed each partition again in full, since this
+OpenROAD's detailed router routes every net that has a guide once it runs in
+a new session, and the base databases carry a guide for every net. The
+head's route took 20 min 53 s on four threads. The tile's stopped in its
+third iteration, 2 h 10 min in, on a pin of the estimate file that no new
+cell touches, and its retry, which routed that net again, stopped the same
+way:
 
 .. code-block:: text
 
    [ERROR DRT-1231] Pin u_estimates.g_entry\[0\].entry_q\[5\]$_DFF_P_/D does not have access point
 
-The ECO script now routes only the nets whose pins changed and the held nets
-that run over a new cell (``flow/eco/route_nets.tcl``). The design is
-written as DEF and routed in a scratch session (``route_scratch.tcl``) in
-which every other signal net is a special net with its wires as special
-wiring, so that the router keeps them. The new wires are read back, and the
-wire of every other net is compared with its checksum from before the
-route. Nets in or beside a violation are routed again in further rounds,
-and the stage fails when violations remain; it never falls back to a full
+The route stage now routes only the nets whose pins changed
+(``flow/eco/route_nets.tcl``). The design is written as DEF and read into a
+scratch session (``route_scratch.tcl``), in which every other signal net is
+made special, its wire shapes becoming special wiring (patches are taken
+from the DEF, since the wire decoder gives Tcl no patch rectangles). The
+router keeps special wiring fixed and routes the listed nets from the guides
+of the ECO session's incremental global route. Their routing is read from
+the scratch DEF and encoded into the ECO session's database with the calls
+of OpenROAD's own DEF reader, because ``read_def -incremental`` takes
+components and pins only; on the tile the 285 spliced nets wrote back to
+DEF exactly as the scratch session had them. A checksum of the raw wire
+encoding of every other net is compared before and after, and ``eco.tcl``
+compares every net that was not routed with the base's wires from the start
+of the session.
+
+Held nets of at most eight pins with a wire on M1 or M2 over a new cell are
+routed with the changed nets, since the new cell's pins need those tracks.
+The first round stops after five iterations. After each round the routed
+nets' 30 um windows are checked with every net regular again, each window in
+a session of its own (the whole head took 22 GB), and violations that the
+base has in the same place are set aside. The routed nets in the rest are
+routed again in the next round, together with the held net of a short, and
+the other nets in them get the violation's box as a keep-out shape in the
+scratch session. The stage stops after eight rounds if violations remain,
+and at once if a held wire meets a new cell. It never falls back to a full
 route.
+
+Held wires in the scratch session
+---------------------------------
+
+On the base of b8cda74 (below) the scratch route ended clean, and sign-off's
+router check still found 61 violations on the tile and 40 on the head, most
+of them corner spacings between a rerouted net and a held one. The held
+wires were copied into the scratch session as special wires of shape NONE.
+The router reads such a shape as a path and extends it by half its width at
+both ends, while the shapes that the wire iterator gives for a regular wire
+already hold that extension. Every held line end therefore stood 9 nm
+further out on M2 and M3 than in the layout, and the corner-spacing and
+end-of-line rules were measured from corners that the layout does not have.
+One window of the tile's ECO database, 4 um square around (64.6, 33.0) um,
+shows it. ``_01732_`` is a held net, and the new M3 patch of the rerouted
+``g_lane[1].u_lane.gram[1]`` ends 3 nm below the corner of ``_01732_``'s
+via enclosure, 18 nm to its side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - held nets in ``drt::check_drc``
+     - markers between the two nets
+   * - regular nets, as sign-off checks them
+     - Corner Spacing on M3, (64.602, 32.968) - (64.620, 32.971)
+   * - special wires of shape NONE, as in the scratch session
+     - none
+   * - special wires of shape COREWIRE
+     - Corner Spacing on M3, the same box
+
+Held wires, their patches and the keep-outs are now special wires of shape
+COREWIRE, which the router takes as drawn. In a window of 16 x 24 um of the
+same database the converted copy gave 22 of the 23 corner-spacing and
+end-of-line markers between a routed and a held net that the all-regular
+check gave, and the 23rd with a box 9 nm wider, at a held patch that the
+in-session copy lacked (the scratch session takes patches from the DEF).
+The router still reports nothing between two fixed shapes, such as a held
+wire over a new cell's pin, which is what the check after each round is
+for.
+
+New cells under held wires
+--------------------------
+
+The lvs shorts, and the shorts and end-of-line violations at the new
+flip-flops, had another cause. SDFHx1 has metal on M2 in its D and SI pins
+and in its obstructions, and the legalizer had put ``u_step.context_active_q[0]`` and ``[1]``
+under M2 wires of ``net3616`` (30 pins), ``net3660`` (35 pins) and
+``_06101_`` (10 pins), and beside a line end of ``_16969_``. Nets of more
+than eight pins keep their wires, and a held wire against a pin is a pair of
+fixed shapes that no route can mend:
+
+.. code-block:: text
+
+   Short/M2: _06101_ and inst:u_step.context_active_q[1]$_DFFE_PP_ at 76.815 57.591 um
+   Short/M2: _00446_ and net3616 at 76.885 57.663 um
+   lvs shorts: _06101_ to net3660 to the inside of u_step.context_active_q[1]$_DFFE_PP_, _00446_ to eco_net_40 to net3616, _06027_ to the inside of u_step.context_active_q[0]$_DFFE_PP_
+
+(``_00446_`` is the scan net on the SI pin.) After each
+legalization a new cell whose metal on M1, V1 or M2 comes within a layer's
+spacing of a wire that stays now goes to the nearest clear site within three
+rows and 15 um. On M2 a wire on the next track may run alongside, but no line
+end may come within the end-to-end spacing (31 nm) or the corner spacing
+(20 nm). Wires of nets whose pins change do not count, since they are
+removed before the route.
+
+.. code-block:: text
+
+   [INFO FLW-0924] ECO: u_step.context_active_q\[0\]$_DFFE_PP_ moved 0.65 um to keep its metal clear of the wires that stay
+   [INFO FLW-0924] ECO: u_step.context_active_q\[1\]$_DFFE_PP_ moved 1.19 um to keep its metal clear of the wires that stay
+   [INFO FLW-0924] ECO: u_step.context_active_q\[2\]$_DFFE_PP_ moved 0.05 um to keep its metal clear of the wires that stay
+
+The head's new cells have metal on M1 only and none moved. A first version
+counted the wires of the changed nets as well, and it stopped the tile's ECO
+on ``u_step.context_active_q[2]``, which found no clear site within two rows
+and 10 um:
+
+.. code-block:: text
+
+   [ERROR FLW-0923] ECO: no site within two rows and 10 um of u_step.context_active_q\[2\]$_DFFE_PP_ keeps its metal clear of the wires of other nets
+
+The route stage's own stop for a held wire against a new cell (FLW-0956)
+has not fired in a flow run. Its condition, applied in a small session to
+the check report of the old tile layout around ``context_active_q[1]``,
+names the shorts and end-of-line violations of ``_06101_``, ``net3660`` and
+``_16969_`` against the flop.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets routed
+     - result
+   * - tile, changed nets, 64 iterations
+     - 285
+     - one short from the fifth iteration to the end, 26 min
+   * - tile, 5 iterations, the whole set again with the nets in violations
+     - 285, 287, 289, 290
+     - 2, 5, 1 violations, each round in new places
+   * - tile, with every held net over new cells on M1 to M3
+     - 477, 557, 620
+     - 10, 11 violations around the estimate-file selects (28 to 46 pins)
+   * - head, the same
+     - 374
+     - clean in one round, 6 min
+   * - tile, make eco-tile, nets of up to 8 pins over new cells, no check
+     - 353
+     - clean in one round, 7 min 5 s (whole ECO 12 min 24 s)
+   * - head, later rounds with the neighbours of each violation
+     - 269, 51, 99, 166
+     - 32, 15, 17 violations in the check
+   * - head, later rounds with keep-outs and the neighbours
+     - 269, 26, 83, 169
+     - 32, 14, 20 violations in the check
+   * - tile, held wires of shape COREWIRE, new cells clear of held wires
+     - 346, 4
+     - router 380, 30, 16, 5, 5 violations; check 6, five at one line end
+       of ``eco_net_96`` against the held ``_01716_`` and one corner spacing
+       between two rerouted nets; clean in round 2, 1128 s
+   * - head, the same
+     - 275, 3
+     - router 238, 11, 10, 2, 2 violations; check 2 (shorts of ``_06067_``
+       with the held ``_15508_`` and ``_05985_``); clean in round 2, 864 s
+
+In the first seven trials the router measured corner spacing and end of
+line against held line ends that stood 9 nm too far out, so each round left
+the check new violations elsewhere. With the held wires as drawn, the
+router's own count after the first round nearly matched the check's (5 against 6 on the tile, 2 against 2 on the head). The one
+that the router missed, a corner spacing on M3 between ``_00133_`` and
+``eco_net_294``, lies between two of its own wires, and the second round
+mended it.
 
 Results on the base of b8cda74
 ------------------------------
@@ -149,13 +327,75 @@ with ``-D variant=eco``.
 The frozen check (ports, pins, pin order, outline, clock tree) and the goal
 on cells added and moved pass at both levels. The scratch route reports no
 violation, while the sign-off router check finds corner spacings and shorts
-next to the rerouted nets, so the scratch session does not see every rule
-against the special wiring of the held nets. That check, and a repair of
-what it finds, are not in the flow yet. The ECO top, the own checks of the
-ECO revision and its views were not run on this base.
+next to the rerouted nets, for the two causes in the sections above.
 
 .. code-block:: text
 
    [INFO FLW-0939] ECO route: 347 nets routed (62 of them held nets routed again) in 1 rounds and 452 s, 0 violations, the wires of every other net unchanged
    [INFO FLW-0916] ECO routed and extracted: paths through new cells setup 116.8 ps, hold 19.5 ps; design setup 4.9 ps, hold -2.1 ps
    [INFO FLW-0916] ECO routed and extracted: paths through new cells setup -0.5 ps, hold 14.8 ps; design setup -0.5 ps, hold 11.6 ps
+
+The partitions were then built again on the same base with the held wires
+as drawn and the new cells clear of them (``make eco-tile`` and ``make
+eco-head``, four threads each, side by side), and sign-off's routing, drc
+and lvs items were run on them with ``-D variant=eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - item
+     - script of 4fd8a83
+     - held wires as drawn, new cells clear
+   * - tile
+     - routing
+     - FAIL, 61 violations
+     - PASS, 6 of 6 items
+   * - tile
+     - drc
+     - FAIL, 9 (M2.S.6, M3.S.6)
+     - PASS, 3 of 3 items, 40 of 196 windows; a second draw (``--seed 2``)
+       passes too
+   * - tile
+     - lvs
+     - FAIL, 3 shorts
+     - PASS, 7 of 7 items
+   * - head
+     - routing
+     - FAIL, 40 violations
+     - PASS, 6 of 6 items
+   * - head
+     - drc
+     - FAIL, 10 (M2.S.6, M3.S.6)
+     - PASS, 3 of 3 items, 36 of 78 windows; a second draw (``--seed 2``)
+       passes too
+   * - head
+     - lvs
+     - PASS
+     - PASS, 7 of 7 items
+
+The tile's route and sign-off lines, then the head's:
+
+.. code-block:: text
+
+   [INFO FLW-0939] ECO route: 347 nets routed (62 of them held nets routed again) in 2 rounds and 1128 s, no violation of theirs in the checked windows, the wires of every other net unchanged
+   PASS  lvs          7 of 7 items passed, 89 s
+   PASS  routing      6 of 6 items passed, 331 s
+   PASS  drc          3 of 3 items passed, 384 s
+
+   [INFO FLW-0939] ECO route: 277 nets routed (94 of them held nets routed again) in 2 rounds and 864 s, no violation of theirs in the checked windows, the wires of every other net unchanged
+   PASS  lvs          7 of 7 items passed, 52 s
+   PASS  routing      6 of 6 items passed, 471 s
+   PASS  drc          3 of 3 items passed, 634 s
+
+``make eco-tile`` took 24 min 50 s (the ECO session 20 min 37 s, of it
+18 min 48 s for the route and its checks) and ``make eco-head`` 20 min 3 s,
+with the patch and synthesis current. The frozen check passes at both
+levels with no base cell moved (``cells_moved`` 0, ``nets_rerouted`` 346 and
+281), and the goal on changed cells with 141 and 126. The head's setup
+through the clip, measured in the ECO session after extraction, is now
+-4.1 ps on the same path as before (``u_finalize.final_order[0]`` to
+``bc_data[17]``, -0.5 ps before), 24 ps below its figure at global route
+after repair, so the 15 ps that repair aims above the flow's margin is not
+enough. Sign-off's slack and its other items, the ECO top and the own
+checks of the ECO revision were not run on these layouts.

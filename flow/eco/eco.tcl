@@ -103,7 +103,277 @@ proc eco_legalize {} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  eco_clear_of_wires
   check_placement
+}
+
+# metal of a cell on the given layers (signal pins and obstructions, rails
+# aside) as {layer x1 y1 x2 y2}, placed at x y in orientation orient
+proc eco_cell_metal {master x y orient layers} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  lappend boxes {*}[$master getObstructions]
+  set shapes {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni $layers} {
+      continue
+    }
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+    }
+    lappend shapes [list [$layer getName] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
+  return $shapes
+}
+
+# A new cell's own metal on M1, V1 and M2 must keep clear of the wires that
+# stay, those of the nets whose pins do not change. The tile's first ECO
+# placed two new flip-flops under M2 wires of nets of 10 to 35 pins, and
+# the shorts to the flops' M2 pin and obstruction (sign-off's lvs and
+# routing) are beyond any route of the changed nets. A cell that comes
+# within a layer's spacing of such a wire goes to the nearest site within
+# three rows and 15 um where it is clear, and fill or decap there makes way.
+# On M2 a wire on the next track may run alongside, but no line end may come
+# within the kit's end-to-end spacing (31 nm) or corner spacing (20 nm).
+proc eco_clear_of_wires {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layers {M1 V1 M2}
+  set spacing [dict create]
+  foreach name $layers {
+    dict set spacing $name [[$tech findLayer $name] getSpacing]
+  }
+  set end_spacing [expr {round(0.031 * [$block getDbUnitsPerMicron])}]
+  set corner_spacing [expr {round(0.020 * [$block getDbUnitsPerMicron])}]
+  set bin [$block getDbUnitsPerMicron]
+  set reach [expr {17 * $bin}]
+
+  # nets whose pins change lose their wires before the route
+  set leaving [dict create]
+  dict for {name pins} [eco_net_signatures] {
+    if {![dict exists $::nets_before $name] || [dict get $::nets_before $name] ne $pins} {
+      dict set leaving $name 1
+    }
+  }
+
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[eco_is_new $inst] && ![eco_is_fill [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  if {[llength $cells] == 0} {
+    return
+  }
+  set xs {}
+  set ys {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set ax1 [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
+  set ay1 [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+  set ax2 [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
+  set ay2 [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+
+  # wires on those layers, binned by micron
+  set held [dict create]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [dict exists $leaving [$net getName]]} {
+      continue
+    }
+    set name [$net getName]
+    set iterator [odb::new_dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set found {}
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] vx vy
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] in $layers} {
+              lappend found [list [$layer getName] [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+                [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+            }
+          }
+        } elseif {[[$shape getTechLayer] getName] in $layers} {
+          lappend found [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach item $found {
+          lassign $item layer x1 y1 x2 y2
+          if {$x2 < $ax1 || $x1 > $ax2 || $y2 < $ay1 || $y1 > $ay2} {
+            continue
+          }
+          for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+              dict lappend held "$layer $i $j" [list $x1 $y1 $x2 $y2 $name]
+            }
+          }
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $iterator
+  }
+
+  # rows, and the cells other than fill in each
+  set rows [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] rx ry
+    dict set rows $ry $row
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if {[eco_is_fill [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach ry $row_ys {
+      if {$ry < [$box yMax] && $ry + $row_height > [$box yMin]} {
+        dict lappend occupied $ry [list [$box xMin] [$box xMax] $inst]
+      }
+    }
+  }
+
+  set moved 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x0 y0
+    set width [$master getWidth]
+    set row_index [lsearch -exact $row_ys $y0]
+    set best ""
+    set best_cost 0
+    foreach step {0 -1 1 -2 2 -3 3} {
+      set index [expr {$row_index + $step}]
+      if {$row_index < 0 || $index < 0 || $index >= [llength $row_ys]} {
+        continue
+      }
+      set ry [lindex $row_ys $index]
+      set row [dict get $rows $ry]
+      lassign [$row getOrigin] rx
+      set site [[$row getSite] getWidth]
+      set row_end [expr {$rx + [$row getSiteCount] * $site}]
+      set orient [$row getOrient]
+      set first [expr {$rx + max(0, ($x0 - 15 * $bin - $rx) / $site) * $site}]
+      for {set x $first} {$x + $width <= min($row_end, $x0 + 15 * $bin + $width)} {incr x $site} {
+        set cost [expr {abs($x - $x0) + abs($ry - $y0)}]
+        if {$best ne "" && $cost >= $best_cost} {
+          continue
+        }
+        set free 1
+        if {[dict exists $occupied $ry]} {
+          foreach interval [dict get $occupied $ry] {
+            lassign $interval ox1 ox2 other
+            if {$other ne $inst && $ox1 < $x + $width && $ox2 > $x} {
+              set free 0
+              break
+            }
+          }
+        }
+        if {!$free} {
+          continue
+        }
+        set clear 1
+        foreach shape [eco_cell_metal $master $x $ry $orient $layers] {
+          lassign $shape layer x1 y1 x2 y2
+          set space [dict get $spacing $layer]
+          set reach_x [expr {$layer eq "M2" ? $end_spacing : $space}]
+          for {set i [expr {($x1 - $reach_x) / $bin}]} {$clear && $i <= ($x2 + $reach_x) / $bin} {incr i} {
+            for {set j [expr {($y1 - $space) / $bin}]} {$clear && $j <= ($y2 + $space) / $bin} {incr j} {
+              if {![dict exists $held "$layer $i $j"]} {
+                continue
+              }
+              foreach wire [dict get $held "$layer $i $j"] {
+                lassign $wire wx1 wy1 wx2 wy2
+                set dx [expr {max(0, $wx1 - $x2, $x1 - $wx2)}]
+                set dy [expr {max(0, $wy1 - $y2, $y1 - $wy2)}]
+                if {$layer ne "M2"} {
+                  set near [expr {$dx < $space && $dy < $space}]
+                } else {
+                  set near [expr {($dy < $space && $dx < $end_spacing)
+                    || ($dx > 0 && $dy > 0 && $dx * $dx + $dy * $dy < $corner_spacing * $corner_spacing)}]
+                }
+                if {$near} {
+                  set clear 0
+                  break
+                }
+              }
+            }
+          }
+          if {!$clear} {
+            break
+          }
+        }
+        if {$clear} {
+          set best [list $x $ry $orient]
+          set best_cost $cost
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 923 "ECO: no site within three rows and 15 um of [$inst getName] keeps its metal clear of the wires\
+        that stay"
+    }
+    lassign $best x y orient
+    if {$x == $x0 && $y == $y0} {
+      continue
+    }
+
+    # fill and decap give way at the new site
+    foreach other [$block getInsts] {
+      if {![eco_is_fill [[$other getMaster] getName]]} {
+        continue
+      }
+      set box [$other getBBox]
+      if {[$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + $row_height && [$box yMax] > $y} {
+        odb::dbInst_destroy $other
+      }
+    }
+    foreach ry [list $y0 $y] {
+      set kept {}
+      foreach interval [dict get $occupied $ry] {
+        if {[lindex $interval 2] ne $inst} {
+          lappend kept $interval
+        }
+      }
+      dict set occupied $ry $kept
+    }
+    dict lappend occupied $y [list $x [expr {$x + $width}] $inst]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr moved
+    utl::info FLW 924 [format "ECO: %s moved %.2f um to keep its metal clear of the wires that stay" [$inst getName] \
+      [expr {$best_cost / double($bin)}]]
+  }
+  utl::info FLW 925 "ECO: $moved new cells moved clear of the wires that stay"
 }
 
 set ::cells_before [dict create]
@@ -552,7 +822,7 @@ foreach inst [$block getInsts] {
     lappend new_cells [$inst getName]
   }
 }
-set routed [mud_route_nets $changed $::env(RESULTS_DIR)/eco_route $new_cells]
+set routed [mud_route_nets $changed $::env(RESULTS_DIR)/eco_route $new_cells $base/6_final.odb]
 
 set skip [dict create]
 foreach name $routed {

@@ -10,6 +10,7 @@
 # route differs afterwards. It never falls back to a full route.
 
 set ::mud_route_scratch [file join [file dirname [file normalize [info script]]] route_scratch.tcl]
+set ::mud_route_check [file join [file dirname [file normalize [info script]]] route_check.tcl]
 
 # raw wire encoding of each routed signal net, as a checksum
 proc mud_wire_signatures {} {
@@ -88,13 +89,19 @@ proc mud_routed_entries {def listed} {
 }
 
 # one scratch route of the listed nets, whose wires are already removed: the
-# design as DEF, the nets and their guides go to the scratch session, which
-# leaves its summary, its violations and the routed DEF in work
-proc mud_route_scratch {listed work} {
+# design as DEF, the nets, their guides and the keep-outs ({net layer x1 y1
+# x2 y2}, database units) go to the scratch session, which leaves its
+# summary, its violations and the routed DEF in work
+proc mud_route_scratch {listed keepouts work} {
   set block [ord::get_db_block]
   file delete -force $work
   file mkdir $work
   write_def $work/design.def
+  set channel [open $work/keepouts.txt w]
+  foreach keepout $keepouts {
+    puts $channel $keepout
+  }
+  close $channel
   set channel [open $work/nets.txt w]
   puts $channel [join [dict keys $listed] \n]
   close $channel
@@ -188,36 +195,165 @@ proc mud_nets_in {boxes free pins} {
   return [dict keys $nets]
 }
 
-# Nets to route again for the violations of a scratch route: those that take
-# part in a violation, and those of at most pins pins with a wire within
-# margin um of it on its layer or the layers next to it, which leave its nets
-# no other track. Held clock nets stay as they are.
-proc mud_violation_nets {report routed margin pins} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
+# Violations of a DRC report as {nets layer x1 y1 x2 y2 type} (um), only those
+# between two objects of which one is a net in routed or a cell in cells. A
+# violation within one net's own wire is left out: the base's routed head has
+# 263 of them in a check of the whole block, and sign-off takes them as a
+# stock block's.
+proc mud_read_violations {report routed cells} {
   set channel [open $report]
   set text [read $channel]
   close $channel
-  set nets [dict create]
-  set boxes {}
-  set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
-  foreach {match sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+  set violations {}
+  set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+),\
+    ([-0-9.]+)\) on Layer (\S+)}
+  foreach {match type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+    set nets {}
+    set involved 0
     foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets $name 1
+      lappend nets $name
+      if {[dict exists $routed $name]} {
+        set involved 1
       }
     }
-    set level [[$tech findLayer $layer] getRoutingLevel]
-    set box [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] \
-      [expr {$y2 + $margin}]] {expr {round($value * $dbu)}}]
-    lappend boxes [concat [expr {$level - 1}] [expr {$level + 1}] $box]
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $sources] {
+      if {[dict exists $cells $name]} {
+        set involved 1
+      }
+    }
+    if {$involved && [llength [regexp -all -inline {\S+} $sources]] > 1} {
+      lappend violations [list $nets $layer $x1 $y1 $x2 $y2 [string trim $type]]
+    }
   }
-  foreach name [mud_nets_in $boxes $routed $pins] {
-    dict set nets $name 1
+  return $violations
+}
+
+# every violation between two objects in a DRC report, as a key of its
+# sources, layer and box
+proc mud_violation_keys {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set keys [dict create]
+  set pattern {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+  foreach {match sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
+    set nets [lsort [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
+    dict set keys [list $nets $layer $x1 $y1 $x2 $y2] 1
   }
-  return [dict keys $nets]
+  return $keys
+}
+
+# What the next round gets for violations, as {nets keepouts}. A violation
+# is mended on the side of the nets that the round routed, or else of those
+# routed in an earlier round: those nets are routed again, and every other
+# net in it gets the violation's box as a keep-out, a shape of its own in the
+# scratch session alone, so that the router keeps its spacing from there. A
+# short sends held nets to the next round too, since a held wire over a new
+# cell's pin is one, and so does a second violation of a net that has a
+# keep-out already, where the keep-out left no way past. Neighbours of a violation were routed again as well in
+# a trial, which grew the head's rounds from 26 nets to 83 and 169 with 14
+# and 20 violations left.
+proc mud_violation_nets {violations round_nets routed} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  set keepouts {}
+  foreach violation $violations {
+    lassign $violation sources layer x1 y1 x2 y2 type
+    set box [list [expr {round($x1 * $dbu) - 1}] [expr {round($y1 * $dbu) - 1}] [expr {round($x2 * $dbu) + 1}] \
+      [expr {round($y2 * $dbu) + 1}]]
+    set movable [lmap name $sources {expr {[dict exists $round_nets $name] ? $name : [continue]}}]
+    if {[llength $movable] == 0} {
+      set movable [lmap name $sources {expr {[dict exists $routed $name] ? $name : [continue]}}]
+    }
+    foreach name $sources {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {$name in $movable || (![$net isSpecial] && ($type eq "Short" || [dict exists $::mud_kept_out $name]))} {
+        dict set nets $name 1
+      } else {
+        lappend keepouts [concat [list $name $layer] $box]
+        dict set ::mud_kept_out $name 1
+      }
+    }
+  }
+  return [list [dict keys $nets] $keepouts]
+}
+
+# Violations of the routed nets after a round, from a check of every 30 um
+# window that holds a wire of the round's nets (a window of the head took
+# 27 s and 5.5 GB), each in a session of its own. A violation that the
+# reference database (the layout before the change) has in the same place
+# with the same nets is not the change's: the base's routed head has 17
+# between two nets in a check of the whole block.
+proc mud_check_routes {round_nets routed cells work reference} {
+  set block [ord::get_db_block]
+  set bin [expr {30 * [$block getDbUnitsPerMicron]}]
+  set margin [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set windows [dict create]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  dict for {name unused} $round_nets {
+    set iterator [odb::new_dbWirePathItr]
+    $iterator begin [[$block findNet $name] getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        for {set i [expr {[$shape xMin] / $bin}]} {$i <= [$shape xMax] / $bin} {incr i} {
+          for {set j [expr {[$shape yMin] / $bin}]} {$j <= [$shape yMax] / $bin} {incr j} {
+            dict set windows "$i $j" 1
+          }
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $iterator
+  }
+
+  file mkdir $work
+  write_db $work/check.odb
+  set ::env(MUD_CHECK_DB) $work/check.odb
+  set violations {}
+  set count 0
+  foreach window [lsort -dictionary [dict keys $windows]] {
+    lassign $window i j
+    set box [list [expr {max([$die xMin], $i * $bin - $margin)}] [expr {max([$die yMin], $j * $bin - $margin)}] \
+      [expr {min([$die xMax], ($i + 1) * $bin + $margin)}] [expr {min([$die yMax], ($j + 1) * $bin + $margin)}]]
+    set report $work/check_${i}_${j}.rpt
+    set ::env(MUD_CHECK_BOX) $box
+    set ::env(MUD_CHECK_REPORT) $report
+    set log $work/check_${i}_${j}.log
+    if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::mud_route_check \
+        > $log 2>@1}] || ![file exists $report]} {
+      utl::error FLW 952 "ECO route: the check of window $box stopped, see $log"
+    }
+    set known [dict create]
+    if {$reference ne ""} {
+      if {![dict exists $::mud_reference_checks $box]} {
+        set ::env(MUD_CHECK_DB) $reference
+        set ::env(MUD_CHECK_REPORT) $work/reference_${i}_${j}.rpt
+        if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+            $::mud_route_check > $work/reference_${i}_${j}.log 2>@1}] || ![file exists $::env(MUD_CHECK_REPORT)]} {
+          utl::error FLW 955 "ECO route: the check of window $box on $reference stopped, see\
+            $work/reference_${i}_${j}.log"
+        }
+        dict set ::mud_reference_checks $box [mud_violation_keys $::env(MUD_CHECK_REPORT)]
+        set ::env(MUD_CHECK_DB) $work/check.odb
+      }
+      set known [dict get $::mud_reference_checks $box]
+    }
+    foreach violation [mud_read_violations $report $routed $cells] {
+      lassign $violation nets layer x1 y1 x2 y2
+      if {![dict exists $known [list [lsort $nets] $layer $x1 $y1 $x2 $y2]]} {
+        lappend violations $violation
+      }
+    }
+    incr count
+  }
+  file delete $work/check.odb
+  return [list $count $violations]
 }
 
 # a routed net's DEF routing (from its first + keyword to the end) as a new
@@ -322,18 +458,21 @@ proc mud_splice_routes {listed work} {
   }
 }
 
-# mud_route_nets NAMES WORK ?CELLS? routes the named nets, and the held nets
-# over the cells named in CELLS (new or resized ones). A violation that held
+# mud_route_nets NAMES WORK ?CELLS? ?REFERENCE? routes the named nets, and
+# the held nets over the cells named in CELLS (new or resized ones), and
+# judges the result against the database REFERENCE (before the change). A violation that held
 # wires leave no room to mend stays to the last iteration: the tile's first
 # scratch route kept a short between two listed nets beside a new cell's
 # pins. Each round's wires are therefore kept, and the next round routes only
 # the nets in the violations and those beside them, by name in the log, with
-# every other wire fixed, in at most five rounds. The whole set was routed
+# every other wire fixed, in at most eight rounds. The whole set was routed
 # again in a trial of this, and each round then left a few violations in new
 # places.
-proc mud_route_nets {names work {cells {}}} {
+proc mud_route_nets {names work {cells {}} {reference ""}} {
   set block [ord::get_db_block]
   set start [clock seconds]
+  set ::mud_reference_checks [dict create]
+  set ::mud_kept_out [dict create]
 
   # nets to route
   set listed [dict create]
@@ -359,7 +498,9 @@ proc mud_route_nets {names work {cells {}}} {
   # keep their wires: routed again, the tile's estimate-file selects (28 to
   # 46 pins) left violations against their neighbours in every round.
   set boxes {}
+  set new_cells [dict create]
   foreach name $cells {
+    dict set new_cells $name 1
     set box [[$block findInst $name] getBBox]
     lappend boxes [list 1 2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -380,6 +521,7 @@ proc mud_route_nets {names work {cells {}}} {
   }
 
   set routed [dict create]
+  set keepouts {}
   set round_nets $listed
   for {set round 1} {1} {incr round} {
     dict for {name unused} $round_nets {
@@ -392,7 +534,7 @@ proc mud_route_nets {names work {cells {}}} {
       }
     }
     set ::env(MUD_ROUTE_END_ITERATION) [expr {$round == 1 ? 4 : 8}]
-    set summary [mud_route_scratch $round_nets $work/round_$round]
+    set summary [mud_route_scratch $round_nets $keepouts $work/round_$round]
     set violations [dict get $summary violations]
     set unrouted [lindex [dict get $summary unrouted] 0]
     utl::info FLW 940 "ECO route: round $round, [dict size $round_nets] nets, [dict get $summary seconds] s of\
@@ -403,13 +545,31 @@ proc mud_route_nets {names work {cells {}}} {
     }
     mud_splice_routes $round_nets $work/round_$round
     set routed [dict merge $routed $round_nets]
-    if {$violations == 0} {
+
+    # The scratch session sees held wires as fixed shapes, and the cells'
+    # pins and obstructions too, but it reports no violation between two
+    # fixed shapes, such as a held wire over a new cell's pin. The round's
+    # windows are therefore checked here, every net a regular one again.
+    lassign [mud_check_routes $round_nets $routed $new_cells $work/round_$round/check $reference] windows found
+    utl::info FLW 951 "ECO route: round $round, [llength $found] violations of the routed nets in $windows windows\
+      of 30 um"
+    if {[llength $found] == 0} {
       break
     }
-    set again [mud_violation_nets $work/round_$round/drc.rpt $routed 0.5 8]
-    if {$round == 5 || [llength $again] == 0} {
-      utl::error FLW 950 "ECO route: $violations violations left by round $round, see $work/round_$round/drc.rpt;\
-        no full route is tried"
+
+    # a held wire against a new cell is the placement's to mend
+    foreach violation $found {
+      set nets [lindex $violation 0]
+      if {[llength [lmap name $nets {expr {[dict exists $routed $name] ? $name : [continue]}}]] == 0} {
+        utl::error FLW 956 "ECO route: [lindex $violation 6] of held net $nets against a new cell on\
+          [lindex $violation 1] at [lrange $violation 2 3] um, see $work/round_$round/check"
+      }
+    }
+    lassign [mud_violation_nets $found $round_nets $routed] again more
+    lappend keepouts {*}$more
+    if {$round == 8} {
+      utl::error FLW 950 "ECO route: [llength $found] violations of the routed nets left after round $round, see\
+        $work/round_$round/check; no full route is tried"
     }
     set round_nets [dict create]
     set held {}
@@ -420,7 +580,8 @@ proc mud_route_nets {names work {cells {}}} {
       }
     }
     utl::warn FLW 946 "ECO route: round [expr {$round + 1}] routes the [llength $again] nets in or beside the\
-      violations again, [llength $held] of them held until now: $held"
+      violations again, [llength $held] of them held until now ($held), with [llength $keepouts] keep-outs on\
+      held nets"
   }
 
   # checks
@@ -439,6 +600,7 @@ proc mud_route_nets {names work {cells {}}} {
   }
   set extra [expr {[dict size $routed] - [llength $names]}]
   utl::info FLW 939 "ECO route: [dict size $routed] nets routed ($extra of them held nets routed again) in $round\
-    rounds and [expr {[clock seconds] - $start}] s, 0 violations, the wires of every other net unchanged"
+    rounds and [expr {[clock seconds] - $start}] s, no violation of theirs in the checked windows, the wires of\
+    every other net unchanged"
   return [dict keys $routed]
 }

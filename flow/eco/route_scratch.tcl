@@ -2,7 +2,7 @@
 # from DEF into a new database, turns every signal net that is not listed
 # into a special net whose wires are special wires, and routes the listed
 # nets from their guides. The router takes special wires as fixed shapes, so
-# the held nets keep their wires exactly.
+# the held nets keep their wires, and it checks its own wires against them.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 if {[info exists ::env(ADDITIONAL_LEFS)]} {
@@ -52,6 +52,13 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # held nets
+# The router reads a special wire of shape NONE as a path and extends it by
+# half its width at both ends, while a regular wire's shape from the path
+# iterator already holds its extension. Held shapes are therefore given the
+# shape COREWIRE, which it reads as drawn: with NONE every held line end grew
+# by 9 nm on M2 and M3, and the corner-spacing and end-of-line checks of the
+# route ran against line ends that the layout does not have.
+set held_shape COREWIRE
 set tech [ord::get_db_tech]
 set held 0
 set shapes 0
@@ -75,9 +82,10 @@ foreach net [$block getNets] {
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
-          odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+          odb::dbSBox_create $swire $via {*}[$shape getViaXY] $held_shape
         } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+            $held_shape
         }
         incr shapes
       }
@@ -91,7 +99,7 @@ foreach net [$block getNets] {
     if {$found > 0} {
       foreach patch [dict get $patches $name] {
         lassign $patch layer x1 y1 x2 y2
-        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 $held_shape
         incr shapes
       }
     }
@@ -104,6 +112,28 @@ foreach net [$block getNets] {
   incr held
 }
 utl::info FLW 942 "ECO route: $held nets held as special nets with $shapes shapes, [dict size $route] nets to route"
+
+# keep-outs on held nets, where a check after an earlier round found a
+# violation between one of them and a routed net
+set keepouts 0
+set channel [open $::env(MUD_ROUTE_WORK)/keepouts.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name layer x1 y1 x2 y2
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $route $name]} {
+    continue
+  }
+  if {![$net isSpecial]} {
+    utl::error FLW 954 "ECO route: keep-out on $name, which is neither held nor listed"
+  }
+  odb::dbSBox_create [odb::dbSWire_create $net ROUTED] [$tech findLayer $layer] $x1 $y1 $x2 $y2 $held_shape
+  incr keepouts
+}
+close $channel
+utl::info FLW 953 "ECO route: $keepouts keep-outs on held nets"
 
 read_guides $::env(MUD_ROUTE_WORK)/guides.txt
 dict for {name unused} $route {
