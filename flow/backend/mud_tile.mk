@@ -20,7 +20,7 @@ export SLEW_MARGIN = 20
 # the tile's SRAM clock buffers stop at BUFx12.
 export MUD_SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
-# Hold at FF came out at +0.8 ps on the extracted tile of b8cda74 after
-# repair to 10 ps at global route, and the flat timing of the hierarchy
-# reads a few picoseconds worse, so the tile repairs to 20 ps.
-export HOLD_SLACK_MARGIN = 20
+# Hold repair keeps the shared 10 ps. At 20 ps the tree stage added 4,028
+# hold buffers (1,603 at 10 ps), 2,662 of them right at a scan input, and
+# the detailed route kept more violations in every iteration (2,124 after
+# the third, against 1,807).
