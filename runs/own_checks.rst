@@ -64,7 +64,9 @@ Rules
        partition's view gives its pins none, so only the flat session sees
        the slew at the cells behind them). The ten worst paths and slew
        pins of each are listed, and the full reports are written to
-       ``build/checks/flat_timing``.
+       ``build/checks/flat_timing``. The core reset's paths, from the
+       synchronizer and its registered copies (``u_rst_*``), keep at least
+       10 ps of setup at SS and of hold at FF in ``func``.
    * - ``scan_shift``
      - Every chain (four in the tile and the head, 24 in the top) returns a
        random pattern exactly, over at least 512 cycles, and the chain
@@ -236,6 +238,12 @@ message of the planted fault. Until ``make signoff`` has run, it needs
      - fails on the stand-ins
      - no tile folder
      - missing netlist and SPEF, fails
+   * - ``flat_timing``, core reset
+     - setup +82.9 ps at SS (``u_rst_seq`` into ``u_seq``'s arrival
+       records), hold +16.5 ps at FF (``u_rst_regs``), on the results of
+       the second clean-checkout run (b8cda74)
+     - the same results with the ``func`` SDC at a 600 ps clock
+     - setup -226.1 ps at SS, fails
    * - ``flat_timing``, slew
      - 0 pins over at SS and FF, on the results after the top's second
        electrical ECO (top of 19db2a0)
