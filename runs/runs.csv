@@ -33,3 +33,8 @@ mud_head,make signoff from a clean checkout (four threads),b8cda74,sign-off run,
 mud_tile,ECO revision on the tile of b8cda74 (route of the changed nets only),4fd8a83,sign-off run (ECO),+12.1,not read,+0.8,not run,"0 in the ECO route (347 nets, 452 s); sign-off: 61 routing violations and 3 shorts at the new flip-flops",141 cells added; 0 moved,"SIGNOFF FAIL: routing, drc, lvs (shorts at u_step.context_active_q), ir and electrical as the base, record; frozen and goals pass; runs/eco_physical.rst"
 mud_head,ECO revision on the head of b8cda74 (route of the changed nets only),4fd8a83,sign-off run (ECO),-0.5,-0.5,+13.1,not run,"0 in the ECO route (275 nets, 392 s); sign-off: 40 corner-spacing violations on M2 and M3",126 cells added; 0 moved,"SIGNOFF FAIL: routing and drc (corner spacing beside the rerouted nets), slack (-0.5 ps into u_finalize.bc_data[17]), record; frozen and goals pass; runs/eco_physical.rst"
 mud_top,make signoff from a clean checkout (twelve threads; partition views of the same run),b8cda74,sign-off run,-31.8,-90.5,+7.2,0,"9260, 1243, 605, 25, 3, 0 (route); 9434, 1179, 752, 6, 0 (timing ECO); 9490, 1193, 760, 16, 1, 1, 0 and 2691, 94, 54, 0 (electrical ECO)",23138 cells of its own; cell area 4757.1 um2,"SIGNOFF FAIL: slack (u_seq, after the electrical ECO's buffers; +1.3 ps after the timing ECO), electrical (3 pins, 500.2 ps at a link counter across u_tile3), levels (the tile), record; clocks pass (port skew 32.7 ps, clock slew 57.1 ps at TT); tree sinks 609.4 to 621.7 ps at CTS, 609.7 to 634.9 ps routed; runs/clean_signoff_b8cda74.rst"
+mud_tile,ECO revision on the tile of b8cda74 (held wires as drawn; new cells clear of staying wires),ad8e599,sign-off items routing/drc/lvs (ECO),not read,not read,not read,not run,"ECO route 346 nets in 2 rounds, 1128 s; sign-off routing 0, drc pass (40 of 196 windows, second draw too), lvs pass",141 cells added; 0 base cells moved,"routing, drc, lvs, frozen and goals pass; whole sign-off not run on these layouts; make eco-tile 24 min 50 s on four threads; runs/eco_physical.rst"
+mud_head,ECO revision on the head of b8cda74 (held wires as drawn; new cells clear of staying wires),ad8e599,sign-off items routing/drc/lvs (ECO),-4.1,not read,not read,not run,"ECO route 281 nets in 2 rounds, 864 s; sign-off routing 0, drc pass (36 of 78 windows, second draw too), lvs pass",126 cells added; 0 moved,"routing, drc, lvs, frozen and goals pass; setup -4.1 ps after route in the ECO session (u_finalize.final_order[0] to bc_data[17]); make eco-head 20 min; runs/eco_physical.rst"
+mud_tile,from synthesis with the fixes of 9820f65 (slew margin 20%; SRAM clock buffers to BUFx12; hold to 20 ps),9820f65,detailed route (ended),+1.0 (global route),0.0,+19.3 (global route),0,"10630, 2651, 2124, 207, 17, 17 (route), ended for memory in the 7th iteration after 3 h 36 min",4028 hold buffers; 52% utilization at global route,"no sign-off run; SRAM clock buffers BUFx12, BUFx4, BUFx4; hold back to 10 ps in 47b73c7; runs/trials_after_b8cda74.rst"
+mud_head,tree stage with the scan chains' ends as port registers,ce20e1d,tree (4_1_cts),not read,not read,not read,not run,not run,545 port registers (539 before),"one pad, u_llr.offset_weighted[22] at -26.8 ps; not routed; runs/trials_after_b8cda74.rst"
+mud_top,"one session for route, timing ECO and electrical ECO (not in the flow)",9820f65 and a trial script,full route and first ECO round,-12.4 (full route),-644.5,-26.4,0,"9260 (full route, iteration 0); 0 after the full route",969 cells added and 2676 nets changed in round 1,"four starts: three stopped for memory, one segmentation fault at the end of the incremental global route; runs/trials_after_b8cda74.rst"
