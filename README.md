@@ -96,45 +96,51 @@ Open:
 
 - A second `make signoff` from a clean checkout, of b8cda74 with the
   closure fixes (`runs/clean_signoff_b8cda74.rst`), built every level in
-  5 h 36 min beside other runs and does not sign off (hold +7.2 ps at the
-  top, port skew 32.7 ps, clock slew 57.1 ps at TT). The head passes
+  5 h 36 min beside other runs and does not sign off. The head passes
   (setup +9.2 ps, hold +12.9 ps). The tile fails its IR drop (VSS 0.543%
   at a BUFx16f that the tree script chose for an SRAM clock pin at the
   die's edge) and its slew limit (five gate enables at 322.9 ps at SS).
   The top fails setup (-31.8 ps in `u_seq`, where the electrical ECO's
   buffers loaded a weak gate) and slew (3 pins, 500.2 ps at a link counter
-  whose load lies across a tile). The flow now stops the tile's SRAM clock
-  buffers at BUFx12, repairs the tile 20% below the slew limit and to 20 ps
-  of hold, chains the electrical ECO's buffers through the channels, and
-  repairs setup in the ECO's second round. None of these is run yet.
+  whose load lies across a tile).
+- The fixes since are not yet shown in a routed and signed-off build
+  (`runs/trials_after_b8cda74.rst`). The tile's SRAM clock buffers stop at
+  BUFx12 and its repairs aim 20% below the slew limit; a tile built with
+  them came out with BUFx12, BUFx4 and BUFx4 at its SRAM clock pins, and
+  its route was ended for memory, so IR drop and slew are not measured.
+  Hold repair of the tile stays at 10 ps, since 20 ps took 4,028 hold
+  buffers and more route violations. The top's electrical ECO chains its
+  buffers through the channels and repairs setup in its second round (its
+  run on the top of b8cda74 is in `runs/runs.csv`). The scan chains' first
+  and last registers now count as port registers, and the head's tree
+  stage pads the one that set the hierarchy's window at SS (-30.1 ps).
+- The own flat check now holds the core reset's paths to 10 ps of setup at
+  SS and hold at FF: +82.9 ps and +16.5 ps on the run of b8cda74. The
+  clock window there is 30.1 ps at SS (0.1 ps over), 25.0 ps at TT and
+  25.1 ps at FF, and no tree pin exceeds 60 ps at TT; flat setup
+  (-31.8 ps) and flat slew (24 pins, among them `u_tile1/input116/A` at
+  388 ps behind the tile's `cmd_valid` pin, and the gate enables) fail
+  with the levels.
 - The ECO revision's layouts are built by the ECO script on the base's
-  routed partitions, with a route of the changed nets alone (452 s for
-  the tile, against a full detailed route of 2 h before). On the base of
-  b8cda74 the tile and the head pass their frozen checks and goals (141
-  and 126 cells added, none moved) and fail routing and DRC beside the
-  rerouted nets (`runs/eco_physical.rst`); the ECO top is not built on
-  that base yet.
-- Own flat checks of the hierarchy miss on the clean-checkout run
-  (`signoff/pending`, `runs/clean_signoff.rst`): the 30 ps window at the
-  inter-partition registers, 33.8 ps at SS between the head's SRAM clock
-  pin (+33.8 ps, late on the head's own tree behind a BUFx8) and
-  `u_tile3`'s link receivers (-30.8 ps), and 31.3 ps at FF at the top's
-  LLR stage; TT passes (28.3 ps). Clock slew at TT misses at 6 trunk and
-  pad repeater inputs of the top (65.6 ps at clkbuf_trunk_0/A). A trial
-  head with a BUFx16f as its SRAM clock buffer brought the SRAM pin under
-  the head's latest flip-flop; it is not in the flow, since a new head
-  restarts the top from synthesis. Flat setup (+1.3 ps, on the top's
-  synchronized reset into `u_tile3`) and hold (+1.2 ps), flat slew, scan
-  shift, IR sharing, utilization, SLVT, reset unknowns and the loop pass.
+  routed partitions, with a route of the changed nets alone. On the base
+  of b8cda74 the tile and the head now pass sign-off's routing, drc and
+  lvs items, the frozen check and the goal on cells added and moved (141
+  and 126 cells, none moved; `runs/eco_physical.rst`). The head's ECO
+  session reads setup -4.1 ps after route. The ECO top, the whole ECO
+  sign-off runs and the ECO own checks on these layouts are recorded in
+  `runs/eco_physical.rst` as far as they ran.
 - `make signoff` of the base took 7 h 40 min in the first clean-checkout
   run and 6 h 42 min in the second, with the top on twelve threads, the own
-  checks four at a time and other runs beside it. In the second run the own
-  clock window is 30.1 ps at SS (0.1 ps over), 25.0 ps at TT and 25.1 ps at
-  FF, and no tree pin exceeds 60 ps at TT. The tile's detailed route (2 h 19 min
-  on eleven threads) is the longest stage: the router waits on its slowest
-  workers, in the estimate file, where the tree's gate copies raise the
-  local density from 48% to 87%. The base and the ECO revision together
-  within 6 hours are not shown.
+  checks four at a time and other runs beside it. The tile's detailed route
+  (2 h 19 min on eleven threads) is the longest stage, and the top routes
+  every net three times (its route, timing ECO and electrical ECO run in
+  sessions of their own, about 2 h together). A stage that keeps them in
+  one session was tried and is not in the flow: on the top it ended with a
+  segmentation fault at the end of its incremental global route, and
+  three starts were stopped for memory. The base and the ECO revision
+  together within 6 hours are not shown, and this machine cannot carry a
+  tile route, a top session and a top sign-off run at once (19, 19 and
+  16 GB).
 - Surviving mutants that a test through the ports cannot reach are listed in
   `runs/mutants.rst` with their reason.
 
