@@ -37,8 +37,10 @@ the top-level routing serve both.
        user's constellation box) and ECO 2 in the tiles (the layer-active
        bit), made as ECOs on the base's routed tile and head. The top keeps
        its routed database and takes the ECO views of the partitions.
-     - no views or sign-off runs yet. ECO 1 awaits the customer's link-level
-       acceptance and ECO 2 the neighbor's interface approval.
+     - not signed off. Its tile and head pass the routing, DRC, LVS and
+       frozen checks on the base of b8cda74 (open items below). ECO 1
+       awaits the customer's link-level acceptance and ECO 2 the neighbor's
+       interface approval.
 
 Take the base for floorplanning and the first chip-level timing. The ECO
 revision replaces the views of the three levels once its sign-off runs
@@ -618,18 +620,28 @@ on the flow's SPEF of each level, not on the sign-off runs' extraction.
 Open items
 ----------
 
-- The base is not released. The project's flat check of the clock tree
-  misses the 30 ps window at the inter-partition registers: 33.8 ps at SS,
+- The base is not released. The clean-checkout run of 7c60af5, from which
+  the figures here come, passes every level's sign-off run, and the
+  project's flat check of the clock tree misses there: 33.8 ps at SS
   between the head's SRAM clock pin (+33.8 ps) and ``u_tile3``'s link
-  receivers (-30.8 ps), and 31.3 ps at FF at the top's LLR stage. TT passes
-  at 28.3 ps. At TT, 6 of 52,852 flat tree pins exceed 60 ps of clock slew,
-  all trunk and pad repeater inputs of the top (65.6 ps at
-  ``clkbuf_trunk_0/A``). Flat setup (+1.3 ps) and hold (+1.2 ps) pass.
-- The ECO revision has no views and no sign-off runs yet.
-- ``make views`` delivers the base revision, checked at every level and
-  mode. For the ECO revision it fails, naming the ECO tile's and the ECO
-  top's results, which ``make eco-tile`` and ``make eco-top`` have not made
-  yet. The ECO head's SDCs were written and checked on their own and pass.
+  receivers (-30.8 ps), 31.3 ps at FF at the top's LLR stage, and 6 trunk
+  and pad repeater inputs of the top over 60 ps of clock slew at TT. A
+  second clean-checkout run, of b8cda74 with the tree fixes, brings the
+  window to 30.1 ps at SS (set by the head's first scan register of a
+  chain, which the partitions now pad), 25.0 ps at TT and 25.1 ps at FF,
+  and every tree pin under 60 ps at TT, but its tile fails IR drop (VSS
+  0.543%) and slew, and its top fails setup (-31.8 ps) and slew after its
+  electrical ECO. The fixes that follow have not been through a signed-off
+  build (run record "Trials after the second clean-checkout run").
+- The ECO revision's tile and head, built on the base of b8cda74, pass
+  sign-off's routing, drc and lvs items, the frozen check and the goal on
+  cells added and moved. The head's ECO session reads setup -4.1 ps after
+  route. Whole sign-off runs of the ECO revision, its top and its views
+  are in the run record "ECO revision on the routed partitions" as far as
+  they ran, and the
+  ECO revision is not signed off.
+- ``make views`` for the ECO revision needs the ECO tile's and top's
+  results, which ``make eco-tile`` and ``make eco-top`` make.
 - The stand-alone SDCs are checked at SS and FF only. At TT the top's
   ``clk`` delays lie 3.0 ps from the committed SDC's, whose pick at TT lies
   1.9 ps from the mean of the registers' late and early arrivals, while the
@@ -681,11 +693,12 @@ Open items
   The top's own latest register at SS, in ``u_link3``'s skid stage, comes
   1.2 ps earlier (513.73 ps, 539.42 ps with the 5% late derate). At TT and
   FF the latest sinks are the top's own registers, and the views' 396.9 and
-  331.0 ps are right. Until the views carry the partitions' latency, chip
-  integration takes the top's insertion delay from the sign-off runs'
-  arrivals.
-- The top holds about 26,000 cells of its own against the 9,000 estimate,
-  and the locked planned sizes are twice the estimates. The size check
-  passes (23,120 cells against 27,000 allowed).
-- ``make signoff`` from a clean checkout takes about 7 h 40 min on 15 cores,
-  and the top's sign-off run about 19 GB of memory.
+  331.0 ps are right. The views step now writes the top's clock-tree
+  paths of ``clk`` from this full latency (514.9 ps at SS on the top of
+  b8cda74). That step has run on an earlier top only, and no signed-off
+  top's views carry it yet.
+- ``make signoff`` from a clean checkout took 7 h 40 min in its first run
+  and 6 h 42 min in its second, with other runs beside it, on 15 cores.
+  The top's sign-off run takes about 16 GB of memory and a tile's or the
+  top's detailed route about 19 GB, so no two of them fit beside a third on
+  a 47 GB machine.
