@@ -37,7 +37,7 @@ $(ECO_BE_STAMPS)/patch.sha: FORCE
 	@$(STAMP) $@ $(ECO_BE_SCRIPTS)/eco_patch.py
 
 $(ECO_BE_STAMPS)/session.sha: FORCE
-	@$(STAMP) $@ $(addprefix $(ECO_BE_SCRIPTS)/,eco.tcl route_nets.tcl route_scratch.tcl route_check.tcl) \
+	@$(STAMP) $@ $(addprefix $(ECO_BE_SCRIPTS)/,eco.tcl route_nets.tcl route_scratch.tcl route_check.tcl extract.tcl) \
 	  $(ECO_BE_ROOT)/flow/backend/pre_global_route.tcl
 
 $(ECO_BE_STAMPS)/views_tile.sha $(ECO_BE_STAMPS)/views_head.sha: $(ECO_BE_STAMPS)/views_%.sha: FORCE
@@ -151,6 +151,7 @@ $(ECO_TOP_RESULTS)/6_final.odb: $(ECO_BASE_top)/6_final.odb
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.odb $(tile_ECO_WORK)/views/mud_tile.lef \
   $(head_ECO_WORK)/views/mud_head.lef
 	rm -f $(ECO_TOP_RESULTS)/6_1_merged.gds $@
+	mkdir -p $(ECO_TOP_WORK)/logs/asap7/mud_top/base
 	$(ECO_TOP_ORFS) do-gds
 	test -s $@
 

@@ -34,7 +34,7 @@ Patches
      - 22 (``u_finalize.bc_data``, all but the sign bits)
      - none
      - 120
-     - 6 buffers, 1 threshold swap
+     - 6 buffers, 1 threshold swap at global route, 1 after route
      - 12
    * - tile
      - 120 (72 Booth digit registers of the two lanes, 48 ``u_step.step_y``)
@@ -399,3 +399,329 @@ through the clip, measured in the ECO session after extraction, is now
 after repair, so the 15 ps that repair aims above the flow's margin is not
 enough. Sign-off's slack and its other items, the ECO top and the own
 checks of the ECO revision were not run on these layouts.
+
+Setup of the head after route
+-----------------------------
+
+With the held wires as drawn, the head's ECO session read +20.2 ps through
+the new cells after repair at global route and -4.1 ps once routed and
+extracted, both on ``u_finalize.final_order[0]`` to
+``u_finalize.bc_data[17]``. The path runs from the order register through
+two base cells, a BUFx2 with 27 loads and an INVx1 with 19 (seven of them
+new), into the clip. The session was replayed up to the end of its repair
+and the path reported beside the extracted one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - at global route
+     - extracted
+     - change of slack
+   * - launch clock at ``final_order[0]/CLK``
+     - 262.4 ps
+     - 315.7 ps
+     -
+   * - capture clock at ``bc_data[17]/CLK``, with the pessimism removed
+     - 247.4 ps
+     - 293.3 ps
+     -
+   * - clock tree, both together
+     -
+     -
+     - -7.4 ps
+   * - ``final_order[0]/QN`` and ``place4678`` (net ``_02628_`` at 2.0 and 6.1 fF)
+     - 153.5 ps
+     - 187.2 ps
+     - -33.7 ps
+   * - ``_25722_`` and the new cells to ``bc_data[17]/D``
+     - 657.5 ps
+     - 642.1 ps
+     - +15.4 ps
+   * - library setup time
+     - 35.8 ps
+     - 34.4 ps
+     - +1.4 ps
+   * - slack
+     - +20.2 ps
+     - -4.1 ps
+     - -24.3 ps
+
+``_02628_`` is a base net that the ECO leaves alone (the same four pins in
+both databases), so its wires are the base's and the route did not make it
+worse. The estimate at global route left nearly all of its wire out (2.0 fF,
+about the load of its three input pins). A fresh global route of the same
+placement gives the net 7.1 fF and the path -36.6 ps, and placement
+estimates give -3.0 ps. The same kind of tree stopped the repair at global
+route (RSZ-0074, a route to 1 of the 3 pins of the held net ``_19264_``).
+The tile moved further still, from +249.1 ps through its new cells at global
+route to +120.5 ps extracted. Estimates that scatter from -36.6 to +20.2 ps
+around the extracted -4.1 ps justify no fixed margin at global route, so the
+15 ps stays as it was and the rest is closed on the extracted layout.
+
+The ECO session now writes the routed database, extracts it in a session of
+its own (``flow/eco/extract.tcl``, since an extraction in the ECO session
+drops the router's patches) and reads the SPEF back. When the paths through
+new cells miss the flow's setup margin (5 ps on the head), new cells on the
+worst such path are swapped to a faster threshold voltage, one cell at a
+time. Each candidate is timed on the extracted parasitics, and the swap that
+helps most is kept only where neither that path nor the design's worst slack
+gets worse. The kit's R, L and SL flavours of a cell have the same pins and
+obstructions in their LEF and differ only in the implant layer, so no wire
+changes and nothing is routed again. The script then checks that every
+routed wire is unchanged (FLW-0928), extracts again, and stops the flow if
+setup or hold through the new cells is below zero (FLW-0918).
+
+A first version called ``repair_timing -sequence vt_swap`` here, with the
+global router in its incremental mode as the resizer needs when cells
+change. It estimated the swapped cells' nets again from placement instead
+of keeping their extracted values, ended at -3.8 ps with five endpoints
+below the margin, and changed the wires of 28 nets, which the new check
+stopped:
+
+.. code-block:: text
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [ERROR FLW-0928] ECO: repair after route changed the wires of 28 nets: _02744_ _02745_ _02746_ _02747_ _02748_ _03280_ net9537 net9536 _05822_ _06067_
+
+The head's run with the swap step (``make eco-head``, four threads):
+
+.. code-block:: text
+
+   [INFO FLW-0916] ECO after repair at global route: paths through new cells setup 20.2 ps, hold 22.0 ps; design setup 18.9 ps, hold -20.5 ps
+   [INFO FLW-0939] ECO route: 277 nets routed (94 of them held nets routed again) in 2 rounds and 797 s, no violation of theirs in the checked windows, the wires of every other net unchanged
+   [INFO FLW-0916] ECO routed and extracted: paths through new cells setup -4.1 ps, hold 14.0 ps; design setup -4.1 ps, hold 11.6 ps
+   [INFO FLW-0929] ECO: repair after route swapped 1 new cells: eco_cell_383 NAND2x1_ASAP7_75t_L -> NAND2x1_ASAP7_75t_SL
+   [INFO FLW-0916] ECO repaired after route and extracted: paths through new cells setup 8.8 ps, hold 14.0 ps; design setup 3.6 ps, hold 11.6 ps
+
+``eco_cell_383`` is the clip's first gate on the INVx1's net. The design's
+worst path after the swap (+3.6 ps in the session) is the base path from
+``u_finalize.bc_data[13]`` to the port ``bc_data[13]``, which holds no new
+cell and read +5.9 ps on the base in the same kind of session. The tile's
+session does not enter the step (+120.5 ps) and gives the same database as
+before, byte for byte (``6_final.odb``, DEF and netlist). Its GDS differs
+only in the write time that KLayout stores in it.
+
+Sign-off of the ECO revision on the base of b8cda74
+---------------------------------------------------
+
+The tile and the head were built again with the swap step (``make eco-tile``
+and ``make eco-head`` side by side, four threads each), the ECO top was
+built on them (``make eco-top``), and ``make signoff-eco-level`` ran at
+every level on four cores. The base columns are the b8cda74 base's own
+sign-off runs (run record "make signoff from a clean checkout of b8cda74").
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS, base
+     - setup at SS, ECO
+     - hold, base
+     - hold, ECO
+     - cells added, moved, removed (goal)
+   * - tile
+     - +14.2 ps
+     - +14.1 ps
+     - +0.8 ps at FF
+     - +0.8 ps at FF
+     - 141, 0, 0 (at most 213)
+   * - head
+     - +9.2 ps
+     - +7.0 ps
+     - +12.9 ps at FF
+     - +13.0 ps at FF
+     - 126, 0, 12 (at most 209)
+   * - top
+     - -31.8 ps
+     - -31.8 ps
+     - +7.2 ps
+     - +7.2 ps at FF
+     - none, the base's routed database kept as it is
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - failing items
+   * - tile
+     - SIGNOFF FAIL, 26 checks pass
+     - ``ir``: VSS drop 0.543% against 0.5%, 3.8 mV at ``clkbuf_sram_1``, and
+       ``electrical``: 5 pins over 320 ps at SS, worst
+       ``u_estimates.g_entry[0].u_gate.u_cell_copy5/ENA`` 322.9 ps, both as
+       on the base. ``record``: runs/signoff.csv has no row for
+       ``mud_tile-eco``
+   * - head
+     - SIGNOFF FAIL, 28 checks pass
+     - ``record`` alone: runs/signoff.csv has no row for ``mud_head-eco``
+   * - top
+     - not finished (below)
+     - ``frozen`` and ``power`` and ``ir`` cannot run (below). ``slack``:
+       setup at SS -31.8 ps, ``u_seq/do_pass`` to ``u_seq/head_cmd_slot[1]``,
+       23 of 11,982 endpoints. ``electrical``: 3 pins over 320 ps at SS,
+       worst ``u_regs/g_link[0].u_stale_count/wire1118/A`` 500.2 ps. Both
+       on the base's paths (19 endpoints missed there)
+
+The top's run passed 21 checks in its first 52 min (among them design,
+equiv, rtl, crossings, bench, coverage, gatesim, routing, lvs, parasitics,
+clocks and sdc) and was still in its drc and mutant checks, with 44 drc
+windows done, when this record was written 59 min after its start. Its
+verdict cannot be a pass because of the items in the table.
+
+The head's worst setup path at sign-off is the base path from
+``u_finalize.bc_data[13]`` to its port (+7.0 ps), and the clip path that
+the swap repaired reads +8.8 ps. The tile's worst path (+14.1 ps) runs from
+``ring_in_data[18]`` to ``u_ring.ring_out_data[29]``, outside the ECO.
+Coverage is 100% of lines and branches at both partitions, and the mutant
+runs catch 29 of 30 and 18 of 20 (tile) and 29 of 30 and 19 of 20 (head).
+
+The ECO top's ``frozen`` check cannot judge its database. ``make eco-top``
+copies the base top's routed database unchanged, since both ECOs stay inside
+the partitions and the partitions' ECO LEF views equal the base's byte for
+byte, so the start and the final layout are one file:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 18 s
+           error run: frozen.start is the final layout itself
+
+Its ``power`` and ``ir`` checks read each partition's power from the report
+that the top's configuration names for that macro, which is the base run's
+(``build/signoff/mud_tile/report.json``), also with ``-D variant=eco``. That
+report does not exist in this build, and in a full ``make signoff`` it would
+be the base partition's and not the ECO one's:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 1090 s
+           error run: macro.report: there is no file build/signoff/mud_tile/report.json
+
+Own checks of the ECO revision
+------------------------------
+
+``make check-signoff-eco`` ran the nine own checks on the three sign-off
+folders in 17 min, four at a time. The top's folder was read while its
+sign-off run went on, after its layout export and extraction had ended, so
+``check-eco-ir-share`` found no report of the top yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-eco-xstate``
+     - pass, no unknown control output after reset in three starts
+   * - ``check-eco-loop``
+     - pass, longest spacing 12 cycles against 16
+   * - ``check-eco-scan-shift``
+     - pass, 23,409 flip-flops on 24 chains. Chain 2 of each tile (918
+       flip-flops) now shifts true where the other tile chains invert
+   * - ``check-eco-slvt-final``
+     - pass, tile 0.1%, head 2.6%, top 0.9%, design 0.7%
+   * - ``check-eco-flops``
+     - pass, the tile's three new flip-flops on ``clknet_leaf_187_clk_regs``
+       like ``u_step.context_y_q``, all on chain 2; none in the head
+   * - ``check-eco-flat-timing``
+     - FAIL, setup at SS -31.8 ps (TNS -154.5 ps) on the top's
+       ``u_seq`` path of the base, 24 pins over 320 ps of slew at SS (worst
+       403.2 ps at ``u_regs/g_link[0].u_corrupt_count/eco_slew1_buf_1246029/A``),
+       3 at FF. Hold +11.8 ps at SS and +0.8 ps at FF, core reset margin
+       +82.9 ps and +16.5 ps pass
+   * - ``check-eco-clock-tree``
+     - FAIL, inter-partition registers 30.3 ps from the flat mean at SS
+       against 30 ps (24.7 ps at TT, 24.9 ps at FF); tree slew at TT at most
+       58.7 ps passes
+   * - ``check-eco-utilization``
+     - FAIL as run: the check looks for the partitions' placed databases in
+       ``build/mud_tile`` and ``build/mud_head``, which a full ``make
+       signoff`` makes and this build does not hold (it has the base's
+       back-end folders only). Run by hand on the
+       base's placed databases in ``build/backend``: tile 46.0% placed,
+       51.1% final; head 52.4% placed, 60.2% final; outline 2.000 and
+       channels 11.88 um pass
+   * - ``check-eco-ir-share``
+     - FAIL, tile VSS 0.543% against its 0.5%; head 0.260% and 0.268%
+       pass; no top figure (above)
+
+``make check-eco-flops-bad`` fails the check on both planted faults, a new
+flip-flop hung behind a clock gate of the estimate file and one taken off
+its chain, with the fault's own message.
+
+Reserves at the ECO sites
+-------------------------
+
+``scripts/checks/eco_reserve.tcl`` was run by hand on the ECO sign-off
+folders (four threads). It holds the base's reserves, so on the ECO layouts
+its figures are the slack that the ECOs leave, and the head's 320 ps bar no
+longer applies:
+
+.. code-block:: text
+
+   eco_reserve mud_head ECO 1 setup at SS into u_finalize.bc_data*/D: 24 pins, worst +8.8 ps at u_finalize.bc_data[17]$_DFF_P_/D, against 320 ps   FAIL
+   eco_reserve mud_tile ECO 2 setup at SS into g_lane*.u_lane.digits_*/D, u_step.step_y*/D: 120 pins, worst +120.5 ps at g_lane[0].u_lane.digits_a[7]$_DFF_P_/D, against 60 ps   pass
+   eco_reserve mud_tile   u_step.step_y*/D: worst +221.0 ps at u_step.step_y[25]$_DFFE_PP_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - site
+     - base of 7c60af5 (run record "ECO reserves on the signed-off base")
+     - ECO on the base of b8cda74
+   * - head, cycle-12 stage into ``bc_data``
+     - +514.7 ps
+     - +8.8 ps
+   * - tile, lane operand path (Booth digits)
+     - +158.2 ps
+     - +120.5 ps
+   * - tile, ``step_y``
+     -
+     - +221.0 ps
+
+The clip uses about 506 ps of the head's stage, more than the 320 ps that
+the design-in kept, because its first gates hang on the order register's
+BUFx2 and INVx1 (about 250 ps before the clip begins) and the clip itself is
+nine gates deep.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - ``make eco-head``, ECO session
+     - 16 min 0 s, of it 797 s for the route of the changed nets and 31 s
+       for the swap and its second extraction
+   * - ``make eco-head``, whole
+     - 19 min 53 s
+   * - ``make eco-tile``, whole
+     - 27 min 50 s, beside the head's build and sign-off
+   * - ``make eco-top``
+     - 2 min 54 s (GDS merge 26 s, three view sessions)
+   * - ``make signoff-eco-level``
+     - tile 23 min 13 s, head 19 min 6 s, top not finished after 59 min (drc and mutants)
+   * - ``make check-signoff-eco``
+     - 17 min
+
+Open
+----
+
+- The ``record`` check fails at the tile and the head of the ECO revision,
+  since runs/signoff.csv holds no rows for the ``-eco`` runs. A run with
+  ``--record`` writes them.
+- The top's ECO configuration needs the partitions' power reports of the
+  ECO runs (``build/signoff-eco``) for ``power`` and ``ir``, and a
+  ``frozen`` table that its unchanged database can pass, or the top's
+  database must differ from its start.
+- ``check-eco-utilization`` reads the partitions' placed databases from
+  ``build/mud_tile`` and ``build/mud_head``, which a full ``make signoff``
+  makes and this build lacks, so it did not run as written.
+- The tile's ``ir`` and ``electrical`` items, the top's setup and slew, and
+  the clock window at SS fail as on the base of b8cda74.
+- The top's ECO run had not ended its drc and mutant checks when this record
+  was written, so its verdict line, its ``levels`` and ``goals`` items and
+  the own IR share across the levels are not recorded.
+- The stop below zero after the repair (FLW-0918) has not fired in a run.
+  The wire check (FLW-0928) has, on the first version of the step.

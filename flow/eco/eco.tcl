@@ -751,8 +751,8 @@ lassign [eco_slack "at global route"] setup hold
 # every base net stopped it on a pin swap of a new cell (ODB-0372 on
 # eco_cell_436/A), and holding only the unchanged ones on a buffer ahead of
 # a base register (ODB-0370 on u_llr.quarter_order[0]/D). Setup aims 15 ps
-# above the flow's margin, since the head's first ECO read 8 ps worse once
-# routed and extracted than at global route (+11.8 against +3.6 ps).
+# above the flow's margin. The head's ECO read 8 to 24 ps worse once routed
+# and extracted, which the repair after the route mends.
 set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 15}]
 if {$setup < $setup_margin || $hold < $::env(HOLD_SLACK_MARGIN)} {
   global_route -start_incremental
@@ -852,16 +852,120 @@ filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# The database is written before the extraction, which drops the router's
-# patches.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_route.spef
-read_spef $::env(RESULTS_DIR)/eco_route.spef
-eco_slack "routed and extracted"
+# An extraction in this session drops the router's patches, so the database
+# is written first and extracted in a session of its own.
+set ::eco_extract_script [file join $::env(MUD_FLOW) eco extract.tcl]
+proc eco_extract {stem} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  set ::env(MUD_EXTRACT_DB) $::env(RESULTS_DIR)/5_route.odb
+  set ::env(MUD_EXTRACT_SPEF) $::env(RESULTS_DIR)/$stem.spef
+  file delete -force $::env(MUD_EXTRACT_SPEF)
+  set log $::env(LOG_DIR)/5_eco_$stem.log
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::eco_extract_script \
+      > $log 2>@1}] || ![file exists $::env(MUD_EXTRACT_SPEF)]} {
+    utl::error FLW 926 "ECO: the extraction of $::env(MUD_EXTRACT_DB) stopped, see $log"
+  }
+  read_spef $::env(MUD_EXTRACT_SPEF)
+}
+
+eco_extract eco_route
+lassign [eco_slack "routed and extracted"] setup hold
+
+# repair on the extracted layout
+# At global route the head's clip path read 24 ps better than once routed:
+# the estimate took the unchanged net of final_order[0]/QN at its pins alone
+# (2.0 against 6.1 fF extracted) and the clock tree 53 ps early, and the
+# tile's new paths read 129 ps better. No margin at global route covers
+# that, so paths through new cells that miss the margin here are repaired on
+# the extracted parasitics. The repair only swaps new cells on the worst
+# path to a faster threshold voltage, one at a time and only where neither
+# that path nor the design's worst slack gets worse. The kit's flavours of a
+# cell share every pin and obstruction and differ in their implant layers
+# alone, so the routed wires stay valid and nothing is routed again.
+# repair_timing was tried here and left out: it estimates the swapped cells'
+# nets again instead of keeping their extracted values, and on the head it
+# ended 0.3 ps better with five endpoints below the margin.
+proc eco_faster_flavours {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} {
+    return {}
+  }
+  set names [lmap other [dict get {R {L SL} L SL SL {}} $flavour] {string cat $stem $other}]
+  return [lmap name $names {expr {[llength [get_lib_cells -quiet */$name]] ? $name : [continue]}}]
+}
+
+# worst setup slack through the pins and of the design, in ps
+proc eco_setup_now {pins} {
+  set paths [find_timing_paths -path_delay max -through $pins -sort_by_slack -group_path_count 1]
+  set through [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+  return [list $through [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
+if {$setup < $::env(SETUP_SLACK_MARGIN)} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[eco_is_new $inst] && ![eco_is_fill [[$inst getMaster] getName]]} {
+      lappend pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]]]
+    }
+  }
+  set wires_routed [mud_wire_signatures]
+  set swapped {}
+  while {1} {
+    lassign [eco_setup_now $pins] through design
+    if {$through >= $::env(SETUP_SLACK_MARGIN)} {
+      break
+    }
+    set path [lindex [find_timing_paths -path_delay max -through $pins -sort_by_slack -group_path_count 1] 0]
+    set best ""
+    set best_score [expr {min($through, $design)}]
+    set best_through $through
+
+    # Each swap times the design again, which leaves the path's points
+    # behind, so the cells are listed first.
+    set candidates {}
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [eco_is_new $inst] && $name ni $candidates} {
+        lappend candidates $name
+      }
+    }
+    foreach name $candidates {
+      set original [[[$block findInst $name] getMaster] getName]
+      foreach flavour [eco_faster_flavours $original] {
+        replace_cell $name $flavour
+        lassign [eco_setup_now $pins] try_through try_design
+        set score [expr {min($try_through, $try_design)}]
+        if {$score > $best_score + 0.05 || ($score >= $best_score && $try_through > $best_through + 0.05)} {
+          set best [list $name $original $flavour]
+          set best_score $score
+          set best_through $try_through
+        }
+        replace_cell $name $original
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best name original flavour
+    replace_cell $name $flavour
+    lappend swapped "$name $original -> $flavour"
+  }
+
+  set moved [mud_wires_changed $wires_routed [mud_wire_signatures] {}]
+  if {[llength $moved] > 0} {
+    utl::error FLW 928 "ECO: repair after route changed the wires of [llength $moved] nets: [lrange $moved 0 9]"
+  }
+  utl::info FLW 929 "ECO: repair after route swapped [llength $swapped] new cells: [join $swapped {, }]"
+  if {[llength $swapped] > 0} {
+    eco_extract eco_route_repaired
+    lassign [eco_slack "repaired after route and extracted"] setup hold
+  }
+}
+if {$setup < 0 || $hold < 0} {
+  utl::error FLW 918 [format "ECO: paths through new cells at setup %.1f ps and hold %.1f ps once routed" $setup $hold]
+}
 
 # cells added and removed, fill and decap aside
 set added 0
