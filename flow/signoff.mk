@@ -57,7 +57,7 @@ ECO_SIGNOFF_DEFS_mud_head = -D variant=eco -D synth=build/eco/synth/mud_head/res
   -D routed=build/eco/backend/mud_head/results/asap7/mud_head/base
 ECO_SIGNOFF_DEFS_mud_top = -D variant=eco -D synth=build/eco/backend/mud_top/results/asap7/mud_top/base \
   -D routed=build/eco/backend/mud_top/results/asap7/mud_top/base \
-  -D tile=build/eco/backend/mud_tile -D head=build/eco/backend/mud_head
+  -D tile=build/eco/backend/mud_tile -D head=build/eco/backend/mud_head -D reports=build/signoff-eco
 signoff-eco-level:
 	@test -n "$(ECO_SIGNOFF_DEFS_$(LEVEL))" || { echo "signoff-eco-level needs LEVEL"; exit 1; }
 	signoff run signoff/$(LEVEL).toml $(ECO_SIGNOFF_DEFS_$(LEVEL)) --out $(ECO_SIGNOFF_OUT)/$(LEVEL)

@@ -8,6 +8,8 @@ synth = "build/backend/mud_top/results/asap7/mud_top/base"
 routed = "build/backend/mud_top/results/asap7/mud_top/base"
 tile = "build/backend/mud_tile"
 head = "build/backend/mud_head"
+# the partitions' sign-off runs, whose reports power, ir and levels read
+reports = "build/signoff"
 
 [files]
 synth = "$synth/1_2_yosys.v"
@@ -52,14 +54,14 @@ name = "mud_tile"
 lef = "$tile/views/mud_tile.lef"
 gds = "$tile/results/asap7/mud_tile/base/6_final.gds"
 lib = { slow = "$tile/views/mud_tile_slow.lib", typical = "$tile/views/mud_tile_typ.lib", fast = "$tile/views/mud_tile_fast.lib" }
-report = "build/signoff/mud_tile/report.json"
+report = "$reports/mud_tile/report.json"
 
 [[macro]]
 name = "mud_head"
 lef = "$head/views/mud_head.lef"
 gds = "$head/results/asap7/mud_head/base/6_final.gds"
 lib = { slow = "$head/views/mud_head_slow.lib", typical = "$head/views/mud_head_typ.lib", fast = "$head/views/mud_head_fast.lib" }
-report = "build/signoff/mud_head/report.json"
+report = "$reports/mud_head/report.json"
 
 [[allow]]
 what = "unread_input"
