@@ -38,3 +38,6 @@ mud_head,ECO revision on the head of b8cda74 (held wires as drawn; new cells cle
 mud_tile,from synthesis with the fixes of 9820f65 (slew margin 20%; SRAM clock buffers to BUFx12; hold to 20 ps),9820f65,detailed route (ended),+1.0 (global route),0.0,+19.3 (global route),0,"10630, 2651, 2124, 207, 17, 17 (route), ended for memory in the 7th iteration after 3 h 36 min",4028 hold buffers; 52% utilization at global route,"no sign-off run; SRAM clock buffers BUFx12, BUFx4, BUFx4; hold back to 10 ps in 47b73c7; runs/trials_after_b8cda74.rst"
 mud_head,tree stage with the scan chains' ends as port registers,ce20e1d,tree (4_1_cts),not read,not read,not read,not run,not run,545 port registers (539 before),"one pad, u_llr.offset_weighted[22] at -26.8 ps; not routed; runs/trials_after_b8cda74.rst"
 mud_top,"one session for route, timing ECO and electrical ECO (not in the flow)",9820f65 and a trial script,full route and first ECO round,-12.4 (full route),-644.5,-26.4,0,"9260 (full route, iteration 0); 0 after the full route",969 cells added and 2676 nets changed in round 1,"four starts: three stopped for memory, one segmentation fault at the end of the incremental global route; runs/trials_after_b8cda74.rst"
+mud_tile,ECO revision on the tile of b8cda74 (whole sign-off run),efd050c,sign-off run (ECO),+14.1,0.0,+0.8,0,"0 (routing item); drc and lvs pass",141 cells added; 0 moved,"SIGNOFF FAIL: ir (VSS 0.543% at clkbuf_sram_1) and electrical (5 pins at 322.9 ps) as on the base, record (no ECO row in signoff.csv); 26 checks pass; sign-off 23 min; runs/eco_physical.rst"
+mud_head,ECO revision on the head of b8cda74 (whole sign-off run; repair after route),efd050c,sign-off run (ECO),+7.0,0.0,+13.0,0,"0 (routing item); drc and lvs pass",126 cells added; 0 moved; 12 removed,"SIGNOFF FAIL on record alone (no ECO row in signoff.csv); 28 checks pass; eco_cell_383 to SLVT after route (clip path -4.1 to +8.8 ps); make eco-head 19 min 53 s; runs/eco_physical.rst"
+mud_top,ECO revision on the top of b8cda74 (the base's routed top with the ECO partitions' views),efd050c,sign-off run (ECO; not finished),-31.8,not read,+7.2,not read,"routing and lvs pass; drc not finished",no cell changed,"slack and electrical fail as on the base; frozen cannot run (its start is the final layout itself); power and ir read the base partitions' runs (fixed in 5e1a7d0); make eco-top 2 min 54 s; runs/eco_physical.rst"
