@@ -122,13 +122,20 @@ Open:
   388 ps behind the tile's `cmd_valid` pin, and the gate enables) fail
   with the levels.
 - The ECO revision's layouts are built by the ECO script on the base's
-  routed partitions, with a route of the changed nets alone. On the base
-  of b8cda74 the tile and the head now pass sign-off's routing, drc and
-  lvs items, the frozen check and the goal on cells added and moved (141
-  and 126 cells, none moved; `runs/eco_physical.rst`). The head's ECO
-  session reads setup -4.1 ps after route. The ECO top, the whole ECO
-  sign-off runs and the ECO own checks on these layouts are recorded in
-  `runs/eco_physical.rst` as far as they ran.
+  routed partitions, with a route of the changed nets alone and a repair
+  after route that swaps new cells to a faster threshold voltage. On the
+  base of b8cda74 (`runs/eco_physical.rst`) the ECO head's whole sign-off
+  run fails only its record item, which needs a recorded ECO row (setup
+  +7.0 ps, hold +13.0 ps; 126 cells added, none moved). The ECO tile fails
+  IR drop and slew as its base does, and record (141 cells added, none
+  moved). The ECO top, the base's routed top under the ECO partitions'
+  views, fails setup and slew as its base does. Its frozen item cannot run,
+  because its start is the final layout itself, and its run had not ended
+  when it was last read. The ECO revision's own checks fail flat timing,
+  the clock window (30.3 ps at SS) and IR sharing with the base, and pass
+  reset unknowns, the loop, scan shift, SLVT share and the new flip-flops'
+  clock leaves and chains. The head's cycle-12 stage keeps +8.8 ps once the
+  clip is in, and the tile's lane operand path +120.5 ps.
 - `make signoff` of the base took 7 h 40 min in the first clean-checkout
   run and 6 h 42 min in the second, with the top on twelve threads, the own
   checks four at a time and other runs beside it. The tile's detailed route
