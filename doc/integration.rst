@@ -633,13 +633,12 @@ Open items
   0.543%) and slew, and its top fails setup (-31.8 ps) and slew after its
   electrical ECO. The fixes that follow have not been through a signed-off
   build (run record "Trials after the second clean-checkout run").
-- The ECO revision's tile and head, built on the base of b8cda74, pass
-  sign-off's routing, drc and lvs items, the frozen check and the goal on
-  cells added and moved. The head's ECO session reads setup -4.1 ps after
-  route. Whole sign-off runs of the ECO revision, its top and its views
-  are in the run record "ECO revision on the routed partitions" as far as
-  they ran, and the
-  ECO revision is not signed off.
+- The ECO revision is not signed off. Built on the base of b8cda74 (run
+  record "ECO revision on the routed partitions"), its head's sign-off run
+  fails only its record item (setup +7.0 ps), its tile fails IR drop and
+  slew as its base does, and its top, the base's routed top under the ECO
+  partitions' views, fails setup and slew as its base does. The top's
+  frozen item cannot run, since its start is the final layout itself.
 - ``make views`` for the ECO revision needs the ECO tile's and top's
   results, which ``make eco-tile`` and ``make eco-top`` make.
 - The stand-alone SDCs are checked at SS and FF only. At TT the top's
