@@ -165,6 +165,26 @@ $(ECO_TOP_WORK)/views/mud_top.lef: $(ECO_TOP_RESULTS)/6_final.gds $(ECO_BE_ROOT)
 
 eco-top: $(ECO_TOP_WORK)/views/mud_top.lef
 
+# Own check in place of sign-off's frozen item at the ECO top, which refuses
+# a start that is the final layout itself: the ECO top's routed database
+# must be the base top's, byte for byte. The bad input is the base top's
+# database before fill.
+ECO_TOP_FROZEN_DB ?= $(ECO_TOP_RESULTS)/6_final.odb
+.PHONY: check-eco-top-frozen check-eco-top-frozen-bad
+check-eco-top-frozen:
+	@test -s $(ECO_BASE_top)/6_final.odb && test -s $(ECO_TOP_FROZEN_DB) || \
+	  { echo "eco top frozen: a routed database is missing   FAIL"; exit 1; }
+	@if cmp -s $(ECO_BASE_top)/6_final.odb $(ECO_TOP_FROZEN_DB); then \
+	  echo "eco top frozen: $(notdir $(ECO_TOP_FROZEN_DB)) equal to the base top's 6_final.odb   pass"; \
+	else echo "eco top frozen: $(notdir $(ECO_TOP_FROZEN_DB)) differs from the base top's 6_final.odb   FAIL"; exit 1; fi
+
+check-eco-top-frozen-bad:
+	@if $(MAKE) --no-print-directory check-eco-top-frozen ECO_TOP_FROZEN_DB=$(ECO_BASE_top)/5_route.odb \
+	  > $(ECO_BE_BUILD)/eco_top_frozen_bad.out 2>&1; then echo "eco top frozen passed a bad input"; exit 1; fi
+	@grep -q 'differs from .* FAIL' $(ECO_BE_BUILD)/eco_top_frozen_bad.out || \
+	  { echo "eco top frozen failed, but not on the planted fault"; exit 1; }
+	@echo "eco top frozen failed its bad input (the base top before fill), as it must"
+
 # Own check: every new flip-flop on an existing leaf net of its partner's
 # clock and on one of the base's scan chains. The bad inputs hang the tile's
 # first new flop behind a clock gate of the estimate file, and take it off

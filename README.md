@@ -129,9 +129,13 @@ Open:
   +7.0 ps, hold +13.0 ps; 126 cells added, none moved). The ECO tile fails
   IR drop and slew as its base does, and record (141 cells added, none
   moved). The ECO top, the base's routed top under the ECO partitions'
-  views, fails setup and slew as its base does. Its frozen item cannot run,
-  because its start is the final layout itself, and its run had not ended
-  when it was last read. The ECO revision's own checks fail flat timing,
+  views, fails setup and slew as its base does, and its run had not ended
+  when it was last read. Sign-off's frozen item cannot serve the ECO top,
+  whose database is its frozen start byte for byte: it stops with
+  'frozen.start is the final layout itself'. That item stays open in
+  `signoff/pending` as a tool row, and `make check-eco-top-frozen`, which
+  compares the two databases (and fails on the base top before fill,
+  `check-eco-top-frozen-bad`), stands in. The ECO revision's own checks fail flat timing,
   the clock window (30.3 ps at SS) and IR sharing with the base, and pass
   reset unknowns, the loop, scan shift, SLVT share and the new flip-flops'
   clock leaves and chains. The head's cycle-12 stage keeps +8.8 ps once the
@@ -177,7 +181,7 @@ figure.
 | `make signoff` | every level of the base and the ECO revision to GDS (the tile and the head side by side, their sign-off runs and the ECO partitions beside the top's build), the sign-off command at every level of both, `make check-signoff` and `check-signoff-eco`, then `make views` |
 | `make eco-tree` | the ECO revision's tree (RTL, model, bench, cases) in `build/eco/tree`, from the patches in `eco/` |
 | `make eco-tile`, `eco-head`, `eco-top` | the ECO revision's layouts, by the ECO script on the base's routed databases, and their views; `make signoff-eco-level LEVEL=...` its sign-off run |
-| `make check-signoff-eco`, `check-eco-flops` | the own checks on the ECO revision, and the check that each new flip-flop sits on an existing clock leaf and scan chain (`check-eco-flops-bad`) |
+| `make check-signoff-eco`, `check-eco-flops`, `check-eco-top-frozen` | the own checks on the ECO revision, the check that each new flip-flop sits on an existing clock leaf and scan chain (`check-eco-flops-bad`), and the ECO top's database against the base top's in place of sign-off's frozen item (`check-eco-top-frozen-bad`) |
 | `make check-eco-reserve` | setup slack and free sites at both ECO sites on the signed-off head and tile (`check-eco-reserve-bad` shows it failing) |
 | `make doc-pins` | the pin tables of `doc/integration.rst`, from the LEF views |
 | `make signoff-levels`, `make signoff-level LEVEL=mud_top` | the sign-off command on results that exist, at every level and then the own checks, or at one level |
