@@ -597,6 +597,16 @@ be the base partition's and not the ECO one's:
    ERROR power        0 of 1 items passed, 1090 s
            error run: macro.report: there is no file build/signoff/mud_tile/report.json
 
+The top's configuration now takes those reports from a variable, and the
+ECO top's run reads the ECO partitions' runs (``-D
+reports=build/signoff-eco`` in ``flow/signoff.mk``). The frozen item stays
+open as a tool row in ``signoff/pending``, and ``make check-eco-top-frozen``
+stands in: it passed on this ECO top (``6_final.odb equal to the base top's
+6_final.odb``) and failed on the base top's database before fill. An
+OpenROAD session that read the ECO top's database and wrote it again gave
+the same bytes, so no rewrite of the database gives the item a different
+start.
+
 Own checks of the ECO revision
 ------------------------------
 
