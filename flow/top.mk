@@ -89,7 +89,7 @@ $(eval $(call content_stamp,top_synth,$(sort $(TOP_BE_RTL)) $(TOP_ROOT)/constrai
 $(eval $(call content_stamp,top_floorplan,$(TOP_BE_FLOORPLAN)))
 $(eval $(call content_stamp,top_cts,$(TOP_BE_CTS)))
 $(eval $(call content_stamp,top_grt,$(TOP_BE_GRT)))
-$(eval $(call content_stamp,top_electrical_eco,$(TOP_ROOT)/flow/mud_top/electrical_eco.tcl))
+$(eval $(call content_stamp,top_electrical_eco,$(addprefix $(TOP_ROOT)/flow/mud_top/,electrical_eco.tcl vt_setup.tcl)))
 $(eval $(call content_stamp,top_views,$(TOP_BE_VIEWS_SOURCES)))
 
 .PHONY: top-be-place top-cts top-grt top-timing-eco top-route top-final top-views top-report top-routed-png top-be-clean
@@ -136,10 +136,13 @@ $(TOP_BE_RESULTS)/5_2_timing_eco.odb: $(TOP_BE_RESULTS)/5_1_grt.odb
 # the loads), a driver is upsized only while its path keeps 30 ps of hold
 # slack, and a far load gets a chain of buffers through the channels, one
 # every 80 um of the way.
+# Setup that the ECO's last round leaves is then repaired by swapping cells
+# to a faster threshold voltage, which changes no wire (vt_setup.tcl).
 $(TOP_BE_RESULTS)/5_route.odb: $(TOP_BE_RESULTS)/5_2_timing_eco.odb $(STAMP_DIR)/top_electrical_eco.sha
 	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/mud_top/electrical_eco.tcl RUN_LOG_NAME_STEM=5_2_electrical_eco \
 	  MUD_ECO_INPUT=5_2_timing_eco.odb MUD_ECO_SLEW_TARGET=256 MUD_ECO_BLOCK_SLEW_TARGET=180 \
 	  MUD_ECO_HOLD_GUARD=30 MUD_ECO_BUFFER_SPACING=80
+	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/mud_top/vt_setup.tcl RUN_LOG_NAME_STEM=5_2_vt_setup
 	$(TOP_BE_PLACE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_BE_RESULTS)/6_final.gds: $(TOP_BE_RESULTS)/5_route.odb $(TILE_FINAL_GDS) $(HEAD_FINAL_GDS)
