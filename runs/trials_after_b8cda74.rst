@@ -98,9 +98,41 @@ The top's electrical ECO
 
 The electrical ECO with buffer chains through the channels and a setup
 repair in its second round was started on the top of b8cda74 from its
-timing ECO's database. Its first start was ended by the kernel for lack of
-memory after its first route (41 min). The second start's result is in the
-run table.
+timing ECO's database, with that run's partition views. Its first start
+was ended by the kernel for lack of memory after its first route (41 min).
+The second took 67 min with fill, final report and views. The chains
+mended slew: sign-off's electrical item passes, and the worst pin across
+the partition pins is 319.6 ps against 500.2 ps before. Setup did not
+recover. The first round's buffers took it to -74.5 ps, and the second
+round's repair (+10.3 ps on its estimate) ended at -30.6 ps once routed,
+on the same path as before:
+
+.. code-block:: text
+
+   [INFO FLW-0891] electrical ECO after its first route: setup WNS -74.5 ps, TNS -152.9 ps, hold WNS 6.2 ps, TNS 0.0 ps, slew violations 16, capacitance violations 0
+   [INFO FLW-0891] electrical ECO after its second round: setup WNS -30.6 ps, TNS -61.1 ps, hold WNS 9.8 ps, TNS 0.0 ps, slew violations 0, capacitance violations 0
+   fail setup/func/SS: -0.030604 ns (at least 0), u_seq/do_pass$_SDFF_PN0_/QN to u_seq/head_cmd_slot[1]$_SDFFE_PN0P_/D; 2 of 11982 endpoints miss, by 0.06107 ns in all
+   PASS  electrical   13 of 13 items passed, 128 s
+   PASS  clocks       16 of 16 items passed, 310 s
+
+On that path ``u_seq/_2495_``, an AND2x2 in RVT, drives 29.5 fF with
+246.6 ps of slew, and the two chain buffers behind it (BUFx8) take
+173.7 ps and 37.6 ps. The ECO upsizes only buffer and inverter drivers. A
+stage after the electrical ECO now swaps cells on the worst setup path to a
+faster threshold voltage, which changes no wire, in a session of its own
+on the written database and the ECO's last extraction
+(``flow/mud_top/vt_setup.tcl``). On this top it swapped that gate to LVT:
+
+.. code-block:: text
+
+   [INFO FLW-0862] threshold-voltage repair before: setup WNS -30.6 ps, hold WNS 9.8 ps
+   [INFO FLW-0863] threshold-voltage repair: u_seq/_2495_ AND2x2_ASAP7_75t_R -> AND2x2_ASAP7_75t_L, setup WNS 5.0 ps, hold WNS 9.8 ps
+   [INFO FLW-0865] threshold-voltage repair: 1 cells swapped, setup WNS 5.0 ps, hold WNS 9.8 ps, every wire unchanged
+
+The flat check's slew at ``u_tile1/input116/A`` (388 ps on the run of
+b8cda74, behind the tile's ``cmd_valid`` pin) comes from a net into a
+partition, for which the electrical ECO has no lower target, and it was
+not read on this top.
 
 One session for the top's route and ECOs
 ----------------------------------------
