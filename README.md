@@ -110,8 +110,12 @@ Open:
   its route was ended for memory, so IR drop and slew are not measured.
   Hold repair of the tile stays at 10 ps, since 20 ps took 4,028 hold
   buffers and more route violations. The top's electrical ECO chains its
-  buffers through the channels and repairs setup in its second round (its
-  run on the top of b8cda74 is in `runs/runs.csv`). The scan chains' first
+  buffers through the channels and repairs setup in its second round. On
+  the top of b8cda74 that passed sign-off's electrical and clocks items
+  (worst slew 319.6 ps) and left setup at -30.6 ps, at an RVT AND2x2 that
+  drives a chain buffer, and a new stage after the ECO, which swaps cells
+  on the worst path to a faster threshold voltage without a wire change,
+  took it to +5.0 ps with one swap. The scan chains' first
   and last registers now count as port registers, and the head's tree
   stage pads the one that set the hierarchy's window at SS (-30.1 ps).
 - The own flat check now holds the core reset's paths to 10 ps of setup at
