@@ -181,7 +181,7 @@ figure.
 | `make sizing` | the tile at L = 2 and L = 3 |
 | `make backend` | clock trees, routing and GDS of the partitions, from copies of their placements |
 | `make tile-final`, `head-final`, `top-final` | a level's routed database and GDS; `*-views` its LEF, Liberty by corner, netlist and SPEF |
-| `make top-timing-eco`, `top-route` | the top's routed database after its timing ECO, and after its electrical ECO and fill |
+| `make top-timing-eco`, `top-route` | the top's routed database after its timing ECO, and after its electrical ECO, threshold-voltage setup repair and fill |
 | `make signoff` | every level of the base and the ECO revision to GDS (the tile and the head side by side, their sign-off runs and the ECO partitions beside the top's build), the sign-off command at every level of both, `make check-signoff` and `check-signoff-eco`, then `make views` |
 | `make eco-tree` | the ECO revision's tree (RTL, model, bench, cases) in `build/eco/tree`, from the patches in `eco/` |
 | `make eco-tile`, `eco-head`, `eco-top` | the ECO revision's layouts, by the ECO script on the base's routed databases, and their views; `make signoff-eco-level LEVEL=...` its sign-off run |
