@@ -43,3 +43,4 @@ mud_head,ECO revision on the head of b8cda74 (whole sign-off run; repair after r
 mud_top,ECO revision on the top of b8cda74 (the base's routed top with the ECO partitions' views),efd050c,sign-off run (ECO; not finished),-31.8,not read,+7.2,not read,"routing and lvs pass; drc not finished",no cell changed,"slack and electrical fail as on the base; frozen cannot run (its start is the final layout itself); power and ir read the base partitions' runs (fixed in 5e1a7d0); make eco-top 2 min 54 s; runs/eco_physical.rst"
 mud_top,electrical ECO with channel chains and setup repair in round two (top of b8cda74 from its timing ECO),9820f65,sign-off items slack/electrical/clocks,-30.6,-61.1,+9.7,0,"9873, 1120, 682, 7, 1, 1, 0 (first route); 1684, 28, 11, 0 (second round)",511 and 535 buffers in two rounds,"slack FAIL (u_seq/do_pass to head_cmd_slot[1]: AND2x2 at 247 ps of slew into a chain buffer); electrical PASS (worst 319.6 ps, 500.2 before); clocks PASS; stage 67 min with fill and views; first start ended for memory; runs/trials_after_b8cda74.rst"
 mud_top,threshold-voltage setup repair on the routed top above,7a1044a,vt_setup stage,+5.0,0.0,+9.8,0,no wire changed,one cell swapped (u_seq/_2495_ AND2x2 R to L),"stage's own figures at SS and FF; sign-off run in the next row if it ended; runs/trials_after_b8cda74.rst"
+mud_top,sign-off items slack and electrical after the threshold-voltage repair (top of b8cda74 with its partition views),7a1044a,sign-off items slack/electrical,+5.0,0.0,+9.7,0,not run,one cell swapped,"slack PASS (30 of 30), electrical PASS (13 of 13); clocks PASS on the same wires before the swap; the other items not run; runs/trials_after_b8cda74.rst"

@@ -129,6 +129,15 @@ on the written database and the ECO's last extraction
    [INFO FLW-0863] threshold-voltage repair: u_seq/_2495_ AND2x2_ASAP7_75t_R -> AND2x2_ASAP7_75t_L, setup WNS 5.0 ps, hold WNS 9.8 ps
    [INFO FLW-0865] threshold-voltage repair: 1 cells swapped, setup WNS 5.0 ps, hold WNS 9.8 ps, every wire unchanged
 
+After fill and the final report, sign-off's slack and electrical items
+pass on that top (the other items were not run on it):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 134 s
+   PASS  slack        30 of 30 items passed, 134 s
+   figures: period_ns=0.909 setup_slack_ns=0.004961 hold_slack_ns=0.009687
+
 The flat check's slew at ``u_tile1/input116/A`` (388 ps on the run of
 b8cda74, behind the tile's ``cmd_valid`` pin) comes from a net into a
 partition, for which the electrical ECO has no lower target, and it was

@@ -115,7 +115,8 @@ Open:
   (worst slew 319.6 ps) and left setup at -30.6 ps, at an RVT AND2x2 that
   drives a chain buffer, and a new stage after the ECO, which swaps cells
   on the worst path to a faster threshold voltage without a wire change,
-  took it to +5.0 ps with one swap. The scan chains' first
+  took it to +5.0 ps with one swap (sign-off's slack and electrical items
+  pass on that top, hold +9.7 ps; its other items were not run). The scan chains' first
   and last registers now count as port registers, and the head's tree
   stage pads the one that set the hierarchy's window at SS (-30.1 ps).
 - The own flat check now holds the core reset's paths to 10 ps of setup at
