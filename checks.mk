@@ -73,7 +73,7 @@ ECO_CHECKS_LEVELS = --tile $(ECO_CHECKS_INPUTS)/mud_tile --head $(ECO_CHECKS_INP
 ECO_CHECKS_RTL = $(sort $(wildcard $(CHECKS_ROOT)/build/eco/tree/rtl/*/*.sv))
 ECO_SIGNOFF_CHECKS = check-eco-flat-timing check-eco-clock-tree check-eco-scan-shift check-eco-xstate \
   check-eco-loop check-eco-utilization check-eco-slvt-final check-eco-ir-share check-eco-flops \
-  check-eco-top-frozen
+  check-eco-top-frozen check-eco-reserve-used
 .PHONY: $(ECO_SIGNOFF_CHECKS)
 
 check-signoff-eco:

@@ -22,6 +22,26 @@ check-eco-reserve:
 	  fi; \
 	done; exit $$status
 
+# The same measurement on the ECO revision's sign-off folders, where the ECO
+# logic stands in the two stages: there the plan's reserves (320 ps and
+# 60 ps) no longer apply, and the stage must meet setup (0 ps), with the room
+# bar as on the base.
+ECO_RESERVE_ECO_INPUTS ?= $(ECO_CHECKS_ROOT)/build/signoff-eco
+.PHONY: check-eco-reserve-used
+check-eco-reserve-used:
+	@mkdir -p $(ECO_RESERVE_OUT)/eco
+	@status=0; \
+	for level in mud_head mud_tile; do \
+	  log=$(ECO_RESERVE_OUT)/eco/$$level.log; \
+	  ECO_LEVEL=$$level ECO_INPUTS=$(ECO_RESERVE_ECO_INPUTS)/$$level ECO_OUT=$(ECO_RESERVE_OUT)/eco ECO_MIN_SLACK_PS=0 \
+	    $(ECO_RESERVE) > $$log 2>&1; \
+	  code=$$?; \
+	  grep '^eco_reserve' $$log; \
+	  if [ $$code -ne 0 ] || ! grep -q "^eco_reserve $$level: PASS" $$log; then \
+	    echo "eco_reserve $$level (ECO revision): did not pass (exit $$code, log $$log)"; status=1; \
+	  fi; \
+	done; exit $$status
+
 # the check must fail on a raised setup plan, a raised room plan and a missing SPEF
 check-eco-reserve-bad:
 	@rm -rf $(ECO_RESERVE_OUT)/bad

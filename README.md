@@ -137,7 +137,8 @@ Open:
   views, fails setup and slew as its base does, and its run had not ended
   when it was last read. Sign-off's frozen item cannot serve the ECO top,
   whose database is its frozen start byte for byte: it stops with
-  'frozen.start is the final layout itself'. That item stays open in
+  'frozen.start is the final layout itself', again with signoff 1.6d on
+  the same results. That item stays open in
   `signoff/pending` as a tool row, and `make check-eco-top-frozen`, which
   compares the two databases (and fails on the base top before fill,
   `check-eco-top-frozen-bad`), stands in. The ECO revision's own checks fail flat timing,
@@ -188,6 +189,7 @@ figure.
 | `make eco-tile`, `eco-head`, `eco-top` | the ECO revision's layouts, by the ECO script on the base's routed databases, and their views; `make signoff-eco-level LEVEL=...` its sign-off run |
 | `make check-signoff-eco`, `check-eco-flops`, `check-eco-top-frozen` | the own checks on the ECO revision, the check that each new flip-flop sits on an existing clock leaf and scan chain (`check-eco-flops-bad`), and the ECO top's database against the base top's in place of sign-off's frozen item (`check-eco-top-frozen-bad`) |
 | `make check-eco-reserve` | setup slack and free sites at both ECO sites on the signed-off head and tile (`check-eco-reserve-bad` shows it failing) |
+| `make check-eco-reserve-used` | the same script on the ECO revision's sign-off folders, in `check-signoff-eco`: the two ECO stages must meet setup there (0 ps in place of the plan's 320 ps and 60 ps reserves), with the same room bar; its failing input is that of `check-eco-reserve-bad` |
 | `make doc-pins` | the pin tables of `doc/integration.rst`, from the LEF views |
 | `make signoff-levels`, `make signoff-level LEVEL=mud_top` | the sign-off command on results that exist, at every level and then the own checks, or at one level |
 | `make views` | the hand-off views of every level and revision in `build/views/REVISION/LEVEL`, with a stand-alone SDC per mode checked against the committed one (`check-views-sdc-bad` shows the check failing) |
