@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-from levels import (CORNERS, MODES, PARTITIONS, ROOT, missing, netlist, relative, run_sta, session,
+from levels import (CORNERS, MODES, PARTITIONS, ROOT, missing, netlist, relative, run_sta_all, session,
                     signoff_folder, spef)
 
 SLEW_LIMIT_PS = 60.0
@@ -196,6 +196,9 @@ def main():
         print(f'clock_tree {text}   {"pass" if ok else "FAIL"}')
 
     folders = {'mud_top': args.top, 'mud_tile': args.tile, 'mud_head': args.head}
+    # every session is set up first and then run, SESSIONS at a time; the
+    # verdicts are printed in the order of the sessions
+    entries = []
     for level in args.levels:
         for corner in args.corners:
             if level == 'mud_top':
@@ -210,18 +213,26 @@ def main():
                 sdc = os.path.join(ROOT, 'constraints', f'{level}_{mode}.sdc')
                 absent = missing(netlists + [path for _, path in spefs] + [sdc])
                 if absent:
-                    report(f'{label}: missing {", ".join(relative(path) for path in sorted(set(absent)))}', False)
+                    entries.append((label, corner, None, None,
+                                    f'{label}: missing {", ".join(relative(path) for path in sorted(set(absent)))}'))
                     continue
                 stem = os.path.join(args.out, f'{level}_{mode}_{corner}')
                 script = f'set ::env(MUD_MODE) {mode}\n' + session(level, netlists, spefs, corner, sdc)
                 script += TREE_TCL.format()
                 if level == 'mud_top':
                     script += BOUNDARY_TCL.format(instances=' '.join(PARTITIONS))
-                status, output = run_sta(script, stem + '.log')
-                if status != 0:
-                    report(f'{label}: sta did not finish, see {relative(stem)}.log', False)
-                    continue
-                judge(label, output, report, corner)
+                entries.append((label, corner, stem, script, None))
+    jobs = [(script, stem + '.log') for _, _, stem, script, _ in entries if script is not None]
+    results = iter(run_sta_all(jobs))
+    for label, corner, stem, script, absent in entries:
+        if script is None:
+            report(absent, False)
+            continue
+        status, output = next(results)
+        if status != 0:
+            report(f'{label}: sta did not finish, see {relative(stem)}.log', False)
+            continue
+        judge(label, output, report, corner)
     return 1 if failed else 0
 
 

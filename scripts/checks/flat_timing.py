@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-from levels import (MODES, PARTITIONS, ROOT, missing, netlist, relative, run_sta, session, signoff_folder,
+from levels import (MODES, PARTITIONS, ROOT, missing, netlist, relative, run_sta_all, session, signoff_folder,
                     spef)
 
 CORNERS = ('slow', 'fast')
@@ -70,84 +70,93 @@ def main():
     netlists = [netlist(folders[level]) for level in ('mud_tile', 'mud_head', 'mud_top')]
 
     failed = False
+    # every session is set up first and then run, SESSIONS at a time; the
+    # verdicts are printed in the order of the sessions
+    entries = []
     for corner in CORNERS:
         spefs = [(None, spef(args.top, corner))] + [(instance, spef(folders[level], corner))
                                                      for instance, level in PARTITIONS.items()]
         absent = missing(netlists + [path for _, path in spefs] + [sdc[mode] for mode in args.modes])
         if absent:
-            for path in sorted(set(absent)):
-                print(f'flat_timing {corner}: missing {relative(path)}   FAIL')
-            failed = True
+            entries.append((corner, None, None, None, sorted(set(absent))))
             continue
-
         for mode in args.modes:
             stem = os.path.join(args.out, f'{mode}_{corner}')
             script = session('mud_top', netlists, spefs, corner, sdc[mode])
             script += REPORT_TCL.format(stem=stem, count=WORST_PATHS, reset=RESET_STARTS)
-            status, output = run_sta(script, stem + '.log')
-            results = {kind: (float(wns), float(tns)) for kind, wns, tns in
-                       re.findall(r'^RESULT (max|min) (\S+) (\S+)$', output, flags=re.M)}
-            if status != 0 or len(results) != 2:
-                print(f'flat_timing {mode} {corner}: sta did not finish, see {relative(stem)}.log   FAIL')
-                failed = True
-                continue
+            entries.append((corner, mode, stem, script, None))
+    outputs = iter(run_sta_all([(script, stem + '.log') for _, _, stem, script, _ in entries if script is not None]))
 
-            slew_count = re.search(r'^SLEWCOUNT (\d+)$', output, flags=re.M)
-            if slew_count is None or not os.path.exists(stem + '.slew.rpt'):
-                print(f'flat_timing {mode} {corner} slew: no count or report, see {relative(stem)}.log   FAIL')
+    for corner, mode, stem, script, absent in entries:
+        if script is None:
+            for path in absent:
+                print(f'flat_timing {corner}: missing {relative(path)}   FAIL')
+            failed = True
+            continue
+        status, output = next(outputs)
+        results = {kind: (float(wns), float(tns)) for kind, wns, tns in
+                   re.findall(r'^RESULT (max|min) (\S+) (\S+)$', output, flags=re.M)}
+        if status != 0 or len(results) != 2:
+            print(f'flat_timing {mode} {corner}: sta did not finish, see {relative(stem)}.log   FAIL')
+            failed = True
+            continue
+
+        slew_count = re.search(r'^SLEWCOUNT (\d+)$', output, flags=re.M)
+        if slew_count is None or not os.path.exists(stem + '.slew.rpt'):
+            print(f'flat_timing {mode} {corner} slew: no count or report, see {relative(stem)}.log   FAIL')
+            failed = True
+        else:
+            count = int(slew_count.group(1))
+            worst = re.findall(r'^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$',
+                               open(stem + '.slew.rpt').read(), flags=re.M)
+            if count and not worst:
+                print(f'flat_timing {mode} {corner} slew: {count} pins over, none read from '
+                      f'{relative(stem)}.slew.rpt   FAIL')
                 failed = True
             else:
-                count = int(slew_count.group(1))
-                worst = re.findall(r'^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$',
-                                   open(stem + '.slew.rpt').read(), flags=re.M)
-                if count and not worst:
-                    print(f'flat_timing {mode} {corner} slew: {count} pins over, none read from '
-                          f'{relative(stem)}.slew.rpt   FAIL')
-                    failed = True
-                else:
-                    failed |= count > 0
-                    print(f'flat_timing {mode} {corner} slew: {count} pins over the limit   '
-                          f'{"pass" if count == 0 else "FAIL"}')
-                    seen = []
-                    for pin, limit, slew, slack in worst:
-                        if pin not in seen:
-                            seen.append(pin)
-                    for pin in seen[:WORST_PATHS]:
-                        entry = next(item for item in worst if item[0] == pin)
-                        # the report is in the session's time unit: ps from the
-                        # ASAP7 Liberty, ns where a limit reads below 10
-                        scale = 1e3 if float(entry[1]) < 10 else 1.0
-                        print(f'    {float(entry[2]) * scale:8.1f} ps  {pin} (at most {float(entry[1]) * scale:.0f})')
+                failed |= count > 0
+                print(f'flat_timing {mode} {corner} slew: {count} pins over the limit   '
+                      f'{"pass" if count == 0 else "FAIL"}')
+                seen = []
+                for pin, limit, slew, slack in worst:
+                    if pin not in seen:
+                        seen.append(pin)
+                for pin in seen[:WORST_PATHS]:
+                    entry = next(item for item in worst if item[0] == pin)
+                    # the report is in the session's time unit: ps from the
+                    # ASAP7 Liberty, ns where a limit reads below 10
+                    scale = 1e3 if float(entry[1]) < 10 else 1.0
+                    print(f'    {float(entry[2]) * scale:8.1f} ps  {pin} (at most {float(entry[1]) * scale:.0f})')
 
-            unannotated = re.search(r'Found (\d+) unannotated drivers', output)
-            print(f'flat_timing {mode} {corner}: {unannotated.group(1) if unannotated else "unknown"} '
-                  f'drivers without parasitics')
-            for kind, name in (('max', 'setup'), ('min', 'hold')):
-                wns, tns = (value * 1e12 for value in results[kind])
-                verdict = 'pass' if wns >= 0 else 'FAIL'
-                failed |= wns < 0
-                print(f'flat_timing {mode} {corner} {name}: WNS {wns:.1f} ps, TNS {tns:.1f} ps   {verdict}')
-                paths = re.findall(rf'^PATH {kind} (\S+) (\S+) (\S+)$', output, flags=re.M)
-                paths = sorted(paths, key=lambda path: float(path[0]))[:WORST_PATHS]
-                for slack, start, end in paths:
-                    print(f'    {float(slack):8.1f} ps  {start} -> {end}')
+        unannotated = re.search(r'Found (\d+) unannotated drivers', output)
+        print(f'flat_timing {mode} {corner}: {unannotated.group(1) if unannotated else "unknown"} '
+              f'drivers without parasitics')
+        for kind, name in (('max', 'setup'), ('min', 'hold')):
+            wns, tns = (value * 1e12 for value in results[kind])
+            verdict = 'pass' if wns >= 0 else 'FAIL'
+            failed |= wns < 0
+            print(f'flat_timing {mode} {corner} {name}: WNS {wns:.1f} ps, TNS {tns:.1f} ps   {verdict}')
+            paths = re.findall(rf'^PATH {kind} (\S+) (\S+) (\S+)$', output, flags=re.M)
+            paths = sorted(paths, key=lambda path: float(path[0]))[:WORST_PATHS]
+            for slack, start, end in paths:
+                print(f'    {float(slack):8.1f} ps  {start} -> {end}')
 
-            # core reset margin, setup at the slow corner and hold at the fast one
-            if mode != 'func':
-                continue
-            kind, name = ('max', 'setup') if corner == 'slow' else ('min', 'hold')
-            starts = re.search(r'^RESETSTARTS (\d+)$', output, flags=re.M)
-            reset = re.findall(rf'^RESET {kind} (\S+) (\S+) (\S+)$', output, flags=re.M)
-            if starts is None or int(starts.group(1)) == 0 or not reset:
-                print(f'flat_timing {mode} {corner} core reset {name}: no reset register or path found   FAIL')
-                failed = True
-                continue
-            slack, start, end = reset[0]
-            verdict = 'pass' if float(slack) >= RESET_MARGIN else 'FAIL'
-            failed |= float(slack) < RESET_MARGIN
-            print(f'flat_timing {mode} {corner} core reset {name}: {float(slack):.1f} ps from '
-                  f'{starts.group(1)} registers, at least {RESET_MARGIN:.0f}   {verdict}')
-            print(f'    {float(slack):8.1f} ps  {start} -> {end}')
+        # core reset margin, setup at the slow corner and hold at the fast one
+        if mode != 'func':
+            continue
+        kind, name = ('max', 'setup') if corner == 'slow' else ('min', 'hold')
+        starts = re.search(r'^RESETSTARTS (\d+)$', output, flags=re.M)
+        reset = re.findall(rf'^RESET {kind} (\S+) (\S+) (\S+)$', output, flags=re.M)
+        if starts is None or int(starts.group(1)) == 0 or not reset:
+            print(f'flat_timing {mode} {corner} core reset {name}: no reset register or path found   FAIL')
+            failed = True
+            continue
+        slack, start, end = reset[0]
+        verdict = 'pass' if float(slack) >= RESET_MARGIN else 'FAIL'
+        failed |= float(slack) < RESET_MARGIN
+        print(f'flat_timing {mode} {corner} core reset {name}: {float(slack):.1f} ps from '
+              f'{starts.group(1)} registers, at least {RESET_MARGIN:.0f}   {verdict}')
+        print(f'    {float(slack):8.1f} ps  {start} -> {end}')
     return 1 if failed else 0
 
 

@@ -1,3 +1,4 @@
+import concurrent.futures
 import os
 import subprocess
 import tempfile
@@ -12,6 +13,8 @@ MACROS = ('fakeram_256x128', 'fakeram7_64x256', 'fakeram7_128x64')
 LIBRARY_GROUPS = (('AO', '211120.lib.gz'), ('INVBUF', '220122.lib.gz'), ('OA', '211120.lib.gz'),
                   ('SEQ', '220123.lib'), ('SIMPLE', '211120.lib.gz'))
 THREADS = 2
+# sessions of one check run side by side, each about 2.3 GB on the flat top
+SESSIONS = 4
 
 
 def signoff_folder(level):
@@ -61,3 +64,9 @@ def run_sta(script, log):
 
 def relative(path):
     return os.path.relpath(path, ROOT)
+
+
+def run_sta_all(jobs):
+    # (script, log) pairs, SESSIONS at a time; results in the order given
+    with concurrent.futures.ThreadPoolExecutor(max_workers=SESSIONS) as pool:
+        return list(pool.map(lambda job: run_sta(*job), jobs))
