@@ -89,14 +89,14 @@ $(eval $(call content_stamp,top_synth,$(sort $(TOP_BE_RTL)) $(TOP_ROOT)/constrai
 $(eval $(call content_stamp,top_floorplan,$(TOP_BE_FLOORPLAN)))
 $(eval $(call content_stamp,top_cts,$(TOP_BE_CTS)))
 $(eval $(call content_stamp,top_grt,$(TOP_BE_GRT)))
-$(eval $(call content_stamp,top_electrical_eco,$(addprefix $(TOP_ROOT)/flow/mud_top/,electrical_eco.tcl vt_setup.tcl)))
+$(eval $(call content_stamp,top_electrical_eco,$(addprefix $(TOP_ROOT)/flow/mud_top/,electrical_eco.tcl vt_setup.tcl clock_eco.tcl clock_points.tcl)))
 $(eval $(call content_stamp,top_views,$(TOP_BE_VIEWS_SOURCES)))
 
-.PHONY: top-be-place top-cts top-grt top-timing-eco top-route top-final top-views top-report top-routed-png top-be-clean
+.PHONY: top-be-place top-cts top-grt top-detail-route top-route top-final top-views top-report top-routed-png top-be-clean
 top-be-place: $(TOP_BE_RESULTS)/3_place.odb
 top-cts: $(TOP_BE_RESULTS)/4_cts.odb
 top-grt: $(TOP_BE_RESULTS)/5_1_grt.odb
-top-timing-eco: $(TOP_BE_RESULTS)/5_2_timing_eco.odb
+top-detail-route: $(TOP_BE_RESULTS)/5_2_detail_route.odb
 top-route: $(TOP_BE_RESULTS)/5_route.odb
 top-final: $(TOP_BE_RESULTS)/6_final.gds
 top-views: $(TOP_BE_VIEWS)/mud_top.lef
@@ -117,30 +117,30 @@ $(TOP_BE_RESULTS)/4_cts.odb: $(TOP_BE_RESULTS)/3_place.odb $(STAMP_DIR)/top_cts.
 $(TOP_BE_RESULTS)/5_1_grt.odb: $(TOP_BE_RESULTS)/4_cts.odb $(STAMP_DIR)/top_grt.sha
 	$(TOP_BE_PLACE) do-5_1_grt
 
-# On the routed database, the timing ECO evens out the clock trunk again and
-# repairs slew, setup and hold from extracted wires, then routes the design
-# again from its guides. Its scripts are no prerequisites, so that a change to
-# them never restarts a route. Its database is kept as 5_2_timing_eco.odb.
-$(TOP_BE_RESULTS)/5_2_timing_eco.odb: $(TOP_BE_RESULTS)/5_1_grt.odb
+# The flow's detailed route, kept as 5_2_detail_route.odb for the ECO after it.
+$(TOP_BE_RESULTS)/5_2_detail_route.odb: $(TOP_BE_RESULTS)/5_1_grt.odb
 	$(TOP_BE_PLACE) do-5_2_route
-	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/timing_eco.tcl RUN_LOG_NAME_STEM=5_2_timing_eco \
-	  MUD_TIMING_ECO_HOOK=$(TOP_ROOT)/flow/mud_top/clock_eco.tcl
 	cp $(TOP_BE_RESULTS)/5_2_route.odb $@
 
-# The electrical ECO then mends slew and removes repeaters that drive
-# nothing, routing only the nets that it changed; its script is a
-# prerequisite, since it restarts no route but its own. Nets over 256 ps of
-# slew at the slowest corner (80% of the 320 ps limit, which leaves room for
-# the new wires) are mended, nets driven by a partition over 180 ps (its view
-# hides its own wire and driver: the flat check read up to 146 ps more at
-# the loads), a driver is upsized only while its path keeps 30 ps of hold
-# slack, and a far load gets a chain of buffers through the channels, one
-# every 80 um of the way.
+# On the routed database, the ECO's first round evens out the clock trunk
+# again from extracted wires (clock_eco.tcl), removes repeaters that drive
+# nothing, mends slew and repairs setup and hold with the flow's margins,
+# and routes the design again from its guides; its second round, in the same
+# session, mends what the new wires leave. Nets over 256 ps of slew at the
+# slowest corner (80% of the 320 ps limit, which leaves room for the new
+# wires) are mended, nets driven by a partition over 180 ps (its view hides
+# its own wire and driver: the flat check read up to 146 ps more at the
+# loads), nets into a partition over 200 ps (a route can raise a long net's
+# resistance by half), a driver is upsized only while its path keeps 30 ps
+# of hold slack, and a far load gets a chain of buffers through the channels,
+# one every 80 um of the way. Until the run of 485e922 the timing ECO was a
+# stage of its own with a route of every net.
 # Setup that the ECO's last round leaves is then repaired by swapping cells
 # to a faster threshold voltage, which changes no wire (vt_setup.tcl).
-$(TOP_BE_RESULTS)/5_route.odb: $(TOP_BE_RESULTS)/5_2_timing_eco.odb $(STAMP_DIR)/top_electrical_eco.sha
+$(TOP_BE_RESULTS)/5_route.odb: $(TOP_BE_RESULTS)/5_2_detail_route.odb $(STAMP_DIR)/top_electrical_eco.sha
 	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/mud_top/electrical_eco.tcl RUN_LOG_NAME_STEM=5_2_electrical_eco \
-	  MUD_ECO_INPUT=5_2_timing_eco.odb MUD_ECO_SLEW_TARGET=256 MUD_ECO_BLOCK_SLEW_TARGET=180 \
+	  MUD_ECO_INPUT=5_2_detail_route.odb MUD_ECO_TIMING=1 MUD_TIMING_ECO_HOOK=$(TOP_ROOT)/flow/mud_top/clock_eco.tcl \
+	  MUD_ECO_SLEW_TARGET=256 MUD_ECO_BLOCK_SLEW_TARGET=180 MUD_ECO_BLOCK_INPUT_SLEW_TARGET=200 \
 	  MUD_ECO_HOLD_GUARD=30 MUD_ECO_BUFFER_SPACING=80
 	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/mud_top/vt_setup.tcl RUN_LOG_NAME_STEM=5_2_vt_setup
 	$(TOP_BE_PLACE) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -1,4 +1,12 @@
-# Electrical ECO on the routed top, after the timing ECO
+# Electrical and timing ECO on the routed top
+#
+# The stage takes the flow's detailed route. Its first round also makes the
+# timing ECO's edits (MUD_ECO_TIMING = 1): the clock trunk evened out on
+# extracted wires (MUD_TIMING_ECO_HOOK), then repair of slew, capacitance,
+# setup and hold with the flow's margins, setup 10 ps above its margin since
+# every wire is routed again after the repair. Until the run of 485e922 the
+# timing ECO was a stage of its own with a full route, and this stage's first
+# round routed every net once more: the two edits now share one route.
 #
 # The whole sign-off run of the routed top (run of 62fadb8) failed only its
 # slew limit: 70 pins over 320 ps at SS, nearly all on INVx1 gates of the
@@ -110,35 +118,48 @@ set before [mud_eco_net_signatures $block]
 
 global_route -start_incremental
 
-# 1. repeaters that drive nothing
-set removed 0
-while 1 {
-  set dead {}
-  foreach inst [$block getInsts] {
-    if {![mud_eco_is_repeater [$inst getMaster]]} {
-      continue
-    }
-    set out [mud_eco_output $inst]
-    if {$out eq "NULL"} {
-      continue
-    }
-    set net [$out getNet]
-    # the tree's dummy loads have no output net, and stay
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      lappend dead $inst
-    }
+set timing_round [expr {[info exists ::env(MUD_ECO_TIMING)] && $::env(MUD_ECO_TIMING)}]
+if {$timing_round} {
+  if {![info exists ::env(MUD_TIMING_ECO_HOOK)] || ![file exists $::env(MUD_TIMING_ECO_HOOK)]} {
+    utl::error FLW 880 "electrical ECO: MUD_ECO_TIMING is set, but MUD_TIMING_ECO_HOOK names no script"
   }
-  if {[llength $dead] == 0} {
-    break
-  }
-  foreach inst $dead {
-    set out [[mud_eco_output $inst] getNet]
-    utl::info FLW 892 "electrical ECO: removed [$inst getName] ([[$inst getMaster] getName]), which drives nothing"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out
-    incr removed
-  }
+  source $::env(MUD_TIMING_ECO_HOOK)
 }
+
+# 1. repeaters that drive nothing, again until none is left
+proc mud_eco_remove_dead {} {
+  global block
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![mud_eco_is_repeater [$inst getMaster]]} {
+        continue
+      }
+      set out [mud_eco_output $inst]
+      if {$out eq "NULL"} {
+        continue
+      }
+      set net [$out getNet]
+      # the tree's dummy loads have no output net, and stay
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        lappend dead $inst
+      }
+    }
+    if {[llength $dead] == 0} {
+      break
+    }
+    foreach inst $dead {
+      set out [[mud_eco_output $inst] getNet]
+      utl::info FLW 892 "electrical ECO: removed [$inst getName] ([[$inst getMaster] getName]), which drives nothing"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+    }
+  }
+  return $removed
+}
+set removed [mud_eco_remove_dead]
 
 # 2. nets over the slew target, worst first. Times from get_property are in
 # the libraries' unit, ps.
@@ -303,14 +324,29 @@ proc mud_eco_chain_points {way} {
 # its own wire, so a net driven by a partition is mended at a lower target:
 # in the flat check of the run of ec9b2e4, the tiles' status outputs read
 # up to 373.6 ps at u_seq, where the top's session read them at 262 ps.
+#
+# A net into a partition's input is mended at a lower target too
+# (MUD_ECO_BLOCK_INPUT_SLEW_TARGET), for the margin that a route needs: in
+# the run of b8cda74, the second round took delay1_valid[1] (into u_tile1's
+# cmd_valid, 41 fF of wire) to 270.7 ps by upsizing its driver, and the
+# round's route then gave the same net 4,943 ohm against 3,172, so that the
+# flat check read 388 ps at the tile's input buffer.
 set ::mud_eco_block_target $::env(MUD_ECO_BLOCK_SLEW_TARGET)
-proc mud_eco_target {net slew_target} {
+set ::mud_eco_block_input_target $::env(MUD_ECO_BLOCK_INPUT_SLEW_TARGET)
+# The count of what is left (inputs 0) holds a partition's input at the
+# limit itself, since its input buffer stands beside the pin.
+proc mud_eco_target {net slew_target {inputs 1}} {
+  set target $slew_target
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      return [expr {min($slew_target, $::mud_eco_block_target)}]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      if {[$iterm isOutputSignal]} {
+        set target [expr {min($target, $::mud_eco_block_target)}]
+      } elseif {$inputs && [$iterm isInputSignal]} {
+        set target [expr {min($target, $::mud_eco_block_input_target)}]
+      }
     }
   }
-  return $slew_target
+  return $target
 }
 
 # nets over a slew, every pin counted: sign-off's count leaves out the
@@ -325,7 +361,7 @@ proc mud_eco_slow_nets {limit} {
     }
     set slew [mud_eco_net_slew $stanet]
     set worst [expr {max($worst, $slew)}]
-    if {$slew > [mud_eco_target $net $limit]} {
+    if {$slew > [mud_eco_target $net $limit 0]} {
       incr count
     }
   }
@@ -352,8 +388,9 @@ proc mud_eco_mend_slew {slew_target hold_guard round} {
     }
   }
   set slow_nets [lsort -real -decreasing -index 0 $slow_nets]
-  utl::info FLW 893 [format "electrical ECO: %d nets over %.0f ps of slew (%.0f ps behind a partition's output)" \
-    [llength $slow_nets] $slew_target [expr {min($slew_target, $::mud_eco_block_target)}]]
+  utl::info FLW 893 [format "electrical ECO: %d nets over %.0f ps of slew (%.0f ps behind a partition's output, %.0f ps into a partition's input)" \
+    [llength $slow_nets] $slew_target [expr {min($slew_target, $::mud_eco_block_target)}] \
+    [expr {min($slew_target, $::mud_eco_block_input_target)}]]
 
   foreach entry $slow_nets {
     lassign $entry slew name stanet
@@ -481,6 +518,16 @@ proc mud_eco_mend_slew {slew_target hold_guard round} {
 }
 
 lassign [mud_eco_mend_slew $slew_target $hold_guard 1] upsized buffered left
+
+# the timing ECO's repair, after the slew mending, whose chains it then sees
+if {$timing_round} {
+  set ::env(SETUP_SLACK_MARGIN) [expr {$::env(SETUP_SLACK_MARGIN) + 10}]
+  repair_design_helper
+  repair_timing_helper
+  set ::env(SETUP_SLACK_MARGIN) [expr {$::env(SETUP_SLACK_MARGIN) - 10}]
+  incr removed [mud_eco_remove_dead]
+  mud_eco_summary "after the timing repair, wires of the changed nets estimated"
+}
 
 # only new and resized cells move
 proc mud_eco_legalize {masters} {
