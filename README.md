@@ -149,9 +149,12 @@ Open:
 - `make signoff` of the base took 7 h 40 min in the first clean-checkout
   run and 6 h 42 min in the second, with the top on twelve threads, the own
   checks four at a time and other runs beside it. The tile's detailed route
-  (2 h 19 min on eleven threads) is the longest stage, and the top routes
-  every net three times (its route, timing ECO and electrical ECO run in
-  sessions of their own, about 2 h together). A stage that keeps them in
+  (2 h 19 min on eleven threads) is the longest stage, and the top routed
+  every net four times there (its route, the timing ECO and the electrical
+  ECO's two rounds, about 2 h 10 min together). The timing ECO's edits now
+  run in the electrical ECO's first round, which saves one of those routes
+  (27.3 min in that run); the change has been run up to its route, not yet
+  through a whole top. A stage that keeps them all in
   one session was tried and is not in the flow: on the top it ended with a
   segmentation fault at the end of its incremental global route, and
   three starts were stopped for memory. The base and the ECO revision
@@ -183,7 +186,7 @@ figure.
 | `make sizing` | the tile at L = 2 and L = 3 |
 | `make backend` | clock trees, routing and GDS of the partitions, from copies of their placements |
 | `make tile-final`, `head-final`, `top-final` | a level's routed database and GDS; `*-views` its LEF, Liberty by corner, netlist and SPEF |
-| `make top-timing-eco`, `top-route` | the top's routed database after its timing ECO, and after its electrical ECO, threshold-voltage setup repair and fill |
+| `make top-detail-route`, `top-route` | the top's database after the flow's detailed route, and after its ECO (clock trunk, timing repair and slew mending in a first round, a second round for what the new wires leave), threshold-voltage setup repair and fill |
 | `make signoff` | every level of the base and the ECO revision to GDS (the tile and the head side by side, their sign-off runs and the ECO partitions beside the top's build), the sign-off command at every level of both, `make check-signoff` and `check-signoff-eco`, then `make views` |
 | `make eco-tree` | the ECO revision's tree (RTL, model, bench, cases) in `build/eco/tree`, from the patches in `eco/` |
 | `make eco-tile`, `eco-head`, `eco-top` | the ECO revision's layouts, by the ECO script on the base's routed databases, and their views; `make signoff-eco-level LEVEL=...` its sign-off run |
