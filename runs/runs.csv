@@ -44,3 +44,6 @@ mud_top,ECO revision on the top of b8cda74 (the base's routed top with the ECO p
 mud_top,electrical ECO with channel chains and setup repair in round two (top of b8cda74 from its timing ECO),9820f65,sign-off items slack/electrical/clocks,-30.6,-61.1,+9.7,0,"9873, 1120, 682, 7, 1, 1, 0 (first route); 1684, 28, 11, 0 (second round)",511 and 535 buffers in two rounds,"slack FAIL (u_seq/do_pass to head_cmd_slot[1]: AND2x2 at 247 ps of slew into a chain buffer); electrical PASS (worst 319.6 ps, 500.2 before); clocks PASS; stage 67 min with fill and views; first start ended for memory; runs/trials_after_b8cda74.rst"
 mud_top,threshold-voltage setup repair on the routed top above,7a1044a,vt_setup stage,+5.0,0.0,+9.8,0,no wire changed,one cell swapped (u_seq/_2495_ AND2x2 R to L),"stage's own figures at SS and FF; sign-off run in the next row if it ended; runs/trials_after_b8cda74.rst"
 mud_top,sign-off items slack and electrical after the threshold-voltage repair (top of b8cda74 with its partition views),7a1044a,sign-off items slack/electrical,+5.0,0.0,+9.7,0,not run,one cell swapped,"slack PASS (30 of 30), electrical PASS (13 of 13); clocks PASS on the same wires before the swap; the other items not run; runs/trials_after_b8cda74.rst"
+mud_tile,PLACE_DENSITY 0.40 trial from the floorplan of 485e922 (four shared threads),485e922,whole sign-off run,+19.9,0.0,+3.8,0 at global route,"8044, 1344, 1042, 17, 3, 3, 0","26,657 placed cells; 51.3%; wire 205,290 um","ir FAIL (VDD 0.586% at hold5430, 108.3/129.9 um, the north edge); record FAIL (power, wire length); every other item PASS; route 9 h 49 min CPU against 15 h 35 min at 0.50; not adopted; runs/trials_after_485e922.rst"
+mud_top,tree stage timed command by command (top of b8cda74),485e922,CTS stage,not read,not read,not read,not run,not run,"162 pads, 0 fine pads","post_cts.tcl 893 s on four threads, of which the fine sizing 768 s (217 whole-design estimates, 452 s); unchanged; runs/trials_after_485e922.rst"
+mud_top,"merged timing and electrical ECO, first round up to its route (top of b8cda74)",570e3bd,ECO first round before its route,+10.0,0.0,+10.0,not run,not run,"13 removed, 375 upsized, 509 buffers",estimated wires on changed nets; 6.5 min on four threads; runs/trials_after_485e922.rst
