@@ -15,6 +15,23 @@ mud_head-base,setup_slack_ns,0.009012
 mud_head-base,synth_cells,20883
 mud_head-base,timed_endpoints,13714
 mud_head-base,wire_length_um,87030.9
+mud_head-eco,bench_lanes,2
+mud_head-eco,bench_latency_cycles,260
+mud_head-eco,bench_loop_cycles,12
+mud_head-eco,bench_re_cycles,56
+mud_head-eco,cell_area_um2,3562.04
+mud_head-eco,core_area_um2,6573.25
+mud_head-eco,die_area_um2,6954.66
+mud_head-eco,eco_cells_changed,126
+mud_head-eco,excepted_endpoints,0
+mud_head-eco,exceptions,2
+mud_head-eco,hold_slack_ns,0.013308
+mud_head-eco,period_ns,0.909
+mud_head-eco,power_mw,9.52512
+mud_head-eco,setup_slack_ns,0.005993
+mud_head-eco,synth_cells,20850
+mud_head-eco,timed_endpoints,13714
+mud_head-eco,wire_length_um,88599.5
 mud_tile-base,bench_lanes,2
 mud_tile-base,bench_latency_cycles,260
 mud_tile-base,bench_loop_cycles,12
@@ -31,6 +48,23 @@ mud_tile-base,setup_slack_ns,0.011026
 mud_tile-base,synth_cells,21436
 mud_tile-base,timed_endpoints,17564
 mud_tile-base,wire_length_um,193864
+mud_tile-eco,bench_lanes,2
+mud_tile-eco,bench_latency_cycles,260
+mud_tile-eco,bench_loop_cycles,12
+mud_tile-eco,bench_re_cycles,56
+mud_tile-eco,cell_area_um2,4142.32
+mud_tile-eco,core_area_um2,16726.2
+mud_tile-eco,die_area_um2,17289.5
+mud_tile-eco,eco_cells_changed,141
+mud_tile-eco,excepted_endpoints,0
+mud_tile-eco,exceptions,2
+mud_tile-eco,hold_slack_ns,0.000384
+mud_tile-eco,period_ns,0.909
+mud_tile-eco,power_mw,33.0512
+mud_tile-eco,setup_slack_ns,0.014205
+mud_tile-eco,synth_cells,21476
+mud_tile-eco,timed_endpoints,17584
+mud_tile-eco,wire_length_um,197377
 mud_top-base,bench_lanes,2
 mud_top-base,bench_latency_cycles,260
 mud_top-base,bench_loop_cycles,12
