@@ -8,8 +8,10 @@ VIEWS_OUT = $(SIGNOFF_ROOT)/build/views
 # top on twelve, and their sign-off runs overlap the top's build, which needs
 # only their views.
 # The top's run comes after them, because its levels check reads their
-# reports. A failing level does not stop the others, and the target fails at
-# the end if any build, run or check failed.
+# reports. The two tops' runs go one after the other: side by side, with
+# about 20 GB each, the kernel ended the base top's run for memory in the
+# clean-checkout run of 485e922. A failing level does not stop the others,
+# and the target fails at the end if any build, run or check failed.
 .PHONY: signoff signoff-levels signoff-level signoff-eco-level views
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
@@ -26,9 +28,8 @@ signoff:
 	$(MAKE) signoff-eco-level LEVEL=mud_head || status=1; \
 	wait $$top || { echo "signoff: the top did not build"; exit 1; }; \
 	$(MAKE) eco-top || status=1; \
-	$(MAKE) signoff-level LEVEL=mud_top & top_run=$$!; \
+	$(MAKE) signoff-level LEVEL=mud_top || status=1; \
 	$(MAKE) signoff-eco-level LEVEL=mud_top || status=1; \
-	wait $$top_run || status=1; \
 	$(MAKE) check-signoff || status=1; \
 	$(MAKE) check-signoff-eco || status=1; \
 	$(MAKE) views || status=1; \
