@@ -47,3 +47,10 @@ mud_top,sign-off items slack and electrical after the threshold-voltage repair (
 mud_tile,PLACE_DENSITY 0.40 trial from the floorplan of 485e922 (four shared threads),485e922,whole sign-off run,+19.9,0.0,+3.8,0 at global route,"8044, 1344, 1042, 17, 3, 3, 0","26,657 placed cells; 51.3%; wire 205,290 um","ir FAIL (VDD 0.586% at hold5430, 108.3/129.9 um, the north edge); record FAIL (power, wire length); every other item PASS; route 9 h 49 min CPU against 15 h 35 min at 0.50; not adopted; runs/trials_after_485e922.rst"
 mud_top,tree stage timed command by command (top of b8cda74),485e922,CTS stage,not read,not read,not read,not run,not run,"162 pads, 0 fine pads","post_cts.tcl 893 s on four threads, of which the fine sizing 768 s (217 whole-design estimates, 452 s); unchanged; runs/trials_after_485e922.rst"
 mud_top,"merged timing and electrical ECO, first round up to its route (top of b8cda74)",570e3bd,ECO first round before its route,+10.0,0.0,+10.0,not run,not run,"13 removed, 375 upsized, 509 buffers",estimated wires on changed nets; 6.5 min on four threads; runs/trials_after_485e922.rst
+mud_tile,clean-checkout make signoff of 485e922 (partitions of 485e922),485e922,whole sign-off run,+12.9,0.0,+0.1,0,"10418, 2163, 1654, 86, 22, 5, 4, 4, 0","26,727 placed cells; 51.1%; IR 0.392%",SIGNOFF PASS (28); route 2 h 18 min on 11 threads; runs/clean_signoff_485e922.rst
+mud_head,clean-checkout make signoff of 485e922,485e922,whole sign-off run,+8.5,0.0,+13.1,0,not read,"26,582 placed cells; 60.1%; IR 0.268%",SIGNOFF PASS (28); route 37.5 min on 4 threads; runs/clean_signoff_485e922.rst
+mud_tile,ECO revision of the run above,485e922,whole sign-off run,+14.2,0.0,+0.4,0,0 (sign-off routing),"141 cells added, none moved",FAIL record alone (no ECO row); --record run on the same results: SIGNOFF PASS; runs/clean_signoff_485e922.rst
+mud_head,ECO revision of the run above,485e922,whole sign-off run,+6.0,0.0,+13.3,0,0 (sign-off routing),"126 cells added, none moved",FAIL record alone (no ECO row); --record run on the same results: SIGNOFF PASS; runs/clean_signoff_485e922.rst
+mud_top,"merged ECO stage, first round route (run above, top moved to 0402478)",0402478,ECO first round after its route,-955.8,-27004.5,-5.3,not read,0 after the round,"545 buffers, 422 upsized; 3,423 nets changed","chain nets in the channel between tile rows routed up to 22.8 kohm; wire 447,844 um; runs/clean_signoff_485e922.rst"
+mud_top,"merged ECO stage, second round and threshold-voltage repair",0402478,5_2_route (before fill),-32.9,-2500.9,+9.6,not read,0 after the round,649 more buffers; 1 VT swap,ECO stage 42.3 min against 104.3 min for the two stages of b8cda74; worst u_tile3/lnk_ready to u_link3 skid enables; runs/clean_signoff_485e922.rst
+mud_top,ECO top sign-off of the run above,0402478,whole sign-off run,-33.1,not read,+9.0,0,not read,database equal to the base top,"FAIL slack, clocks (port skew 53.1 ps at u_rst_head), levels, goals (no frozen figure), record; frozen open (tool); runs/clean_signoff_485e922.rst"

@@ -11,10 +11,11 @@ specification, the interface and the design review are in `doc/`.
 
 ![mud_top routed](runs/mud_top_routed.png)
 
-The picture shows the routed top built by `make signoff` from a clean
-checkout (tree of 19db2a0, `runs/clean_signoff.rst`): the west strip with
-the link front end, the four tiles, the head east of the array, and the LLR
-stage along the east edge.
+The picture shows the routed top of the third clean-checkout `make
+signoff` (partitions of 485e922, top of 0402478,
+`runs/clean_signoff_485e922.rst`), which does not sign off: the west strip
+with the link front end, the four tiles, the head east of the array, and
+the LLR stage along the east edge.
 
 ## Targets and measured results
 
@@ -94,6 +95,35 @@ with their failing inputs, run on its results.
 
 Open:
 
+- The third `make signoff` from a clean checkout
+  (`runs/clean_signoff_485e922.rst`; partitions of 485e922, the top's
+  ECO stage and the own checks of 0402478, base and ECO revision
+  together) signs off the tile and the head: SIGNOFF PASS at both (tile
+  IR drop 0.392%, setup +12.9 ps, hold +0.1 ps; head setup +8.5 ps, hold
+  +13.1 ps). The ECO tile and head fail only record, for want of ECO rows;
+  `--record` runs on the same results pass and their rows are in
+  `runs/signoff.csv` (141 and 126 cells added, none moved). The top does
+  not sign off: after the merged ECO stage and the threshold-voltage
+  repair its setup is -32.9 ps on the paths from `u_tile3/lnk_ready` to
+  the 128 enables of `u_link3`'s last skid stage (the tile's constraints
+  give that output 300 ps outside, and the enables need a buffer tree),
+  and the ECO top's run fails slack (-33.1 ps), port skew (53.1 ps at the
+  core reset's copy beside the head), levels, goals and record. The base
+  top's run was ended by the kernel for memory while the ECO top's ran
+  beside it; `make signoff` now runs them one after the other, and the
+  base top's run alone is recorded in that file if it ended. Own checks:
+  flat setup -36.5 ps, the clock window 48.4 ps at SS (30.1 ps on
+  b8cda74), 37.6 ps at TT and 30.4 ps at FF; flat slew passes (the 388 ps
+  at `u_tile1/input116/A` is gone); every other own check passes on the
+  ECO revision, and IR sharing on the base waits for the base top's run.
+- The merged ECO stage of the top (timing and electrical ECO sharing one
+  route) took 42.3 min against 104.3 min for the two stages, and the top
+  was built 4 h 12 min after the start. Its first route failed badly
+  (-955.8 ps, chain nets in the channel between the tile rows routed up
+  to 22.8 kohm) and its second round brought setup back to -56.0 ps; the
+  two separate stages of b8cda74 had left -30.6 ps. Which of the merged
+  round's 3,423 changed nets, or the new 200 ps target for nets into a
+  partition, fills that channel is not yet known.
 - A second `make signoff` from a clean checkout, of b8cda74 with the
   closure fixes (`runs/clean_signoff_b8cda74.rst`), built every level in
   5 h 36 min beside other runs and does not sign off. The head passes
