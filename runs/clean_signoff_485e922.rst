@@ -57,7 +57,10 @@ the kernel for memory at 19:50 (``Out of memory: Killed process ...
 with about 20 GB each, beside the own checks' tools. ``make signoff`` now
 runs them one after the other. The base top's run was started again alone
 at 20:47 (below). The own checks ran from 20:17, the views from about
-20:35.
+20:35, and ``make signoff`` ended at 20:46:45 with status 2, 5 h 14 min 41 s
+after its start. With the two tops' runs one after the other it would have
+taken about 50 min more (the ECO top's run took 32 min, the base top's 53
+min in the run of b8cda74), about 6 h 5 min.
 
 The top was done 4 h 12 min after the start, against 5 h 36 min in the run
 of b8cda74, mostly from the shorter ECO stage (-62 min); the tree stage took
