@@ -63,9 +63,12 @@ set_output_delay {*}$outside -min 0 $top_out
 
 # lnk_ready is decided from the held beat inside the tile. It goes to the
 # front end's last skid stage in the strip against the tile's north edge,
-# where it passes one mux before a flop, so 300 ps outside is enough.
+# where it passes one mux before each of the stage's 128 enables. With 300 ps
+# outside, the top of the clean-checkout run of 0402478 missed setup by
+# 32.9 ps on these paths: the enables take a tree of four buffers there. The
+# tile's own path had 47.4 ps to spare, so the tile keeps 350 ps outside.
 set link_ready [get_ports lnk_ready]
-set_output_delay {*}$outside -max 300 $link_ready
+set_output_delay {*}$outside -max 350 $link_ready
 set_output_delay {*}$outside -min 0 $link_ready
 
 # reset and scan

@@ -241,8 +241,8 @@ and have no hold check.
      - 270
    * - ``lnk_``
      - ``lnk_ready`` out
-     - 300 / 0
-     - 300
+     - 350 / 0
+     - 350
    * - ``cmd_``
      - in
      - 400 / 0
@@ -260,8 +260,9 @@ In ``shift`` every port has 4000 / 0 and a bar of 4000. The tile's
 budgets follow the ring loop: a launching register reaches its pin in
 210 ps, a hop from tile to tile takes 60 ps and the broadcast spine 300 ps,
 and ports that face the top keep 400 ps for the top's register and channel
-wire. ``lnk_ready`` passes one multiplexer before a flip-flop in the top's
-last skid stage, so 300 ps is enough there.
+wire. ``lnk_ready`` passes one multiplexer before each of the 128 enables
+of the top's last skid stage, behind a tree of buffers, so it keeps 350 ps
+(300 ps until the top of 0402478 missed setup by 32.9 ps there).
 
 ``mud_head``
 ~~~~~~~~~~~~

@@ -21,7 +21,8 @@ sdc = ["constraints/mud_tile_shift.sdc"]
 
 # port budgets from the loop table: a launching register reaches its pin in
 # 210 ps, a ring hop takes 60 ps, the broadcast spine 300 ps, and ports that
-# face the top keep 400 ps outside (300 for lnk_ready, one mux from a flop)
+# face the top keep 400 ps outside (350 for lnk_ready, which fans out to the
+# enables of the front end's last skid stage)
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -41,6 +42,13 @@ load_ff = 4
 name = "bc_*"
 modes = ["func"]
 input_ns = [0.0, 0.510]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "lnk_ready"
+modes = ["func"]
+output_ns = [0.0, 0.350]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
