@@ -113,10 +113,15 @@ Results
        run on the ECO top (a new ``tool:`` row); ``record``: no ECO top row;
        ``frozen`` open as its ``tool:`` row
    * - top
-     - killed for memory at 19:50
-     - (-32.9 ps in the flow's own session)
-     - 
-     - run again alone, below
+     - SIGNOFF FAIL (run again alone from 20:47 to 21:24, after the
+       first was killed for memory at 19:50)
+     - -32.9 ps
+     - +9.0 ps
+     - ``slack``: the ``lnk_ready`` paths, 142 of 11,982 endpoints;
+       ``clocks``: port skew 53.1 ps at ``u_rst_head/rst_n_out``, as the
+       ECO top; ``record``: setup, cell area (4,815 um2 against 4,688 um2)
+       and wire length (425,005 um against 390,849 um) off the recorded
+       run. Electrical, levels, IR (1.855%), DRC, LVS and routing pass
 
 Tile: IR drop 0.392% VDD (at ``clkbuf_3_7_0_clk_regs``) and 0.354% VSS
 (``clkbuf_sram_1``, 0.543% in the run of b8cda74, now a BUFx4 against a
@@ -130,6 +135,7 @@ passed their record items against the rows in ``runs/signoff.csv``.
    SIGNOFF PASS mud_tile-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS mud_head-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF FAIL mud_top-eco (not signed off): 25 passed; failed: slack, clocks, levels, goals, record; open: frozen; not applicable: lock, antenna, faults
+   SIGNOFF FAIL mud_top-base (not signed off): 27 passed; failed: slack, clocks, record; not applicable: lock, frozen, antenna, faults
 
 The top's ECO stage
 -------------------
@@ -203,7 +209,9 @@ Own checks
      - pass (24 chains of the top, 23,397 flip-flops)
      - pass (23,409)
    * - IR share
-     - FAIL: the base top's report is missing (run killed)
+     - FAIL in ``make signoff``, for want of the killed run's report; run
+       again on the base top's second run: pass, 0.392% + 1.855% = 2.247%
+       VDD, 2.039% VSS, against 3%
      - pass: 0.392% + 1.858% = 2.250% VDD, 2.041% VSS, against 3%
    * - utilization, outline, SLVT, reset unknowns, loop
      - pass
@@ -221,3 +229,20 @@ Own checks
 The clock window at SS went from 30.1 ps to 48.4 ps. Its cause is not read
 yet; sign-off's own port skew of the ECO top names the core reset's copy
 beside the head, 53 ps after the mean.
+
+Since the run
+-------------
+
+``lnk_ready`` now keeps 350 ps outside the tile (300 before): the tile's
+own path to it had +47.4 ps against 300 ps in this run's tile, and the
+top needs about 33 ps more for the skid stage's enable tree. That change
+needs a rebuild of the tile and the top, which has not been run.
+
+The core reset's copies beside the partitions (``u_rst_head``,
+``u_rst_tile0``) and a few registers of ``u_seq`` east of the head came out
+of the tree far from their leaf buffers (85 to 88 ps of clock slew at SS),
+and the clock ECO split each such pin with a BUFx8 halfway along its wire,
+which delays it by about 27 ps. For ``u_rst_head`` the halfway point,
+(357.3, 117.0) um, lies inside the head's outline. That register then sets
+both the top's port skew (53.1 ps) and the flat clock window (48.4 ps at
+SS). A fix, a nearer leaf for such pins, is not written.

@@ -110,12 +110,16 @@ Open:
   and the ECO top's run fails slack (-33.1 ps), port skew (53.1 ps at the
   core reset's copy beside the head), levels, goals and record. The base
   top's run was ended by the kernel for memory while the ECO top's ran
-  beside it; `make signoff` now runs them one after the other, and the
-  base top's run alone is recorded in that file if it ended. Own checks:
+  beside it; `make signoff` now runs them one after the other. Run again
+  alone, the base top fails slack (-32.9 ps), clocks (the same port skew)
+  and record, and passes electrical, levels, IR drop (1.855%), DRC and
+  LVS. `lnk_ready` now keeps 350 ps outside the tile (300 before), which
+  has not been built yet. Own checks:
   flat setup -36.5 ps, the clock window 48.4 ps at SS (30.1 ps on
   b8cda74), 37.6 ps at TT and 30.4 ps at FF; flat slew passes (the 388 ps
   at `u_tile1/input116/A` is gone); every other own check passes on the
-  ECO revision, and IR sharing on the base waits for the base top's run.
+  ECO revision, and IR sharing passes on the base once its top's run is
+  there (2.247% VDD against 3%).
 - The merged ECO stage of the top (timing and electrical ECO sharing one
   route) took 42.3 min against 104.3 min for the two stages, and the top
   was built 4 h 12 min after the start. Its first route failed badly
