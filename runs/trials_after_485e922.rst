@@ -140,3 +140,30 @@ Run again with signoff 1.6d on the ECO results of the base of b8cda74, the
 ECO top's frozen item stops as before with 'frozen.start is the final
 layout itself': the ECO top's database is its start byte for byte. The
 row stays in ``signoff/pending`` with the reason starting 'tool:'.
+
+The merged ECO stage without the partition-input target
+-------------------------------------------------------
+
+On the first detailed route of the top of the clean-checkout run (kept as
+``5_2_detail_route.odb``), the merged stage ran again with the target for
+nets into a partition's input raised out of reach, on eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first round
+     - with the 200 ps input target (the clean-checkout run)
+     - without it (trial)
+   * - nets over target, upsized, buffers added, nets changed
+     - 659, 422, 545, 3,423
+     - 572, 336, 539, 3,250
+   * - after the round's route: setup WNS, TNS
+     - -955.8 ps, -27,004.5 ps
+     - -574.5 ps, -3,413.8 ps
+   * - nets over 320 ps, worst slew
+     - 66, 3,231.3 ps
+     - 24, 2,248.7 ps
+
+The input target makes the first route much worse, but the merged round
+alone still routes some chain nets far round (the two stages of b8cda74
+left -41.9 ps after the same point). The cause is not read further.
