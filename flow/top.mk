@@ -130,17 +130,21 @@ $(TOP_BE_RESULTS)/5_2_detail_route.odb: $(TOP_BE_RESULTS)/5_1_grt.odb
 # slowest corner (80% of the 320 ps limit, which leaves room for the new
 # wires) are mended, nets driven by a partition over 180 ps (its view hides
 # its own wire and driver: the flat check read up to 146 ps more at the
-# loads), nets into a partition over 200 ps (a route can raise a long net's
-# resistance by half), a driver is upsized only while its path keeps 30 ps
-# of hold slack, and a far load gets a chain of buffers through the channels,
-# one every 80 um of the way. Until the run of 485e922 the timing ECO was a
+# loads), a driver is upsized only while its path keeps 30 ps of hold slack,
+# and a far load gets a chain of buffers through the channels, one every
+# 80 um of the way. Nets into a partition are mended at the same targets
+# (MUD_ECO_BLOCK_INPUT_SLEW_TARGET at the limit): a lower one, 200 ps, put
+# 87 more nets' buffers into the channels in the clean-checkout run of
+# 0402478, and setup came out at -56.0 ps after the stage and -32.9 ps after
+# the threshold-voltage repair, against -35.7 ps and -0.4 ps without it on
+# the same first route (runs/trials_after_485e922.rst). Until the run of 485e922 the timing ECO was a
 # stage of its own with a route of every net.
 # Setup that the ECO's last round leaves is then repaired by swapping cells
 # to a faster threshold voltage, which changes no wire (vt_setup.tcl).
 $(TOP_BE_RESULTS)/5_route.odb: $(TOP_BE_RESULTS)/5_2_detail_route.odb $(STAMP_DIR)/top_electrical_eco.sha
 	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/mud_top/electrical_eco.tcl RUN_LOG_NAME_STEM=5_2_electrical_eco \
 	  MUD_ECO_INPUT=5_2_detail_route.odb MUD_ECO_TIMING=1 MUD_TIMING_ECO_HOOK=$(TOP_ROOT)/flow/mud_top/clock_eco.tcl \
-	  MUD_ECO_SLEW_TARGET=256 MUD_ECO_BLOCK_SLEW_TARGET=180 MUD_ECO_BLOCK_INPUT_SLEW_TARGET=200 \
+	  MUD_ECO_SLEW_TARGET=256 MUD_ECO_BLOCK_SLEW_TARGET=180 MUD_ECO_BLOCK_INPUT_SLEW_TARGET=320 \
 	  MUD_ECO_HOLD_GUARD=30 MUD_ECO_BUFFER_SPACING=80
 	$(TOP_BE_PLACE) run RUN_SCRIPT=$(TOP_ROOT)/flow/mud_top/vt_setup.tcl RUN_LOG_NAME_STEM=5_2_vt_setup
 	$(TOP_BE_PLACE) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -55,3 +55,4 @@ mud_top,"merged ECO stage, first round route (run above, top moved to 0402478)",
 mud_top,"merged ECO stage, second round and threshold-voltage repair",0402478,5_2_route (before fill),-32.9,-2500.9,+9.6,not read,0 after the round,649 more buffers; 1 VT swap,ECO stage 42.3 min against 104.3 min for the two stages of b8cda74; worst u_tile3/lnk_ready to u_link3 skid enables; runs/clean_signoff_485e922.rst
 mud_top,ECO top sign-off of the run above,0402478,whole sign-off run,-33.1,not read,+9.0,0,not read,database equal to the base top,"FAIL slack, clocks (port skew 53.1 ps at u_rst_head), levels, goals (no frozen figure), record; frozen open (tool); runs/clean_signoff_485e922.rst"
 mud_top,"base top sign-off of the run above, run again alone",0402478,whole sign-off run,-32.9,-2487,+9.0,0,0 (sign-off routing),"33,056 cells; wire 425,005 um","FAIL slack (u_tile3/lnk_ready to u_link3 skid enables, 142 endpoints), clocks (port skew 53.1 ps at u_rst_head), record; IR 1.855%; 37 min; runs/clean_signoff_485e922.rst"
+mud_top,"merged ECO stage without the partition-input target, on the first route of the clean-checkout run",0402478,5_2_route after the VT repair,-0.4,not read,+9.9,not read,0 after each round,539 + second-round buffers; 4 VT swaps,"first route -574.5 ps; after round two -35.7 ps (TNS -71.8), worst slew 288.5 ps; 50.6 min on 8 shared threads; runs/trials_after_485e922.rst"

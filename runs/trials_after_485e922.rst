@@ -167,3 +167,17 @@ nets into a partition's input raised out of reach, on eight threads:
 The input target makes the first route much worse, but the merged round
 alone still routes some chain nets far round (the two stages of b8cda74
 left -41.9 ps after the same point). The cause is not read further.
+
+Its second round left setup at -35.7 ps (TNS -71.8 ps) with no slew
+violation (worst 288.5 ps at any pin, partitions' pins counted), and the
+threshold-voltage repair took it to -0.4 ps with four swaps (``u_seq``'s
+AND2x2 and ``do_pass`` register, two hold buffers in ``u_llr``); the
+``lnk_ready`` paths were not among the worst. The stage took 50.6 min on
+eight threads beside other runs. The flow now mends nets into a partition
+at the same targets as the rest (the knob stays, at the 320 ps limit).
+
+.. code-block:: text
+
+   [INFO FLW-0891] electrical ECO after its second round: setup WNS -35.7 ps, TNS -71.8 ps, hold WNS 9.9 ps, TNS 0.0 ps, slew violations 0, capacitance violations 0
+   [INFO FLW-0881] electrical ECO: 0 nets over 320 ps of slew at any pin (180 ps behind a partition), worst 288.5 ps
+   [INFO FLW-0865] threshold-voltage repair: 4 cells swapped, setup WNS -0.4 ps, hold WNS 9.9 ps, every wire unchanged
