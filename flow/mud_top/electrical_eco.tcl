@@ -330,7 +330,10 @@ proc mud_eco_chain_points {way} {
 # the run of b8cda74, the second round took delay1_valid[1] (into u_tile1's
 # cmd_valid, 41 fF of wire) to 270.7 ps by upsizing its driver, and the
 # round's route then gave the same net 4,943 ohm against 3,172, so that the
-# flat check read 388 ps at the tile's input buffer.
+# flat check read 388 ps at the tile's input buffer. At 200 ps, though, the
+# merged first round of the clean-checkout run of 0402478 put 87 more nets'
+# buffers into the channels and its route detoured far more; the flow sets
+# the target at the slew limit, so that it changes nothing.
 set ::mud_eco_block_target $::env(MUD_ECO_BLOCK_SLEW_TARGET)
 set ::mud_eco_block_input_target $::env(MUD_ECO_BLOCK_INPUT_SLEW_TARGET)
 # The count of what is left (inputs 0) holds a partition's input at the

@@ -125,9 +125,13 @@ Open:
   was built 4 h 12 min after the start. Its first route failed badly
   (-955.8 ps, chain nets in the channel between the tile rows routed up
   to 22.8 kohm) and its second round brought setup back to -56.0 ps; the
-  two separate stages of b8cda74 had left -30.6 ps. Which of the merged
-  round's 3,423 changed nets, or the new 200 ps target for nets into a
-  partition, fills that channel is not yet known.
+  two separate stages of b8cda74 had left -30.6 ps. Run again on the same
+  first route without the run's new 200 ps target for nets into a
+  partition, the stage's first route read -574.5 ps, its second round
+  -35.7 ps with no slew violation, and the threshold-voltage repair
+  -0.4 ps (`runs/trials_after_485e922.rst`); the flow has dropped that
+  target. Why the merged first route detours more than the two stages'
+  did is not read yet.
 - A second `make signoff` from a clean checkout, of b8cda74 with the
   closure fixes (`runs/clean_signoff_b8cda74.rst`), built every level in
   5 h 36 min beside other runs and does not sign off. The head passes
