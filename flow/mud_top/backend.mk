@@ -23,6 +23,9 @@ export MUD_TAP_BUFFER = BUFx12_ASAP7_75t_L
 export MUD_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
 export MUD_BRANCH_STEP = 50
 export MUD_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+# a register clock pin farther than this (um) from its leaf buffer moves to a
+# nearer leaf after the tree (post_cts.tcl)
+export MUD_FAR_SINK = 40
 # sinks evened out in whole pads, then to within MUD_PAD_TOLERANCE ps by the
 # size of their tap or pad, with one more pad for a sink still MUD_PAD_ADD ps
 # early

@@ -13,6 +13,98 @@ set ::clock_tree_built 1
 source $::env(MUD_BACKEND_SDC)
 set_propagated_clock [all_clocks]
 
+# Register clock pins far from their leaf buffer
+# The regions are squares, and where one holds registers on two sides of a
+# partition's corner, the tree builder can hang a few of them on a leaf
+# across the corner. In the clean-checkout run of 485e922, three u_seq
+# registers and the core reset's copy beside the head (u_rst_head) sat 80 to
+# 102 um from their leaf buffer east of the head, 4 to 10 um from another
+# region's leaves under it. After routing they read up to 88 ps of clock slew
+# at SS, and the buffer that the clock ECO split them with delayed the reset
+# copy by about 27 ps, 53 ps after the mean of the top's port registers
+# against 45.45 ps. Every register clock pin more than MUD_FAR_SINK um from
+# its leaf buffer moves to the nearest other leaf buffer of the clock if that
+# one is at most half as far, and counts with that leaf's tap from then on.
+proc mud_inst_centre {inst dbu} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set far_bound $::env(MUD_FAR_SINK)
+set leaves {}
+foreach tap $::mud_clock_taps {
+  set nets [list [[[$block findInst [lindex $tap 0]] findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        incr registers
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves [concat [list $net [lindex $tap 0]] [mud_inst_centre [[$net getFirstOutput] getInst] $dbu]]
+    }
+  }
+}
+set tap_registers [dict create]
+foreach tap $::mud_clock_taps {
+  dict set tap_registers [lindex $tap 0] [lindex $tap 1]
+}
+set rehung 0
+foreach leaf $leaves {
+  lassign $leaf net tap driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    lassign [mud_inst_centre $inst $dbu] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $far_bound} {
+      continue
+    }
+    set best ""
+    set best_distance [expr {$distance / 2.0}]
+    foreach other $leaves {
+      lassign $other other_net other_tap other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_net ne $net && $other_distance < $best_distance} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock pin %s/%s %.1f um from its leaf buffer: no leaf within %.1f um" \
+        [$inst getName] [[$iterm getMTerm] getName] $distance [expr {$distance / 2.0}]]
+      continue
+    }
+    lassign $best new_net new_tap
+    $iterm disconnect
+    $iterm connect $new_net
+    set name [$inst getName]
+    set old [dict get $tap_registers $tap]
+    dict set tap_registers $tap [lreplace $old [lsearch -exact $old $name] [lsearch -exact $old $name]]
+    dict lappend tap_registers $new_tap $name
+    puts [format "clock pin %s/%s moved from %s (%.1f um) to %s (%.1f um)" $name [[$iterm getMTerm] getName] \
+      [$net getName] $distance [$new_net getName] $best_distance]
+    incr rehung
+  }
+}
+set taps {}
+foreach tap $::mud_clock_taps {
+  lappend taps [list [lindex $tap 0] [dict get $tap_registers [lindex $tap 0]]]
+}
+set ::mud_clock_taps $taps
+utl::info FLW 866 "clock tree: $rehung register clock pins over $far_bound um from their leaf buffer moved to a nearer leaf"
+
 # trunk sinks: the taps and the partition clock pins
 set sinks {}
 foreach tap $::mud_clock_taps {
