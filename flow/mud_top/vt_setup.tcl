@@ -67,9 +67,39 @@ lassign [mud_vt_slacks] setup hold
 set hold_floor [expr {min($hold, $::env(HOLD_SLACK_MARGIN))}]
 utl::info FLW 862 [format "threshold-voltage repair before: setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
 set wires [mud_vt_wires]
+
+# slack of the worst path to one endpoint, in ps (the library's time unit,
+# which get_property reports in)
+proc mud_vt_endpoint_slack {endpoint} {
+  set path [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
+  return [get_property $path slack]
+}
+
+# The worst path is taken first. A swap is kept where it raises that path's
+# own slack without lowering the design's worst slack; an endpoint whose
+# path no swap improves is set aside, and the next worst path is taken, so
+# that two paths of nearly equal slack do not stop the repair (the top's
+# trial on the clean-checkout run of 485e922 stopped at -0.4 ps while the
+# design's worst slack alone was judged).
 set swaps {}
-while {$setup < $target && [llength $swaps] < 50} {
-  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+set stuck {}
+while {$setup < $target && [llength $swaps] < 100} {
+  set path ""
+  foreach candidate_path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+    if {[get_property $candidate_path slack] >= $target} {
+      break
+    }
+    if {[get_full_name [get_property $candidate_path endpoint]] ni $stuck} {
+      set path $candidate_path
+      break
+    }
+  }
+  if {$path eq ""} {
+    break
+  }
+  set endpoint [get_property $path endpoint]
+  set endpoint_name [get_full_name $endpoint]
+  set path_slack [get_property $path slack]
 
   # cells of the data path, listed before any swap retimes the path
   set candidates {}
@@ -90,28 +120,31 @@ while {$setup < $target && [llength $swaps] < 50} {
   }
 
   set best ""
-  set best_setup $setup
+  set best_slack $path_slack
   foreach name $candidates {
     set original [[[$block findInst $name] getMaster] getName]
     foreach flavour [mud_vt_faster $original] {
       replace_cell $name $flavour
       lassign [mud_vt_slacks] try_setup try_hold
-      if {$try_setup > $best_setup + 0.05 && $try_hold >= $hold_floor} {
+      set try_slack [mud_vt_endpoint_slack $endpoint]
+      if {$try_slack > $best_slack + 0.05 && $try_setup >= $setup - 0.05 && $try_hold >= $hold_floor} {
         set best [list $name $original $flavour]
-        set best_setup $try_setup
+        set best_slack $try_slack
       }
       replace_cell $name $original
     }
   }
   if {$best eq ""} {
-    break
+    lappend stuck $endpoint_name
+    utl::info FLW 867 [format "threshold-voltage repair: no swap improves the path to %s (%.1f ps)" $endpoint_name $path_slack]
+    continue
   }
   lassign $best name original flavour
   replace_cell $name $flavour
   lappend swaps "$name $original -> $flavour"
   lassign [mud_vt_slacks] setup hold
-  utl::info FLW 863 [format "threshold-voltage repair: %s %s -> %s, setup WNS %.1f ps, hold WNS %.1f ps" \
-    $name $original $flavour $setup $hold]
+  utl::info FLW 863 [format "threshold-voltage repair: %s %s -> %s, path to %s %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $name $original $flavour $endpoint_name $best_slack $setup $hold]
 }
 
 set changed {}
