@@ -56,3 +56,7 @@ mud_top,"merged ECO stage, second round and threshold-voltage repair",0402478,5_
 mud_top,ECO top sign-off of the run above,0402478,whole sign-off run,-33.1,not read,+9.0,0,not read,database equal to the base top,"FAIL slack, clocks (port skew 53.1 ps at u_rst_head), levels, goals (no frozen figure), record; frozen open (tool); runs/clean_signoff_485e922.rst"
 mud_top,"base top sign-off of the run above, run again alone",0402478,whole sign-off run,-32.9,-2487,+9.0,0,0 (sign-off routing),"33,056 cells; wire 425,005 um","FAIL slack (u_tile3/lnk_ready to u_link3 skid enables, 142 endpoints), clocks (port skew 53.1 ps at u_rst_head), record; IR 1.855%; 37 min; runs/clean_signoff_485e922.rst"
 mud_top,"merged ECO stage without the partition-input target, on the first route of the clean-checkout run",0402478,5_2_route after the VT repair,-0.4,not read,+9.9,not read,0 after each round,539 + second-round buffers; 4 VT swaps,"first route -574.5 ps; after round two -35.7 ps (TNS -71.8), worst slew 288.5 ps; 50.6 min on 8 shared threads; runs/trials_after_485e922.rst"
+mud_top,"tree stage with far clock pins moved to a nearer leaf, on the placement of the clean-checkout run of 485e922",489f3f5,4_cts,not read,not read,not read,not run,not run,"10 register clock pins moved (u_rst_head 80.1 to 26.3 um); sinks 600.6 to 612.6 ps","14.7 min on 4 shared threads; runs/trials_after_00530c1.rst"
+mud_top,"global route of the trial above",489f3f5,5_1_grt,-5.3,not read,+10.0,0,not run,"460,172 um",runs/trials_after_00530c1.rst
+mud_top,"detailed route and merged ECO stage of the trial above",489f3f5,5_2_route after the VT repair,-1.6,not read,+10.0,not read,0 after each round,"632 + second-round buffers; 3 VT swaps","no clock pin split; first route -56.2 ps, round two -86.6 ps; 58 min on 6 shared threads; runs/trials_after_00530c1.rst"
+mud_top,"sign-off clocks and timing of the trial above",489f3f5,--only clocks and timing,-1.6,not read,+10.3,not run,not run,"views of the partitions of 485e922","clocks PASS, port skew 31.5 ps (53.1 ps before); slack fails on u_tile2/lnk_ready (300 ps budget in those views); runs/trials_after_00530c1.rst"
