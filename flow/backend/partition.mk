@@ -28,6 +28,9 @@ export MUD_CLOCK_PORT_BUFFER = BUFx8_ASAP7_75t_L
 # 60 ps limit binds)
 export MUD_SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export MUD_SRAM_CLOCK_SLEW = 75
+# the smallest size whose SRAM clock pin arrives within this many ps of the
+# registers' mean at the slow corner is kept (post_cts.tcl)
+export MUD_SRAM_CLOCK_WINDOW = 20
 
 # repair after the tree and at global route
 # The hold margin covers the few picoseconds that hold inside a block loses

@@ -109,10 +109,16 @@ foreach pin $::mud_sram_clock_pins {
 # An SRAM clock pin loads its buffer with about 25 fF, several times a leaf's
 # load, so a leaf-sized buffer put the head's SRAM pin 34 ps after the mean
 # and outside the 30 ps window of the flat tree. Each SRAM buffer is tried on
-# its leaf's parent net and on the net one level up, at each size, and keeps
-# the pair whose pin arrival at the slow corner comes nearest the registers'
-# mean, among those that keep the pin's slew at the slow corner within
-# MUD_SRAM_CLOCK_SLEW ps.
+# its leaf's parent net and on the net one level up, at each size. Among
+# those that keep the pin's slew at the slow corner within
+# MUD_SRAM_CLOCK_SLEW ps, it keeps the smallest size whose pin arrival lies
+# within MUD_SRAM_CLOCK_WINDOW ps of the registers' mean, or, where none
+# does, the pair that comes nearest. The SRAM buffers stand at the north
+# edge, where the tile's grid is weakest: as a BUFx12 (nearest the mean by
+# 0.6 ps) and as a BUFx16f, the buffer of the upper SRAM was the drop's worst
+# instance and failed the 0.5% limit (0.584% VDD in the clean-checkout run of
+# 00530c1, 0.543% VSS in that of b8cda74), and as a BUFx4 5.3 ps early it
+# passed (0.392%, run of 485e922).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_sum 0.0
@@ -136,9 +142,12 @@ for {set sram_index 0} {$sram_index < $index} {incr sram_index} {
   set sram_pin [get_pins -of_objects [get_nets clknet_sram_$sram_index] -filter direction==input]
   set best ""
   set best_error 0
+  set smallest ""
+  set smallest_size 0
   foreach feed $feeds {
     $input disconnect
     $input connect $feed
+    set size 0
     foreach master_name $::env(MUD_SRAM_CLOCK_BUFFERS) {
       $buffer swapMaster [[ord::get_db] findMaster $master_name]
       estimate_parasitics -placement
@@ -147,6 +156,7 @@ for {set sram_index 0} {$sram_index < $index} {incr sram_index} {
       set error [expr {abs($arrival - $register_mean)}]
       puts [format "%s as %s on %s: SRAM clock pin at %.1f ps with %.1f ps of slew, register mean %.1f ps" \
         [$buffer getName] $master_name [$feed getName] $arrival $slew $register_mean]
+      incr size
       if {$slew > $::env(MUD_SRAM_CLOCK_SLEW)} {
         continue
       }
@@ -154,7 +164,14 @@ for {set sram_index 0} {$sram_index < $index} {incr sram_index} {
         set best [list $feed $master_name]
         set best_error $error
       }
+      if {$error <= $::env(MUD_SRAM_CLOCK_WINDOW) && ($smallest eq "" || $size < $smallest_size)} {
+        set smallest [list $feed $master_name]
+        set smallest_size $size
+      }
     }
+  }
+  if {$smallest ne ""} {
+    set best $smallest
   }
   if {$best eq ""} {
     utl::error FLW 876 "no size of [$buffer getName] keeps its SRAM clock pin within $::env(MUD_SRAM_CLOCK_SLEW) ps of slew"
