@@ -165,4 +165,6 @@ Pictures
 
 ``make head-routed-png top-routed-png`` in the clone drew
 ``runs/mud_head_routed.png`` and ``runs/mud_top_routed.png`` from this
-run's final databases; the tile's picture is unchanged.
+run's final databases; the tile's picture is unchanged. The top's picture
+has since been drawn again from later runs; the README's caption names the
+run of the one in ``runs/``.

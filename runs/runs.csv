@@ -60,3 +60,12 @@ mud_top,"tree stage with far clock pins moved to a nearer leaf, on the placement
 mud_top,"global route of the trial above",489f3f5,5_1_grt,-5.3,not read,+10.0,0,not run,"460,172 um",runs/trials_after_00530c1.rst
 mud_top,"detailed route and merged ECO stage of the trial above",489f3f5,5_2_route after the VT repair,-1.6,not read,+10.0,not read,0 after each round,"632 + second-round buffers; 3 VT swaps","no clock pin split; first route -56.2 ps, round two -86.6 ps; 58 min on 6 shared threads; runs/trials_after_00530c1.rst"
 mud_top,"sign-off clocks and timing of the trial above",489f3f5,--only clocks and timing,-1.6,not read,+10.3,not run,not run,"views of the partitions of 485e922","clocks PASS, port skew 31.5 ps (53.1 ps before); slack fails on u_tile2/lnk_ready (300 ps budget in those views); runs/trials_after_00530c1.rst"
+mud_tile,"fourth clean-checkout make signoff (runs/clean_signoff_00530c1.rst)",00530c1,5_1_grt,-0.4,-0.4,+10.0,0,not run,"core 129.60 x 129.06 um; 46.1% placed","lnk_ready at 350 ps outside is the worst endpoint at global route"
+mud_tile,"the same run, sign-off",00530c1,whole sign-off run,+8.9,not read,+3.7,0,0,"26,671 cells; 51.1%; wire 195,761 um","FAIL ir: VDD 0.584% at clkbuf_sram_1 (BUFx12); detailed route 1 h 50 min on 11 threads"
+mud_tile,"the same routed tile with clkbuf_sram_1 swapped to a BUFx4",00530c1,--only ir,not run,not run,not run,not run,not run,one cell changed,"IR 0.442% VDD, 0.350% VSS: pass; runs/clean_signoff_00530c1.rst"
+mud_tile,"tree rule of 9b067c3 (smallest SRAM clock buffer within 20 ps) on the placement of that run",9b067c3,5_1_grt,+2.0,0.0,+10.0,not read,not run,"SRAM buffers BUFx8, BUFx4, BUFx4","detailed route ended twice by the kernel for memory beside the top sign-off runs; runs/clean_signoff_00530c1.rst"
+mud_head,"fourth clean-checkout make signoff",00530c1,whole sign-off run,+8.5,not read,+13.1,0,0,"26,582 cells; 60.1%","SIGNOFF PASS, the same figures as the run of 485e922; --release PASS"
+mud_top,"fourth clean-checkout make signoff, top of aefa101",aefa101,5_1_grt,+0.4,not read,+10.0,0,not run,"7 far clock pins moved at the tree stage",runs/clean_signoff_00530c1.rst
+mud_top,"the same run, merged ECO stage and VT repair",aefa101,5_2_route after the VT repair,+10.5,0.0,+10.0,not read,0 after each round,"565 + second-round buffers; 3 VT swaps","first route -95.0 ps, round two -95.6 ps (u_seq do_pass); no clock pin split; 41.4 min"
+mud_top,"the same run, base top sign-off",aefa101,whole sign-off run,+10.5,not read,+8.4,0,0,"33,047 cells; wire 425,113 um","FAIL levels (tile ir), record; port skew 20.7 ps, IR 1.858%; runs/clean_signoff_00530c1.rst"
+mud_top,"the same run, ECO top sign-off",aefa101,whole sign-off run,+10.5,not read,+8.4,0,0,database equal to the base top,"FAIL levels, record (no row); frozen and goals open as tool rows"

@@ -11,47 +11,57 @@ specification, the interface and the design review are in `doc/`.
 
 ![mud_top routed](runs/mud_top_routed.png)
 
-The picture shows the routed top of the third clean-checkout `make
-signoff` (partitions of 485e922, top of 0402478,
-`runs/clean_signoff_485e922.rst`), which does not sign off: the west strip
-with the link front end, the four tiles, the head east of the array, and
-the LLR stage along the east edge.
+The picture shows the routed top of the fourth clean-checkout `make
+signoff` (partitions of 00530c1, top of aefa101,
+`runs/clean_signoff_00530c1.rst`): the west strip with the link front
+end, the four tiles, the head east of the array, and the LLR stage along
+the east edge.
+
+**Release 1.0 is not made, and nothing is signed off as a whole.** In the
+fourth clean-checkout run the head passes at both revisions (SIGNOFF PASS)
+and the top passes at both every item of its own layout (setup +10.5 ps,
+hold +8.4 ps, port skew 20.7 ps, IR drop 1.86%, DRC and LVS) but `record`,
+whose rows came from an older top. The tile fails its IR drop (0.584%
+against 0.5%, at the buffer of an SRAM clock pin), so the top's `levels`
+item fails too, and the own checks fail flat setup (-26.7 ps) and the
+clock window at SS (38.8 ps). The tile's tree script has been changed for that
+since (smallest SRAM clock buffer within 20 ps of the register mean); a
+copy of that run's tile with the one buffer swapped reads 0.442%, and no
+tile with the change has been routed to the end. What else is open stands
+under "Closed and open" and in `signoff/pending`.
 
 ## Targets and measured results
 
-`make signoff` from a clean checkout built every level to a routed
-database, GDS and views, and its whole `signoff` run at each level gives
-**SIGNOFF PASS** (`runs/clean_signoff.rst`; the tile's layout is byte for
-byte the one recorded before it, in `runs/signoff_tile_top.rst`). The
-figures below are that run's unless another run is named. The design is
-still not released: own flat checks of the hierarchy miss on the clock
-window and on trunk clock slew (below and in `signoff/pending`). Figures
-marked as estimates rest on global routing or on the SRAMs' typical-only
-views with a 10% derate.
+Figures of the fourth clean-checkout `make signoff`
+(`runs/clean_signoff_00530c1.rst`) for the base and the ECO revision,
+unless another run is named. Figures marked as estimates rest on the
+SRAMs' typical-only views with a 10% derate.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | bench `workload`, clean-checkout sign-off runs |
-| latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 260 cycles | bench `latency`, same run |
-| per-user ring loop | 16 cycles | 12 cycles | bench `loop`, `make check-loop` |
-| setup at SS, 909 ps | 0 ps | head +9.0 ps; tile +11.0 ps; top +13.8 ps; flat across the hierarchy +1.3 ps | sign-off runs of the clean-checkout `make signoff` (tree of 19db2a0; `runs/clean_signoff.rst`), `make check-flat-timing` on them |
-| hold at every corner | 0 ps | head +10.8 ps; tile +1.2 ps; top +10.6 ps; flat +1.2 ps at FF | same |
-| clock slew at TT | 60 ps | head 24.1 ps; tile 17.9 ps; top 38.8 ps at its register pins; own flat check: 6 trunk and pad repeater pins of the top over, worst 65.6 ps at clkbuf_trunk_0/A | same, `make check-clock-tree` |
-| port registers against the mean arrival | 30 ps across the hierarchy | command's bar of 45.45 ps: head 21.4 ps, tile 18.9 ps, top 37.3 ps at SS; own flat check of the top's inter-partition registers: 33.8 ps at SS (the head's SRAM clock pin +33.8 ps, `u_tile3`'s link receivers -30.8 ps), 28.3 ps at TT, 31.3 ps at FF (the top's LLR stage) | same |
-| tile utilization | 46% | 46.1% placed, 50.9% routed | `make check-utilization` on the clean-checkout run |
-| head utilization | 52% | 52.5% placed, 60.2% routed | same |
-| top outline | about 2:1 | 629.10 x 314.55 um (2.000) | same |
-| channels between partitions | at most 12 um | 11.88 um | same |
-| SLVT share | at most 28% | tile 0.1%, head 2.8%, top 0.8%, design 0.7% on the final netlists | `make check-slvt-final` on the clean-checkout run |
-| tile size | 22,000 cells planned (first estimate 22,000) | 21,357 placed | `runs/sizing.rst` |
-| head size | 21,000 cells planned (first estimate 18,000) | 20,931 placed at RTL freeze, 20,883 synthesized | `runs/sizing.rst`, clean-checkout head sign-off run |
-| top size | 25,000 cells of its own planned (first estimate 9,000) | 23,120, buffers and ties aside (sign-off's size check, 27,000 allowed) | clean-checkout top sign-off run |
-| static IR drop | 0.5% per partition, 2.5% top, 3% together | head 0.26% VDD, 0.27% VSS; tile 0.38%, 0.44%; top 1.84%, 1.67% at the bump feed points; together 2.22% VDD, 2.11% VSS | clean-checkout sign-off runs, `make check-ir-share` |
-| routing | no violation | 0 at every level | same sign-off runs |
-| DRC, LVS | no class beyond a stock block's | pass at every level | same |
-| slew | 320 ps | every level's run passes; top worst 313.7 ps at SS after its electrical ECO (77 pins over before it); own flat check across the hierarchy: 0 leaf pins over at SS and FF | clean-checkout top sign-off run (`runs/clean_signoff.rst`, `runs/top_electrical_eco.rst`), `make check-flat-timing` |
-| coverage | 90% of lines and branches | 100% at every level, no exclusion | `make ci` |
-| mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 19 | `make ci`, `runs/mutants.rst` |
+| target | limit | base | ECO revision | source |
+|---|---|---|---|---|
+| throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | same | bench `workload` in the sign-off runs |
+| latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 260 cycles | same | bench `latency` |
+| per-user ring loop | 16 cycles | 12 cycles | 12 cycles | bench `loop`, `make check-loop`, `check-eco-loop` |
+| setup at SS, 909 ps | 0 ps | tile +8.9, head +8.5, top +10.5 ps; flat **-26.7 ps (fails)**, from `scan_in[2]` to a scan input of `u_tile0` in the functional mode | tile +8.9, head +6.0, top +10.5 ps; flat **-27.8 ps (fails)** | sign-off runs, `make check-flat-timing`, `check-eco-flat-timing` |
+| hold at every corner | 0 ps | tile +3.7, head +13.1, top +8.4 ps (FF); flat +8.6 ps at SS, +3.7 ps at FF | tile +3.9, head +13.3, top +8.4 ps; flat +9.0 ps at SS, +3.9 ps at FF | same |
+| core reset paths, flat | 10 ps of setup at SS and hold at FF | setup +78.0 ps, hold +13.6 ps | setup +78.0 ps, hold +13.6 ps | `make check-flat-timing` |
+| clock slew at TT | 60 ps | tile 16.7, head 24.5, top 34.3 ps at register pins; every flat tree pin within 60 ps (worst 58.4 ps at `u_tile3/clkbuf_sram_2/Y`) | same partitions' trees; every flat tree pin within 60 ps (58.4 ps) | sign-off runs, `make check-clock-tree` |
+| port registers against the mean arrival | command's bar 45.45 ps; 30 ps across the hierarchy | tile 16.3, head 20.3, top 20.7 ps at SS; flat window **38.8 ps at SS (fails**: `u_link0`'s last skid stage early), 23.5 ps at TT, 27.9 ps at FF | tile 16.1, head 20.4, top 20.7 ps; flat **39.0 ps at SS (fails)**, 23.5 ps at TT, 28.1 ps at FF | same |
+| slew | 320 ps | every level passes, top worst 288.1 ps at SS; flat 0 pins over at SS and FF | same | sign-off runs, `make check-flat-timing` |
+| static IR drop | 0.5% per partition, 2.5% top, 3% together | tile **0.584% (fails)**, head 0.268%, top 1.858%; together 2.442% VDD, 2.139% VSS against 3% (the tile's own share fails) | tile **0.584% (fails)**, head 0.268%, top 1.861%; 2.444%, 2.142% | sign-off runs, `make check-ir-share` |
+| ECO cells added and moved | 1% of the base's cells (213 tile, 209 head) | | tile 141 added, 0 moved; head 126 added, 0 moved; top 0 (database equal to the base top's) | ECO sign-off runs' frozen item, `make check-eco-top-frozen` |
+| ECO stages' setup | 0 ps on the ECO revision (plan: 320 ps and 60 ps reserves on the base) | not measured in this run (`make check-eco-reserve` is not part of `make signoff`) | head cycle-12 stage +9.3 ps, tile lane operand path +103.9 ps | `make check-eco-reserve`, `check-eco-reserve-used` |
+| tile utilization | 46% | 46.1% placed, 51.1% routed | 51.2% routed | `make check-utilization`, sign-off runs |
+| head utilization | 52% | 52.5% placed, 60.1% routed | 60.3% routed | same |
+| top outline | about 2:1 | 629.10 x 314.55 um (2.000) | same | same |
+| channels between partitions | at most 12 um | 11.88 um | same | same |
+| SLVT share | at most 28% | tile 0.2%, head 2.6%, top 0.3%, design 0.6% | the same | `make check-slvt-final` |
+| tile size | 22,000 cells planned (first estimate 22,000) | 21,436 synthesized; 26,671 placed cells counted by sign-off | 21,476 synthesized | `runs/sizing.rst`, sign-off runs |
+| head size | 21,000 cells planned (first estimate 18,000) | 20,883 synthesized; 26,582 placed cells counted by sign-off | 20,850 synthesized | same |
+| top size | 25,000 cells of its own planned (first estimate 9,000) | 25,178 synthesized, 23,138 logic cells (sign-off's size figures, 27,000 allowed) | same | same |
+| routing, DRC, LVS | no violation; no class beyond a stock block's | 0 at every level; DRC and LVS pass | same | sign-off runs |
+| coverage | 90% of lines and branches | 100% at every level, no exclusion | 100% | sign-off runs |
+| mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 19 | same counts on the patched RTL | sign-off runs, `runs/mutants.rst` |
 
 `make ci` runs lock, design, bench (eleven runs), coverage and mutants at
 every level, the tile's flow through placement, early sign-off at every
@@ -95,110 +105,48 @@ with their failing inputs, run on its results.
 
 Open:
 
-- The third `make signoff` from a clean checkout
-  (`runs/clean_signoff_485e922.rst`; partitions of 485e922, the top's
-  ECO stage and the own checks of 0402478, base and ECO revision
-  together) signs off the tile and the head: SIGNOFF PASS at both (tile
-  IR drop 0.392%, setup +12.9 ps, hold +0.1 ps; head setup +8.5 ps, hold
-  +13.1 ps). The ECO tile and head fail only record, for want of ECO rows;
-  `--record` runs on the same results pass and their rows are in
-  `runs/signoff.csv` (141 and 126 cells added, none moved). The top does
-  not sign off: after the merged ECO stage and the threshold-voltage
-  repair its setup is -32.9 ps on the paths from `u_tile3/lnk_ready` to
-  the 128 enables of `u_link3`'s last skid stage (the tile's constraints
-  give that output 300 ps outside, and the enables need a buffer tree),
-  and the ECO top's run fails slack (-33.1 ps), port skew (53.1 ps at the
-  core reset's copy beside the head), levels, goals and record. The base
-  top's run was ended by the kernel for memory while the ECO top's ran
-  beside it; `make signoff` now runs them one after the other. Run again
-  alone, the base top fails slack (-32.9 ps), clocks (the same port skew)
-  and record, and passes electrical, levels, IR drop (1.855%), DRC and
-  LVS. `lnk_ready` now keeps 350 ps outside the tile (300 before), which
-  has not been built yet. Own checks:
-  flat setup -36.5 ps, the clock window 48.4 ps at SS (30.1 ps on
-  b8cda74), 37.6 ps at TT and 30.4 ps at FF; flat slew passes (the 388 ps
-  at `u_tile1/input116/A` is gone); every other own check passes on the
-  ECO revision, and IR sharing passes on the base once its top's run is
-  there (2.247% VDD against 3%).
-- The merged ECO stage of the top (timing and electrical ECO sharing one
-  route) took 42.3 min against 104.3 min for the two stages, and the top
-  was built 4 h 12 min after the start. Its first route failed badly
-  (-955.8 ps, chain nets in the channel between the tile rows routed up
-  to 22.8 kohm) and its second round brought setup back to -56.0 ps; the
-  two separate stages of b8cda74 had left -30.6 ps. Run again on the same
-  first route without the run's new 200 ps target for nets into a
-  partition, the stage's first route read -574.5 ps, its second round
-  -35.7 ps with no slew violation, and the threshold-voltage repair
-  -0.4 ps (`runs/trials_after_485e922.rst`); the flow has dropped that
-  target. Why the merged first route detours more than the two stages'
-  did is not read yet.
-- A second `make signoff` from a clean checkout, of b8cda74 with the
-  closure fixes (`runs/clean_signoff_b8cda74.rst`), built every level in
-  5 h 36 min beside other runs and does not sign off. The head passes
-  (setup +9.2 ps, hold +12.9 ps). The tile fails its IR drop (VSS 0.543%
-  at a BUFx16f that the tree script chose for an SRAM clock pin at the
-  die's edge) and its slew limit (five gate enables at 322.9 ps at SS).
-  The top fails setup (-31.8 ps in `u_seq`, where the electrical ECO's
-  buffers loaded a weak gate) and slew (3 pins, 500.2 ps at a link counter
-  whose load lies across a tile).
-- The fixes since are not yet shown in a routed and signed-off build
-  (`runs/trials_after_b8cda74.rst`). The tile's SRAM clock buffers stop at
-  BUFx12 and its repairs aim 20% below the slew limit; a tile built with
-  them came out with BUFx12, BUFx4 and BUFx4 at its SRAM clock pins, and
-  its route was ended for memory, so IR drop and slew are not measured.
-  Hold repair of the tile stays at 10 ps, since 20 ps took 4,028 hold
-  buffers and more route violations. The top's electrical ECO chains its
-  buffers through the channels and repairs setup in its second round. On
-  the top of b8cda74 that passed sign-off's electrical and clocks items
-  (worst slew 319.6 ps) and left setup at -30.6 ps, at an RVT AND2x2 that
-  drives a chain buffer, and a new stage after the ECO, which swaps cells
-  on the worst path to a faster threshold voltage without a wire change,
-  took it to +5.0 ps with one swap (sign-off's slack and electrical items
-  pass on that top, hold +9.7 ps; its other items were not run). The scan chains' first
-  and last registers now count as port registers, and the head's tree
-  stage pads the one that set the hierarchy's window at SS (-30.1 ps).
-- The own flat check now holds the core reset's paths to 10 ps of setup at
-  SS and hold at FF: +82.9 ps and +16.5 ps on the run of b8cda74. The
-  clock window there is 30.1 ps at SS (0.1 ps over), 25.0 ps at TT and
-  25.1 ps at FF, and no tree pin exceeds 60 ps at TT; flat setup
-  (-31.8 ps) and flat slew (24 pins, among them `u_tile1/input116/A` at
-  388 ps behind the tile's `cmd_valid` pin, and the gate enables) fail
-  with the levels.
-- The ECO revision's layouts are built by the ECO script on the base's
-  routed partitions, with a route of the changed nets alone and a repair
-  after route that swaps new cells to a faster threshold voltage. On the
-  base of b8cda74 (`runs/eco_physical.rst`) the ECO head's whole sign-off
-  run fails only its record item, which needs a recorded ECO row (setup
-  +7.0 ps, hold +13.0 ps; 126 cells added, none moved). The ECO tile fails
-  IR drop and slew as its base does, and record (141 cells added, none
-  moved). The ECO top, the base's routed top under the ECO partitions'
-  views, fails setup and slew as its base does, and its run had not ended
-  when it was last read. Sign-off's frozen item cannot serve the ECO top,
-  whose database is its frozen start byte for byte: it stops with
-  'frozen.start is the final layout itself', again with signoff 1.6d on
-  the same results. That item stays open in
-  `signoff/pending` as a tool row, and `make check-eco-top-frozen`, which
-  compares the two databases (and fails on the base top before fill,
-  `check-eco-top-frozen-bad`), stands in. The ECO revision's own checks fail flat timing,
-  the clock window (30.3 ps at SS) and IR sharing with the base, and pass
-  reset unknowns, the loop, scan shift, SLVT share and the new flip-flops'
-  clock leaves and chains. The head's cycle-12 stage keeps +8.8 ps once the
-  clip is in, and the tile's lane operand path +120.5 ps.
-- `make signoff` of the base took 7 h 40 min in the first clean-checkout
-  run and 6 h 42 min in the second, with the top on twelve threads, the own
-  checks four at a time and other runs beside it. The tile's detailed route
-  (2 h 19 min on eleven threads) is the longest stage, and the top routed
-  every net four times there (its route, the timing ECO and the electrical
-  ECO's two rounds, about 2 h 10 min together). The timing ECO's edits now
-  run in the electrical ECO's first round, which saves one of those routes
-  (27.3 min in that run); the change has been run up to its route, not yet
-  through a whole top. A stage that keeps them all in
-  one session was tried and is not in the flow: on the top it ended with a
-  segmentation fault at the end of its incremental global route, and
-  three starts were stopped for memory. The base and the ECO revision
-  together within 6 hours are not shown, and this machine cannot carry a
-  tile route, a top session and a top sign-off run at once (19, 19 and
-  16 GB).
+- **The tile's IR drop.** In the fourth clean-checkout run
+  (`runs/clean_signoff_00530c1.rst`) the tile, and with it the ECO tile,
+  fail IR drop: VDD 0.584% against 0.5% at `clkbuf_sram_1`, the BUFx12
+  that the tree script chose for the upper SRAM's clock pin at the north
+  edge, the grid's weakest point. The same tile with that buffer swapped to
+  a BUFx4 reads 0.442% VDD and 0.350% VSS. The tree script now keeps the
+  smallest SRAM clock buffer whose pin arrives within 20 ps of the register
+  mean; a tile built with it reached global route (+2.0 ps) and its
+  detailed route was ended twice by the kernel for memory beside the top's
+  sign-off runs, so no routed tile with the change exists. The top's
+  `levels` item fails at both revisions for this alone.
+- **Flat setup, -26.7 ps** (ECO revision -27.8 ps), in the functional mode
+  from the port `scan_in[2]` to a scan input of `u_tile0`: the path runs
+  through a buffer of the top's ECO with 176.8 ps of wire after it and
+  through four hold buffers inside the tile. The top's sign-off run, which
+  reads the tile's timing view, passes with +10.5 ps. Not mended.
+- **Clock window at SS, 38.8 ps** against 30 ps (39.0 ps on the ECO
+  revision): `u_link0`'s last skid stage, on the paths to and from
+  `u_tile0`'s link pins, arrives 38.8 ps before the flat mean. TT (23.5 ps)
+  and FF (27.9 ps) pass, and so do every tree pin's slew at TT (58.4 ps)
+  and sign-off's port skew (20.7 ps, 53.1 ps in the run of 485e922). Not
+  mended; the `clock_tree` row in `signoff/pending` says so.
+- **Records.** The top's row in `runs/signoff.csv` came from an older top,
+  so the base top's run fails `record` on cell area and wire length, and
+  the ECO top had no row; see the run record for the rows recorded since.
+- **ECO top, frozen and goals.** Sign-off's frozen item stops on the ECO
+  top, whose database is the base top's byte for byte ('frozen.start is
+  the final layout itself'), and the goal `eco_cells_changed` then has no
+  figure; both stay in `signoff/pending` as tool rows. Tried again with
+  signoff 1.6d in the fourth clean-checkout run: the same stop.
+  `make check-eco-top-frozen` stands in.
+- **The top's `do_pass` path.** Both rounds of the top's ECO leave
+  `u_seq/do_pass` to `u_seq/head_cmd_slot` about 95 ps short, where an RVT
+  AND2x2 drives a chain buffer; the threshold-voltage repair takes it to
+  +10.5 ps with one swap to SLVT. Not mended at its cause.
+- **Time.** The fourth clean-checkout run built both revisions of every
+  level and ran every sign-off run and own check; its top was done 3 h
+  47 min after the start. A clean-checkout run of one commit that passes
+  within 6 hours is not shown; this run's clone was moved forward before
+  its top started.
+- **Release 1.0.** `signoff run --release` passes at the head of that run
+  (base revision). It was not run at the other levels, since they fail.
 - Surviving mutants that a test through the ports cannot reach are listed in
   `runs/mutants.rst` with their reason.
 
