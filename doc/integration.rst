@@ -621,25 +621,24 @@ on the flow's SPEF of each level, not on the sign-off runs' extraction.
 Open items
 ----------
 
-- The base is not released. The clean-checkout run of 7c60af5, from which
-  the figures here come, passes every level's sign-off run, and the
-  project's flat check of the clock tree misses there: 33.8 ps at SS
-  between the head's SRAM clock pin (+33.8 ps) and ``u_tile3``'s link
-  receivers (-30.8 ps), 31.3 ps at FF at the top's LLR stage, and 6 trunk
-  and pad repeater inputs of the top over 60 ps of clock slew at TT. A
-  second clean-checkout run, of b8cda74 with the tree fixes, brings the
-  window to 30.1 ps at SS (set by the head's first scan register of a
-  chain, which the partitions now pad), 25.0 ps at TT and 25.1 ps at FF,
-  and every tree pin under 60 ps at TT, but its tile fails IR drop (VSS
-  0.543%) and slew, and its top fails setup (-31.8 ps) and slew after its
-  electrical ECO. The fixes that follow have not been through a signed-off
-  build (run record "Trials after the second clean-checkout run").
-- The ECO revision is not signed off. Built on the base of b8cda74 (run
-  record "ECO revision on the routed partitions"), its head's sign-off run
-  fails only its record item (setup +7.0 ps), its tile fails IR drop and
-  slew as its base does, and its top, the base's routed top under the ECO
-  partitions' views, fails setup and slew as its base does. The top's
-  frozen item cannot run, since its start is the final layout itself.
+- Neither revision is released. The figures in this document come from
+  the clean-checkout run of 7c60af5. The latest, the fourth clean-checkout
+  run (run record "make signoff from a clean checkout of 00530c1"), gives
+  SIGNOFF PASS at the head of both revisions; the top of both passes every
+  item of its own layout (setup +10.5 ps, hold +8.4 ps, port skew 20.7 ps,
+  IR drop 1.86%, DRC and LVS) but ``record``; the tile of both fails IR
+  drop (0.584% against 0.5% at an SRAM clock buffer), and so the top's
+  ``levels`` item fails. The project's flat checks fail setup there
+  (-26.7 ps, from ``scan_in[2]`` to a scan input of ``u_tile0`` in the
+  functional mode) and the clock window at SS (38.8 ps against 30 ps, at
+  ``u_link0``'s last skid stage); at TT and FF the window passes, and every
+  tree pin is within 60 ps of slew at TT. The tile's tree script has been
+  changed for the IR drop since; no tile with that change has been routed.
+- The ECO revision's top keeps the base top's routed database. Sign-off's
+  frozen item cannot run on it, since its start is the final layout
+  itself, and its ``eco_cells_changed`` goal then has no figure; the
+  project's own comparison of the two databases stands in. The ECO tile
+  adds 141 cells and the ECO head 126, none moved, against 213 and 209.
 - ``make views`` for the ECO revision needs the ECO tile's and top's
   results, which ``make eco-tile`` and ``make eco-top`` make.
 - The stand-alone SDCs are checked at SS and FF only. At TT the top's
@@ -698,7 +697,8 @@ Open items
   b8cda74). That step has run on an earlier top only, and no signed-off
   top's views carry it yet.
 - ``make signoff`` from a clean checkout took 7 h 40 min in its first run
-  and 6 h 42 min in its second, with other runs beside it, on 15 cores.
+  and 6 h 42 min in its second, with other runs beside it, on 15 cores; in
+  the fourth the top was done 3 h 47 min after the start.
   The top's sign-off run takes about 16 GB of memory and a tile's or the
   top's detailed route about 19 GB, so no two of them fit beside a third on
   a 47 GB machine.
