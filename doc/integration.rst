@@ -639,6 +639,10 @@ Open items
   itself, and its ``eco_cells_changed`` goal then has no figure; the
   project's own comparison of the two databases stands in. The ECO tile
   adds 141 cells and the ECO head 126, none moved, against 213 and 209.
+- In the fourth clean-checkout run the check of the stand-alone SDCs
+  failed for the base tile and the top: the register that each names as
+  its clock reference lies 0.59 ps and 1.57 ps from the committed SDC's
+  picks, against 0.5 ps, so every port's slack moves by about that much.
 - ``make views`` for the ECO revision needs the ECO tile's and top's
   results, which ``make eco-tile`` and ``make eco-top`` make.
 - The stand-alone SDCs are checked at SS and FF only. At TT the top's

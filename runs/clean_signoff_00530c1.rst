@@ -52,7 +52,18 @@ The top was done 3 h 47 min after the start (4 h 12 min in the run of
 top, and the ECO top from 02:01. Sign-off runs: tile and head when the
 partitions were done, their ECO revisions beside the top's build, the base
 top from 02:02 to 02:50 and the ECO top from 02:50 to 03:17; the own checks
-of both revisions from 03:17 to about 03:30, then the views.
+of both revisions from 03:17 to about 03:30, then the views. ``make
+signoff`` ended at 03:48:06 with status 2, 5 h 33 min 22 s after its
+start.
+
+``make views`` wrote all 9 files of every level and revision, and its
+check of the stand-alone SDCs failed: each SDC names one register as the
+reference of the clock's port budgets, and no register of the base tile
+lies within 0.5 ps of the committed SDC's picks at both slow and fast
+(0.59 ps, so all 371 ports' slacks differ by 0.59 ps), nor of the top
+(1.57 ps, ``u_seq/llr_beat_q``; 1,330 port slacks more than 0.5 ps
+apart). The ECO tile's SDC is within 0.27 ps and passes. The check's
+tolerance stands; the way the SDC picks its reference is not mended.
 
 Results
 -------

@@ -69,3 +69,4 @@ mud_top,"fourth clean-checkout make signoff, top of aefa101",aefa101,5_1_grt,+0.
 mud_top,"the same run, merged ECO stage and VT repair",aefa101,5_2_route after the VT repair,+10.5,0.0,+10.0,not read,0 after each round,"565 + second-round buffers; 3 VT swaps","first route -95.0 ps, round two -95.6 ps (u_seq do_pass); no clock pin split; 41.4 min"
 mud_top,"the same run, base top sign-off",aefa101,whole sign-off run,+10.5,not read,+8.4,0,0,"33,047 cells; wire 425,113 um","FAIL levels (tile ir), record; port skew 20.7 ps, IR 1.858%; runs/clean_signoff_00530c1.rst"
 mud_top,"the same run, ECO top sign-off",aefa101,whole sign-off run,+10.5,not read,+8.4,0,0,database equal to the base top,"FAIL levels, record (no row); frozen and goals open as tool rows"
+all,"fourth clean-checkout make signoff, views",aefa101,make views,not run,not run,not run,not run,not run,9 files per level and revision,"FAIL: stand-alone SDC reference 0.59 ps (base tile) and 1.57 ps (top) from the committed picks against 0.5 ps; make signoff 5 h 33 min 22 s, status 2"

@@ -141,10 +141,15 @@ Open:
   AND2x2 drives a chain buffer; the threshold-voltage repair takes it to
   +10.5 ps with one swap to SLVT. Not mended at its cause.
 - **Time.** The fourth clean-checkout run built both revisions of every
-  level and ran every sign-off run and own check; its top was done 3 h
-  47 min after the start. A clean-checkout run of one commit that passes
+  level and ran every sign-off run, own check and the views in 5 h 33 min
+  (status 2, with trials beside it); its top was done 3 h 47 min after
+  the start. A clean-checkout run of one commit that passes
   within 6 hours is not shown; this run's clone was moved forward before
   its top started.
+- **Hand-off SDCs.** `make views` writes every level's views, and its
+  check of the stand-alone SDCs fails in that run: the register that each
+  SDC names as its clock reference lies 0.59 ps (base tile) and 1.57 ps
+  (top) from the committed SDC's picks, against 0.5 ps. Not mended.
 - **Release 1.0.** `signoff run --release` passes at the head of that run
   (base revision). It was not run at the other levels, since they fail.
 - Surviving mutants that a test through the ports cannot reach are listed in
