@@ -247,3 +247,13 @@ Head release run
 ``signoff run signoff/mud_head.toml --release`` on this run's head: SIGNOFF
 PASS (release bars, 28 checks). The other levels fail their normal runs
 and were not run with ``--release``.
+
+Rows recorded after the run
+---------------------------
+
+``signoff run signoff/mud_top.toml --record`` on this run's base top, in
+the clone: ``SIGNOFF FAIL mud_top-base (not signed off): 28 passed; failed:
+levels; not applicable: lock, frozen, antenna, faults, record``. Its row in
+``runs/signoff.csv`` replaces the older top's (cell area 4,802.87 um2,
+wire length 425,113 um, setup +10.5 ps, hold +8.4 ps). The same run on the
+ECO top had not ended when this record was written.

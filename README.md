@@ -128,8 +128,10 @@ Open:
   and sign-off's port skew (20.7 ps, 53.1 ps in the run of 485e922). Not
   mended; the `clock_tree` row in `signoff/pending` says so.
 - **Records.** The top's row in `runs/signoff.csv` came from an older top,
-  so the base top's run fails `record` on cell area and wire length, and
-  the ECO top had no row; see the run record for the rows recorded since.
+  so the base top's run failed `record` on cell area and wire length, and
+  the ECO top had no row. A `--record` run on that run's base top renewed
+  its row (it fails only `levels`); the ECO top's `--record` run had not
+  ended when this was written, so the ECO top has no row yet.
 - **ECO top, frozen and goals.** Sign-off's frozen item stops on the ECO
   top, whose database is the base top's byte for byte ('frozen.start is
   the final layout itself'), and the goal `eco_cells_changed` then has no
