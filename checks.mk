@@ -8,7 +8,7 @@ CHECKS_INPUTS ?= $(CHECKS_ROOT)/build/signoff
 CHECKS_LEVELS = --tile $(CHECKS_INPUTS)/mud_tile --head $(CHECKS_INPUTS)/mud_head --top $(CHECKS_INPUTS)/mud_top
 
 .PHONY: check-xstate check-loop check-slvt check-outline check-own check-own-bad
-.PHONY: check-flat-timing check-scan-shift check-clock-tree check-ir-share check-utilization check-slvt-final
+.PHONY: check-flat-timing check-scan-shift check-scan-inputs check-clock-tree check-ir-share check-utilization check-slvt-final
 .PHONY: check-signoff check-first-pass-inputs check-signoff-eco
 
 check-xstate:
@@ -37,6 +37,10 @@ check-flat-timing:
 check-scan-shift:
 	python3 $(CHECKS_SCRIPTS)/scan_shift.py $(CHECKS_LEVELS)
 
+# the premise of the functional mode's setup false path from the scan inputs
+check-scan-inputs:
+	python3 $(CHECKS_SCRIPTS)/scan_inputs.py $(CHECKS_LEVELS)
+
 check-clock-tree:
 	python3 $(CHECKS_SCRIPTS)/clock_tree.py $(CHECKS_LEVELS)
 
@@ -60,7 +64,7 @@ check-slvt-final:
 # one's output printed whole when it ends (45 min one after another in the
 # clean-checkout run of 60f8ab8). -k lets every check run to its verdict;
 # make then fails if any failed.
-SIGNOFF_CHECKS = check-flat-timing check-clock-tree check-scan-shift check-xstate check-loop \
+SIGNOFF_CHECKS = check-flat-timing check-clock-tree check-scan-shift check-scan-inputs check-xstate check-loop \
   check-utilization check-slvt-final check-ir-share
 check-signoff:
 	@$(MAKE) --no-print-directory -k -j4 --output-sync=target $(SIGNOFF_CHECKS)
@@ -71,7 +75,7 @@ ECO_CHECKS_INPUTS ?= $(CHECKS_ROOT)/build/signoff-eco
 ECO_CHECKS_OUT = $(CHECKS_ROOT)/build/checks-eco
 ECO_CHECKS_LEVELS = --tile $(ECO_CHECKS_INPUTS)/mud_tile --head $(ECO_CHECKS_INPUTS)/mud_head --top $(ECO_CHECKS_INPUTS)/mud_top
 ECO_CHECKS_RTL = $(sort $(wildcard $(CHECKS_ROOT)/build/eco/tree/rtl/*/*.sv))
-ECO_SIGNOFF_CHECKS = check-eco-flat-timing check-eco-clock-tree check-eco-scan-shift check-eco-xstate \
+ECO_SIGNOFF_CHECKS = check-eco-flat-timing check-eco-clock-tree check-eco-scan-shift check-eco-scan-inputs check-eco-xstate \
   check-eco-loop check-eco-utilization check-eco-slvt-final check-eco-ir-share check-eco-flops \
   check-eco-top-frozen check-eco-reserve-used
 .PHONY: $(ECO_SIGNOFF_CHECKS)
@@ -88,6 +92,9 @@ check-eco-clock-tree:
 
 check-eco-scan-shift:
 	python3 $(CHECKS_SCRIPTS)/scan_shift.py $(ECO_CHECKS_LEVELS) --out $(ECO_CHECKS_OUT)/scan_shift
+
+check-eco-scan-inputs:
+	python3 $(CHECKS_SCRIPTS)/scan_inputs.py $(ECO_CHECKS_LEVELS) --out $(ECO_CHECKS_OUT)/scan_inputs
 
 check-eco-xstate:
 	python3 $(CHECKS_SCRIPTS)/xstate.py --replace $(ECO_CHECKS_RTL) --out $(ECO_CHECKS_OUT)/xstate
@@ -140,6 +147,8 @@ check-own-bad:
 	if grep -Eq 'func slow core reset setup: .*FAIL' $(CHECKS_BAD)/flat-timing.out; then \
 	  echo "flat-timing's core reset margin failed its bad input, as it must"; \
 	else echo "flat-timing's core reset margin did not fail at 600 ps (see $(CHECKS_BAD)/flat-timing.out)"; status=1; fi; \
+	run scan-inputs 'SE is not at 0 under case analysis: [1-9][0-9]* .*FAIL' python3 $(CHECKS_SCRIPTS)/scan_inputs.py \
+	  $(CHECKS_LEVELS) --sdc $(CHECKS_ROOT)/constraints/mud_top_shift.sdc --out $(CHECKS_BAD)/scan_inputs; \
 	run flat-missing 'missing .*absent.*FAIL' python3 $(CHECKS_SCRIPTS)/flat_timing.py \
 	  --tile $(CHECKS_BAD)/absent --head $(CHECKS_INPUTS)/mud_head --top $(CHECKS_INPUTS)/mud_top --out $(CHECKS_BAD)/flat_missing; \
 	exit $$status

@@ -84,6 +84,17 @@ set_input_delay {*}$reg_outside -min 0 $reg_scan_in
 set_output_delay {*}$reg_outside -max 4000 $reg_scan_out
 set_output_delay {*}$reg_outside -min 0 $reg_scan_out
 
+# A scan flip-flop loads its scan input only while scan_en is high, and this
+# mode holds scan_en low, so the scan inputs have no setup check here; shift
+# times it. Their hold check stays. scripts/checks/scan_inputs.py proves the
+# premise on the final netlists: every scan_in port reaches only SI pins of
+# scan flip-flops whose SE is at 0 under this case analysis, and the kit's
+# next-state function of those flip-flops ignores SI while SE is 0. Flat
+# timing of the clean-checkout run of 00530c1 read -26.7 ps on scan_in[2]
+# into u_tile0's first scan flip-flop, where the top's own timing with the
+# tile's view read +22.1 ps.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # rst_n and reg_rst_n are asserted asynchronously and enter through two-flop
 # synchronizers, so only their delay to the first stage is bounded. They get
 # no input delay, because that would count from the registers' mean clock

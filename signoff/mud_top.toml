@@ -93,6 +93,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through its own synchronizer, u_rst_sync"
 
+# scan inputs in the functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the functional mode holds scan_en low, so no scan flip-flop loads its scan input and the scan inputs carry no data into clk or reg_clk there; their setup is timed in shift, and the own check scripts/checks/scan_inputs.py shows that each reaches only scan inputs of flip-flops whose scan enable is held low"
+
 # constant LLR bits from the head
 [[crossing]]
 scheme = "static"
