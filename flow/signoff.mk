@@ -10,8 +10,13 @@ VIEWS_OUT = $(SIGNOFF_ROOT)/build/views
 # The top's run comes after them, because its levels check reads their
 # reports. The two tops' runs go one after the other: side by side, with
 # about 20 GB each, the kernel ended the base top's run for memory in the
-# clean-checkout run of 485e922. A failing level does not stop the others,
-# and the target fails at the end if any build, run or check failed.
+# clean-checkout run of 485e922. The views, which read the builds only, are
+# written beside the base top's run, and the base's own checks, which read
+# its reports, beside the ECO top's run (about 10 GB next to 20 GB); in the
+# clean-checkout run of 00530c1 the three tasks took 18 and 13 minutes after
+# the two tops' runs. Their output is kept in a log each and printed when
+# they end. A failing level does not stop the others, and the target fails
+# at the end if any build, run or check failed.
 .PHONY: signoff signoff-levels signoff-level signoff-eco-level views
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
@@ -28,11 +33,15 @@ signoff:
 	$(MAKE) signoff-eco-level LEVEL=mud_head || status=1; \
 	wait $$top || { echo "signoff: the top did not build"; exit 1; }; \
 	$(MAKE) eco-top || status=1; \
+	$(MAKE) views > $(SIGNOFF_OUT)/views.log 2>&1 & views=$$!; \
 	$(MAKE) signoff-level LEVEL=mud_top || status=1; \
+	$(MAKE) check-signoff > $(SIGNOFF_OUT)/check-signoff.log 2>&1 & checks=$$!; \
 	$(MAKE) signoff-eco-level LEVEL=mud_top || status=1; \
-	$(MAKE) check-signoff || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT)/check-signoff.log; \
 	$(MAKE) check-signoff-eco || status=1; \
-	$(MAKE) views || status=1; \
+	wait $$views || status=1; \
+	cat $(SIGNOFF_OUT)/views.log; \
 	exit $$status
 
 # the sign-off command at every level on results that exist, then the own checks
