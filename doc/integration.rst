@@ -433,8 +433,8 @@ level in a folder of its own, ``build/views/REVISION/LEVEL`` with REVISION
    * - SPEF, every corner
      - ``LEVEL.spef``
      - ``results/asap7/LEVEL/base/6_final.spef``
-   * - SDC, ``func`` and ``shift``
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+   * - SDC, ``func`` and ``shift``, SS, TT and FF
+     - ``LEVEL_MODE_CORNER.sdc``, for example ``mud_top_func_slow.sdc``
      - written from ``constraints/LEVEL_func.sdc`` and ``LEVEL_shift.sdc``
 
 The sources are under ``build/backend/LEVEL`` for the base and under
@@ -466,7 +466,8 @@ corner. ``scripts/views/write_sdc.py`` loads a level's final netlist and SPEF
 in OpenSTA once at each of SS, TT and FF, the top with the partitions' views
 of the same revision, reads the committed SDC as the sign-off timing reads
 it (trees built, clocks propagated) and writes it out with ``write_sdc``.
-The script then changes what does not stand alone.
+The script then changes what does not stand alone, and writes one file for
+each mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -483,12 +484,11 @@ The script then changes what does not stand alone.
        ``-net_delay``
      - a ``-cell_delay`` and a ``-net_delay`` line each, as committed
    * - 10% derates on the SRAMs and partitions
-     - by the corner's library (``mud_tile_slow/mud_tile``), so they match
-       nothing at another corner
+     - by the corner's library (``mud_tile_slow/mud_tile``)
      - by cell in any library (``*/mud_tile``)
    * - port delays
      - against the register that ``at_mean_arrival`` picked at the session's corner
-     - against one register for every corner, with its offset (below)
+     - as written, in the file of that corner
    * - units
      - not written
      - ``set_units -time ps -capacitance fF``
@@ -496,67 +496,19 @@ The script then changes what does not stand alone.
      - not written
      - not written, they stand in the committed SDCs
 
-The pick of ``at_mean_arrival`` differs between corners, and no register stays within
-half a picosecond of the picks at SS and FF together, because the branches
-of a tree scale differently between corners. The base tile's pick at SS
-arrives 4.1 ps after the pick at FF when both are timed at FF, and
-``write_sdc``'s file alone gives the tile 100.6 ps of setup slack at FF
-against 96.5 ps with the committed SDC. Each clock therefore references one
-register whose late and early arrivals follow the picks most closely at SS
-and FF, and every delay carries that register's offset from the picks, the
-late offset on ``-max`` and the early one on ``-min`` (OpenSTA keeps one
-reference pin for both). Among the registers within 0.25 ps at SS and FF,
-the one nearest the pick at TT is taken. The file's first comment lines name
-the script, the source SDC and the revision, and give each clock's register,
-offsets and residuals.
+The pick of ``at_mean_arrival`` differs between corners, because the
+branches of a tree scale differently between corners, and no one register
+follows the picks within half a picosecond at SS and FF together: in the
+fourth clean-checkout run (run record "make signoff from a clean checkout
+of 00530c1") the closest register lay 0.59 ps from the picks at the base
+tile and 1.57 ps at the top, and every port's slack moved by that much. A
+file for each corner names that corner's own pick, so that it gives the
+committed SDC's timing at its corner. Chip integration takes the file of
+the corner that a scenario times. The file's first comment lines name the
+script, the source SDC, the revision, the corner and each clock's reference
+register.
 
-.. list-table:: Base revision, residuals against the picks of ``at_mean_arrival``, in ps
-   :header-rows: 1
-
-   * - level
-     - mode
-     - clock
-     - offset, late and early
-     - SS and FF
-     - TT
-   * - ``mud_tile``
-     - ``func``
-     - ``clk``
-     - +9.58, +9.78
-     - 0.46
-     - 0.41
-   * - ``mud_tile``
-     - ``shift``
-     - ``clk``
-     - +0.56, +0.91
-     - 0.21
-     - 0.01
-   * - ``mud_head``
-     - ``func``
-     - ``clk``
-     - +4.39, +4.22
-     - 0.03
-     - 0.34
-   * - ``mud_head``
-     - ``shift``
-     - ``clk``
-     - -1.38, -1.07
-     - 0.10
-     - 0.03
-   * - ``mud_top``
-     - ``func``, ``shift``
-     - ``clk``
-     - +9.89, +6.69
-     - 0.24
-     - 3.00
-   * - ``mud_top``
-     - ``func``, ``shift``
-     - ``reg_clk``
-     - +0.10, +0.21
-     - 0.17
-     - 0.02
-
-``scripts/views/check_sdc.py`` times each written SDC at SS and FF on the
+``scripts/views/check_sdc.py`` times each written SDC at its own corner on the
 same netlist and SPEF, read alone by ``read_sdc`` in a fresh OpenSTA session
 without the sign-off procedures, against the committed SDC read as the sign-off timing
 reads it. It fails when the written file sources a file or names the sign-off procedures,
@@ -564,7 +516,7 @@ when ``read_sdc`` warns, when the worst setup or hold slack differs by more
 than 0.5 ps, or when any port's own worst setup or hold slack differs by
 more than 0.5 ps or is constrained in one file only. ``make views`` runs it
 on every SDC that it writes. ``make check-views-sdc-bad`` shows it failing
-on the base tile's ``func`` SDC with its first input delay dropped
+on the base tile's ``func`` SDC at SS with its first input delay dropped
 (``bc_data[0]`` loses its hold check) and on the committed SDC, which needs
 the sign-off procedures.
 
@@ -574,49 +526,69 @@ the sign-off procedures.
    * - level
      - mode
      - setup at SS
+     - setup at TT
      - setup at FF
      - hold at SS
+     - hold at TT
      - hold at FF
    * - ``mud_tile``
      - ``func``
-     - 11.03, 10.57
-     - 96.50, 96.04
-     - 10.00, 10.00
-     - 1.22, 1.22
+     - 8.90, 8.90
+     - 68.57, 68.57
+     - 98.14, 98.14
+     - 8.56, 8.56
+     - 5.06, 5.06
+     - 3.66, 3.66
    * - ``mud_tile``
      - ``shift``
-     - 5377.32, 5377.52
-     - 5670.54, 5670.34
-     - 24.01, 24.01
-     - 1.22, 1.22
+     - 5376.31, 5376.31
+     - 5565.99, 5565.99
+     - 5666.30, 5666.30
+     - 24.14, 24.14
+     - 15.01, 15.01
+     - 5.62, 5.62
    * - ``mud_head``
      - ``func``
-     - 9.07, 9.05
-     - 90.87, 90.89
+     - 8.50, 8.50
+     - 59.77, 59.77
+     - 88.01, 88.01
      - 33.78, 33.78
-     - 10.76, 10.76
+     - 20.51, 20.51
+     - 13.14, 13.14
    * - ``mud_head``
      - ``shift``
-     - 5527.48, 5527.55
-     - 5723.77, 5723.70
-     - 41.60, 41.60
-     - 16.01, 16.01
+     - 5522.72, 5522.72
+     - 5647.07, 5647.07
+     - 5720.02, 5720.02
+     - 40.68, 40.68
+     - 25.48, 25.48
+     - 15.10, 15.10
    * - ``mud_top``
      - ``func``
-     - 14.17, 13.93
-     - 204.85, 204.61
-     - 30.38, 30.38
-     - 10.64, 10.64
+     - 10.47, 10.47
+     - 151.72, 151.72
+     - 209.84, 209.84
+     - 26.74, 26.74
+     - 17.92, 17.92
+     - 8.42, 8.42
    * - ``mud_top``
      - ``shift``
-     - 576.18, 576.18
-     - 745.82, 745.82
-     - 30.38, 30.38
-     - 10.64, 10.64
+     - 587.90, 587.90
+     - 692.60, 692.60
+     - 751.36, 751.36
+     - 26.74, 26.74
+     - 17.92, 17.92
+     - 8.42, 8.42
 
-Every port's worst setup and hold slack agrees within 0.5 ps as well (371
-ports of the tile, 261 of the head and 750 of the top). These figures are
-on the flow's SPEF of each level, not on the sign-off runs' extraction.
+Every port's worst setup and hold slack agrees within 0.5 ps as well, at
+every corner (371 ports of the tile, 261 of the head and 750 of the top),
+and the ECO revision's files agree as closely. In this run no slack moved
+by as much as 0.01 ps. The figures come from ``make views``, with the
+per-corner files, on the results of the fourth clean-checkout run
+(run record "make signoff from a clean checkout of 00530c1"), the top read
+with the functional SDC that declares no setup check from the scan inputs;
+they are on the flow's SPEF of each level, not on the sign-off runs'
+extraction. The run took 25 minutes beside other runs.
 
 Open items
 ----------
@@ -639,17 +611,8 @@ Open items
   itself, and its ``eco_cells_changed`` goal then has no figure; the
   project's own comparison of the two databases stands in. The ECO tile
   adds 141 cells and the ECO head 126, none moved, against 213 and 209.
-- In the fourth clean-checkout run the check of the stand-alone SDCs
-  failed for the base tile and the top: the register that each names as
-  its clock reference lies 0.59 ps and 1.57 ps from the committed SDC's
-  picks, against 0.5 ps, so every port's slack moves by about that much.
 - ``make views`` for the ECO revision needs the ECO tile's and top's
   results, which ``make eco-tile`` and ``make eco-top`` make.
-- The stand-alone SDCs are checked at SS and FF only. At TT the top's
-  ``clk`` delays lie 3.0 ps from the committed SDC's, whose pick at TT lies
-  1.9 ps from the mean of the registers' late and early arrivals, while the
-  written reference lies 1.1 ps from it. At the other levels both agree
-  within 0.5 ps at TT.
 - The clock-tree paths of ``clk`` in the top's Liberty views leave out the
   partitions' own trees. ``write_timing_model`` takes the earliest and the
   latest sink by its latency including the clock-tree path of a partition's

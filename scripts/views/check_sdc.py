@@ -4,10 +4,9 @@ import os
 import re
 import sys
 
-from sources import (LEVELS, MODES, REVISIONS, UNCONSTRAINED, committed_constraints, committed_sdc, missing, relative,
-                     run_sta, session)
+from sources import (CORNERS, LEVELS, MODES, REVISIONS, UNCONSTRAINED, committed_constraints, committed_sdc, missing,
+                     relative, run_sta, session)
 
-CORNERS = ('slow', 'fast')
 TOLERANCE_PS = 0.5
 SHOWN = 10
 FORBIDDEN = re.compile(r'^\s*source\b|/opt/signoff|at_mean_arrival|mean_clock_arrival', re.M)
@@ -79,40 +78,40 @@ def compare(label, committed, written):
     return failed
 
 
-def check(revision, level, mode, sdc, work):
+def check(revision, level, mode, corner, sdc, work):
+    # a written file holds for its own corner, and is timed there only
     os.makedirs(work, exist_ok=True)
-    label = f'check_sdc {revision} {level} {mode}'
+    label = f'check_sdc {revision} {level} {mode} {corner}'
     text = open(sdc).read()
     forbidden = sorted(set(FORBIDDEN.findall(text)))
     if forbidden:
         print(f'{label}: the file needs the sign-off SDC procedures ({", ".join(forbidden)})   FAIL')
         return True
+    try:
+        committed = timing(revision, level, mode, corner, None, os.path.join(work, f'{mode}_{corner}_committed'))
+        written = timing(revision, level, mode, corner, sdc, os.path.join(work, f'{mode}_{corner}_written'))
+    except RuntimeError as error:
+        print(f'{label}: {error}   FAIL')
+        return True
     failed = False
-    for corner in CORNERS:
-        try:
-            committed = timing(revision, level, mode, corner, None, os.path.join(work, f'{mode}_{corner}_committed'))
-            written = timing(revision, level, mode, corner, sdc, os.path.join(work, f'{mode}_{corner}_written'))
-        except RuntimeError as error:
-            print(f'{label} {corner}: {error}   FAIL')
-            failed = True
-            continue
-        if written[2]:
-            failed = True
-            print(f'{label} {corner}: read_sdc complained {len(written[2])} times   FAIL')
-            for line in written[2][:SHOWN]:
-                print(f'    {line.strip()}')
-        else:
-            print(f'{label} {corner}: the file reads without a warning   pass')
-        failed |= compare(f'{label} {corner}', committed, written)
+    if written[2]:
+        failed = True
+        print(f'{label}: read_sdc complained {len(written[2])} times   FAIL')
+        for line in written[2][:SHOWN]:
+            print(f'    {line.strip()}')
+    else:
+        print(f'{label}: the file reads without a warning   pass')
+    failed |= compare(label, committed, written)
     return failed
 
 
 def main():
-    parser = argparse.ArgumentParser(description='a written stand-alone SDC against the committed one, at the slow '
-                                                 'and fast corners on the final netlist and SPEF')
+    parser = argparse.ArgumentParser(description='a written stand-alone SDC against the committed one, at the '
+                                                 'written file\'s corner on the final netlist and SPEF')
     parser.add_argument('--revision', choices=REVISIONS, required=True)
     parser.add_argument('--level', choices=LEVELS, required=True)
     parser.add_argument('--mode', choices=MODES, required=True)
+    parser.add_argument('--corner', choices=CORNERS, required=True)
     parser.add_argument('--sdc', required=True, help='written SDC to check')
     parser.add_argument('--work', required=True, help='folder for the sessions and their logs')
     args = parser.parse_args()
@@ -126,7 +125,7 @@ def main():
             absent.append((path, None))
     if absent:
         return 1
-    return 1 if check(args.revision, args.level, args.mode, args.sdc, args.work) else 0
+    return 1 if check(args.revision, args.level, args.mode, args.corner, args.sdc, args.work) else 0
 
 
 if __name__ == '__main__':

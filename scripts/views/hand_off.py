@@ -5,7 +5,7 @@ import shutil
 import sys
 
 from check_sdc import check
-from sources import LEVELS, MODES, REVISIONS, ROOT, missing, relative, view_files
+from sources import CORNERS, LEVELS, MODES, REVISIONS, ROOT, missing, relative, view_files
 from write_sdc import summary, write
 
 
@@ -34,17 +34,19 @@ def main():
             os.makedirs(folder)
             for name, path in view_files(revision, level).items():
                 shutil.copyfile(path, os.path.join(folder, name))
+            # one SDC a mode and corner, each with the reference register of its corner
             for mode in MODES:
-                sdc = os.path.join(folder, f'{level}_{mode}.sdc')
-                try:
-                    chosen = write(revision, level, mode, sdc, work)
-                except RuntimeError as error:
-                    print(f'views {revision} {level} {mode}: {error}   FAIL')
-                    failed = True
-                    continue
-                for line in summary(revision, level, mode, chosen):
-                    print(line)
-                failed |= check(revision, level, mode, sdc, work)
+                for corner in CORNERS:
+                    sdc = os.path.join(folder, f'{level}_{mode}_{corner}.sdc')
+                    try:
+                        chosen = write(revision, level, mode, corner, sdc, work)
+                    except RuntimeError as error:
+                        print(f'views {revision} {level} {mode} {corner}: {error}   FAIL')
+                        failed = True
+                        continue
+                    for line in summary(revision, level, mode, corner, chosen):
+                        print(line)
+                    failed |= check(revision, level, mode, corner, sdc, work)
             print(f'views {revision} {level}: {len(os.listdir(folder))} files in {relative(folder)}')
     print(f'views: {"FAIL" if failed else "pass"}')
     return 1 if failed else 0

@@ -1,110 +1,53 @@
 #!/usr/bin/env python3
 import argparse
-import collections
-import math
 import os
 import re
 import sys
 
-from sources import (CORNERS, LEVELS, MODES, REVISIONS, UNCONSTRAINED, committed_constraints, committed_sdc, missing,
+from sources import (CORNERS, LEVELS, MODES, REVISIONS, committed_constraints, committed_sdc, missing,
                      relative, run_sta, session)
 
-ARRIVALS_TCL = '''write_sdc -no_timestamp {raw}
-set channel [open {arrivals} w]
-foreach clock [all_clocks] {{
-  set name [get_name $clock]
-  foreach pin [all_registers -clock $name -clock_pins] {{
-    puts $channel "$name\\t[get_full_name $pin]\\t[get_property $pin arrival_max_rise]\\t[get_property $pin arrival_min_rise]"
-  }}
-}}
-close $channel
-puts "ARRIVALS DONE"
+WRITE_TCL = '''write_sdc -no_timestamp {raw}
+puts "WRITTEN"
 '''
 
 REFERENCE = re.compile(r'-clock \[get_clocks \{([^}]+)\}\](.*?)-reference_pin \[get_pins \{([^}]+)\}\]')
 LIB_CELL = re.compile(r'\[get_lib_cells \{[^/}]+/([^}]+)\}\]')
 GLOBAL_DERATE = re.compile(r'^set_timing_derate (-early|-late) (\S+)$')
-PORT_DELAY = re.compile(r'^(set_input_delay|set_output_delay) (\S+) (.*)$')
-FITTED = ('slow', 'fast')
-CLOSE_PS = 0.25
 
 
 def write_raw(revision, level, mode, corner, work):
     stem = os.path.join(work, f'{mode}_{corner}')
-    raw, arrivals = stem + '.raw.sdc', stem + '.arrivals.tsv'
-    for path in (raw, arrivals):
-        if os.path.exists(path):
-            os.remove(path)
+    raw = stem + '.raw.sdc'
+    if os.path.exists(raw):
+        os.remove(raw)
     script = session(revision, level, corner) + committed_constraints(level, mode)
-    script += ARRIVALS_TCL.format(raw=raw, arrivals=arrivals)
+    script += WRITE_TCL.format(raw=raw)
     status, output = run_sta(script, stem + '.log')
-    if status != 0 or 'ARRIVALS DONE' not in output or not os.path.exists(raw):
+    if status != 0 or 'WRITTEN' not in output or not os.path.exists(raw):
         raise RuntimeError(f'sta did not finish, see {relative(stem)}.log')
-    return raw, arrivals
-
-
-def read_arrivals(path):
-    found = collections.defaultdict(dict)
-    for line in open(path):
-        clock, pin, late, early = line.rstrip('\n').split('\t')
-        # registers behind a gate that the mode's case analysis shuts have no arrival
-        try:
-            times = (float(late), float(early))
-        except ValueError:
-            continue
-        if all(math.isfinite(time) and abs(time) < UNCONSTRAINED for time in times):
-            found[clock][pin] = times
-    return found
+    return open(raw).read()
 
 
 def references(text):
-    return {(clock, pin) for clock, _, pin in REFERENCE.findall(text)}
+    # each clock's reference register, which at_mean_arrival picked at the session's corner
+    found = {}
+    for clock, _, pin in REFERENCE.findall(text):
+        found.setdefault(clock, set()).add(pin)
+    for clock, pins in found.items():
+        if len(pins) != 1:
+            raise RuntimeError(f'{clock} has {len(pins)} reference pins')
+    return {clock: pins.pop() for clock, pins in found.items()}
 
 
-def choose_references(raws, arrivals):
-    # The reference register of at_mean_arrival differs between corners, and no single
-    # register follows its picks within a picosecond at both SS and FF. One
-    # register is taken for each clock, and every delay carries its offset
-    # from the picks. OpenSTA keeps one reference pin for -min and -max alike,
-    # so only the offsets differ between them.
-    chosen = {}
-    for clock in sorted({clock for raw in raws.values() for clock, _ in references(raw)}):
-        targets = {}
-        for corner, raw in raws.items():
-            pins = {pin for name, pin in references(raw) if name == clock}
-            if len(pins) != 1:
-                raise RuntimeError(f'{clock} has {len(pins)} reference pins at the {corner} corner')
-            pin = pins.pop()
-            if pin not in arrivals[corner][clock]:
-                raise RuntimeError(f'reference pin {pin} of {clock} is no register clock pin at the {corner} corner')
-            targets[corner] = arrivals[corner][clock][pin]
-        fits = []
-        for pin in sorted(set.intersection(*(set(arrivals[corner][clock]) for corner in raws))):
-            residual, typical, offsets = 0.0, 0.0, {}
-            for kind, index in (('max', 0), ('min', 1)):
-                apart = {corner: targets[corner][index] - arrivals[corner][clock][pin][index] for corner in raws}
-                fitted = [apart[corner] for corner in FITTED]
-                offsets[kind] = (max(fitted) + min(fitted)) / 2
-                residual = max(residual, (max(fitted) - min(fitted)) / 2)
-                typical = max(typical, abs(apart['typ'] - offsets[kind]))
-            fits.append((residual, typical, pin, offsets))
-        # least typical miss among the registers that fit well, else the best fit
-        close = [fit for fit in fits if fit[0] <= CLOSE_PS]
-        chosen[clock] = min(close, key=lambda fit: fit[1:3]) if close else min(fits, key=lambda fit: fit[:3])
-    return chosen
-
-
-def compose(raw, chosen, revision, level, mode):
+def compose(raw, chosen, revision, level, mode, corner):
     lines = [f'# Generated by scripts/views/write_sdc.py from constraints/{level}_{mode}.sdc, with write_sdc',
-             f'# on the final netlist and SPEF of {level} in the {revision} revision. Regenerate, do not edit.',
-             '# Port delays count from the mean clock arrival at the registers, which the committed',
-             '# file references by a register picked at each corner. Here each clock references one',
-             '# register for every corner, and its delays carry that register\'s offset from the picks',
-             '# (late for -max, early for -min), which holds within the first figure at the slow and',
-             '# fast corners and within the second at the typical one:']
-    for clock, (residual, typical, pin, offsets) in chosen.items():
-        lines.append(f'#   {clock}: {pin}, {offsets["max"]:+.2f} ps late, {offsets["min"]:+.2f} ps early, '
-                     f'{residual:.2f} ps, {typical:.2f} ps')
+             f'# on the final netlist and SPEF of {level} in the {revision} revision, at the {corner} corner.',
+             '# Regenerate, do not edit. Port delays count from the mean clock arrival at the registers,',
+             '# which the committed file references by the register that it picks at each corner; this',
+             '# file names the pick of its own corner and holds for that corner only:']
+    for clock, pin in chosen.items():
+        lines.append(f'#   {clock}: {pin}')
     lines += ['# Clocks are propagated through the built trees. Times are in ps, loads in fF.',
               'set_units -time ps -capacitance fF']
 
@@ -118,40 +61,21 @@ def compose(raw, chosen, revision, level, mode):
             continue
         # library names differ by corner (mud_tile_slow, mud_tile_fast)
         line = LIB_CELL.sub(lambda match: f'[get_lib_cells {{*/{match.group(1)}}}]', line)
-        delay = PORT_DELAY.match(line)
-        if delay and '-reference_pin' in line:
-            command, value, rest = delay.groups()
-            kinds = [kind for kind in ('max', 'min') if f' -{kind} ' in f' {rest} ']
-            if len(kinds) != 1:
-                raise RuntimeError(f'no single -min or -max in: {line}')
-            clock = REFERENCE.search(line).group(1)
-            _, _, pin, offsets = chosen[clock]
-            offset = offsets[kinds[0]]
-            # an input arrives after the reference, an output is required before it
-            value = float(value) + (offset if command == 'set_input_delay' else -offset)
-            rest = REFERENCE.sub(lambda match: f'-clock [get_clocks {{{clock}}}]{match.group(2)}'
-                                 f'-reference_pin [get_pins {{{pin}}}]', rest)
-            line = f'{command} {value:.4f} {rest}'
         lines.append(line)
     return '\n'.join(lines) + '\n'
 
 
-def summary(revision, level, mode, chosen):
-    return [f'write_sdc {revision} {level} {mode}: {clock} referenced at {pin}, {offsets["max"]:+.2f} ps late, '
-            f'{offsets["min"]:+.2f} ps early, within {residual:.2f} ps of the picks at slow and fast, '
-            f'{typical:.2f} ps at typical' for clock, (residual, typical, pin, offsets) in chosen.items()]
+def summary(revision, level, mode, corner, chosen):
+    return [f'write_sdc {revision} {level} {mode} {corner}: {clock} referenced at {pin}'
+            for clock, pin in chosen.items()]
 
 
-def write(revision, level, mode, out, work):
+def write(revision, level, mode, corner, out, work):
     os.makedirs(work, exist_ok=True)
-    raws, arrivals = {}, {}
-    for corner in CORNERS:
-        raw, arrival_file = write_raw(revision, level, mode, corner, work)
-        raws[corner] = open(raw).read()
-        arrivals[corner] = read_arrivals(arrival_file)
-    chosen = choose_references(raws, arrivals)
+    raw = write_raw(revision, level, mode, corner, work)
+    chosen = references(raw)
     with open(out, 'w') as handle:
-        handle.write(compose(raws['slow'], chosen, revision, level, mode))
+        handle.write(compose(raw, chosen, revision, level, mode, corner))
     return chosen
 
 
@@ -160,6 +84,7 @@ def main():
     parser.add_argument('--revision', choices=REVISIONS, required=True)
     parser.add_argument('--level', choices=LEVELS, required=True)
     parser.add_argument('--mode', choices=MODES, required=True)
+    parser.add_argument('--corner', choices=CORNERS, required=True)
     parser.add_argument('--out', required=True, help='SDC to write')
     parser.add_argument('--work', required=True, help='folder for the sessions and their logs')
     args = parser.parse_args()
@@ -170,11 +95,11 @@ def main():
     if absent or not os.path.isfile(committed_sdc(args.level, args.mode)):
         return 1
     try:
-        chosen = write(args.revision, args.level, args.mode, args.out, args.work)
+        chosen = write(args.revision, args.level, args.mode, args.corner, args.out, args.work)
     except RuntimeError as error:
-        print(f'write_sdc {args.revision} {args.level} {args.mode}: {error}   FAIL')
+        print(f'write_sdc {args.revision} {args.level} {args.mode} {args.corner}: {error}   FAIL')
         return 1
-    for line in summary(args.revision, args.level, args.mode, chosen):
+    for line in summary(args.revision, args.level, args.mode, args.corner, chosen):
         print(line)
     return 0
 

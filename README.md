@@ -148,10 +148,14 @@ Open:
   the start. A clean-checkout run of one commit that passes
   within 6 hours is not shown; this run's clone was moved forward before
   its top started.
-- **Hand-off SDCs.** `make views` writes every level's views, and its
-  check of the stand-alone SDCs fails in that run: the register that each
-  SDC names as its clock reference lies 0.59 ps (base tile) and 1.57 ps
-  (top) from the committed SDC's picks, against 0.5 ps. Not mended.
+- **Hand-off SDCs.** In the fourth clean-checkout run the check of the
+  stand-alone SDCs failed: one register per clock for every corner lay
+  0.59 ps (base tile) and 1.57 ps (top) from the committed SDC's picks,
+  against 0.5 ps. `make views` now writes an SDC for each mode and corner,
+  each naming its own corner's pick; on that run's results every file of
+  both revisions passes with no slack moved by 0.01 ps
+  (`doc/integration.rst`, "Stand-alone constraints"). Not yet part of a
+  clean-checkout run.
 - **Release 1.0.** `signoff run --release` passes at the head of that run
   (base revision). It was not run at the other levels, since they fail.
 - Surviving mutants that a test through the ports cannot reach are listed in
@@ -188,7 +192,7 @@ figure.
 | `make check-eco-reserve-used` | the same script on the ECO revision's sign-off folders, in `check-signoff-eco`: the two ECO stages must meet setup there (0 ps in place of the plan's 320 ps and 60 ps reserves), with the same room bar; its failing input is that of `check-eco-reserve-bad` |
 | `make doc-pins` | the pin tables of `doc/integration.rst`, from the LEF views |
 | `make signoff-levels`, `make signoff-level LEVEL=mud_top` | the sign-off command on results that exist, at every level and then the own checks, or at one level |
-| `make views` | the hand-off views of every level and revision in `build/views/REVISION/LEVEL`, with a stand-alone SDC per mode checked against the committed one (`check-views-sdc-bad` shows the check failing) |
+| `make views` | the hand-off views of every level and revision in `build/views/REVISION/LEVEL`, with a stand-alone SDC per mode and corner checked against the committed one at its corner (`check-views-sdc-bad` shows the check failing) |
 | `make check-signoff` | the own checks on the final results (flat timing and slew, scan shift, clock tree, IR sharing, utilization, SLVT) |
 | `make check-own-bad` | each own check on its failing input |
 | `make model-test`, `make cases` | the reference model's tests, and its generated cases |
