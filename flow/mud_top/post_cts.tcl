@@ -25,6 +25,13 @@ set_propagated_clock [all_clocks]
 # against 45.45 ps. Every register clock pin more than MUD_FAR_SINK um from
 # its leaf buffer moves to the nearest other leaf buffer of the clock if that
 # one is at most half as far, and counts with that leaf's tap from then on.
+# The tree builder also hangs a register now and then on a branch net that
+# drives the leaf buffers, so that it skips the leaf stage: in the
+# clean-checkout run of 00530c1 one skid register of u_link0 sat on such a
+# net and arrived 38.8 ps before the flat mean at SS, against 30 ps, while
+# the other registers of its region lay within 17 ps. Such a register moves
+# to the nearest leaf within MUD_FAR_SINK um. A leaf that a register moves to
+# is always one that drives registers only.
 proc mud_inst_centre {inst dbu} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -38,6 +45,7 @@ foreach tap $::mud_clock_taps {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     set registers 0
+    set buffers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -47,10 +55,12 @@ foreach tap $::mud_clock_taps {
         incr registers
       } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
         lappend nets [[$inst findITerm Y] getNet]
+        incr buffers
       }
     }
     if {$registers > 0} {
-      lappend leaves [concat [list $net [lindex $tap 0]] [mud_inst_centre [[$net getFirstOutput] getInst] $dbu]]
+      lappend leaves [concat [list $net [lindex $tap 0]] [mud_inst_centre [[$net getFirstOutput] getInst] $dbu] \
+        [expr {$buffers > 0}]]
     }
   }
 }
@@ -59,8 +69,9 @@ foreach tap $::mud_clock_taps {
   dict set tap_registers [lindex $tap 0] [lindex $tap 1]
 }
 set rehung 0
+set unstaged 0
 foreach leaf $leaves {
-  lassign $leaf net tap driver_x driver_y
+  lassign $leaf net tap driver_x driver_y mixed
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
@@ -68,22 +79,26 @@ foreach leaf $leaves {
     }
     lassign [mud_inst_centre $inst $dbu] x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance <= $far_bound} {
+    if {$mixed} {
+      # a register beside the tree's own buffers skips the leaf stage
+      set best_distance $far_bound
+    } elseif {$distance > $far_bound} {
+      set best_distance [expr {$distance / 2.0}]
+    } else {
       continue
     }
     set best ""
-    set best_distance [expr {$distance / 2.0}]
     foreach other $leaves {
-      lassign $other other_net other_tap other_x other_y
+      lassign $other other_net other_tap other_x other_y other_mixed
       set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-      if {$other_net ne $net && $other_distance < $best_distance} {
+      if {$other_net ne $net && !$other_mixed && $other_distance < $best_distance} {
         set best $other
         set best_distance $other_distance
       }
     }
     if {$best eq ""} {
-      puts [format "clock pin %s/%s %.1f um from its leaf buffer: no leaf within %.1f um" \
-        [$inst getName] [[$iterm getMTerm] getName] $distance [expr {$distance / 2.0}]]
+      puts [format "clock pin %s/%s %.1f um from its %s buffer: no leaf within %.1f um" \
+        [$inst getName] [[$iterm getMTerm] getName] $distance [expr {$mixed ? "branch" : "leaf"}] $best_distance]
       continue
     }
     lassign $best new_net new_tap
@@ -93,9 +108,14 @@ foreach leaf $leaves {
     set old [dict get $tap_registers $tap]
     dict set tap_registers $tap [lreplace $old [lsearch -exact $old $name] [lsearch -exact $old $name]]
     dict lappend tap_registers $new_tap $name
-    puts [format "clock pin %s/%s moved from %s (%.1f um) to %s (%.1f um)" $name [[$iterm getMTerm] getName] \
-      [$net getName] $distance [$new_net getName] $best_distance]
-    incr rehung
+    puts [format "clock pin %s/%s moved from %s (%.1f um%s) to %s (%.1f um)" $name [[$iterm getMTerm] getName] \
+      [$net getName] $distance [expr {$mixed ? ", a net that also drives tree buffers" : ""}] \
+      [$new_net getName] $best_distance]
+    if {$mixed} {
+      incr unstaged
+    } else {
+      incr rehung
+    }
   }
 }
 set taps {}
@@ -104,6 +124,7 @@ foreach tap $::mud_clock_taps {
 }
 set ::mud_clock_taps $taps
 utl::info FLW 866 "clock tree: $rehung register clock pins over $far_bound um from their leaf buffer moved to a nearer leaf"
+utl::info FLW 868 "clock tree: $unstaged register clock pins on a branch net moved to the nearest leaf within $far_bound um"
 
 # trunk sinks: the taps and the partition clock pins
 set sinks {}
