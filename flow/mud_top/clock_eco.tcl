@@ -99,6 +99,27 @@ dict for {name arrival} $arrivals {
 utl::info FLW 885 [format "clock ECO: sinks from %.1f to %.1f ps after %d pads, target %.1f ps" \
   [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $pads $target]
 
+# fine steps, as after the tree, with the extracted wires kept
+# A whole pad moves a sink by about 20 ps, so the rounds above leave sinks up
+# to 12 ps early and put a padded one up to 13 ps late. In the clean-checkout
+# run of 00530c1 they left the four tiles' clock pins 20.7 ps apart (u_tile0
+# at +10.7 ps from the target after a pad, u_tile3 at -10.0 ps without one),
+# and u_tile0's last scan flip-flops then lay 31.1 ps after the flat mean at
+# SS, against 30 ps. Each sink more than MUD_PAD_TOLERANCE from the target is
+# tuned by the size of its tap or pad, and one still more than MUD_PAD_ADD
+# early gets one more pad, as in mud_fine_pads.
+set ::mud_eco_tap_registers $tap_registers
+proc mud_eco_arrival {name sink} {
+  return [mud_eco_sink_arrival $name $sink $::mud_eco_tap_registers]
+}
+set ::mud_pad_estimate 0
+set fine [mud_fine_pads $sinks $target clkbuf_eco_fine_pad mud_eco_arrival]
+dict for {name sink} $sinks {
+  dict set arrivals $name [mud_eco_arrival $name $sink]
+}
+utl::info FLW 878 [format "clock ECO: sinks from %.1f to %.1f ps after %d fine pads" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $fine]
+
 # Register clock pins far out on a tree net
 # After the top's first tree, one register (u_cmd_delay1/out_data[0]) hung on
 # a branch net of its region's tree far from the net's other loads, and read

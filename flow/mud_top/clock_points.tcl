@@ -114,14 +114,19 @@ proc mud_arrivals {instances pin} {
 # 10 ps), a sink behind a pad by that pad (the larger sizes are up to 11 ps
 # quicker than the pad). A sink still more than MUD_PAD_ADD early gets one
 # more pad, sized the same way. A master swap drops the estimated wires of
-# the cell's nets, so each size is timed after a new estimate.
+# the cell's nets, so each size is timed after a new estimate. On the routed
+# top (clock_eco.tcl) ::mud_pad_estimate is 0: the wires there are
+# extracted, and a new estimate would replace them.
+set ::mud_pad_estimate 1
 proc mud_size_to_target {inst masters target name sink arrival_command} {
   set db [ord::get_db]
   set best_master ""
   set best_error 0
   foreach master_name $masters {
     $inst swapMaster [$db findMaster $master_name]
-    estimate_parasitics -placement
+    if {$::mud_pad_estimate} {
+      estimate_parasitics -placement
+    }
     set error [expr {abs([{*}$arrival_command $name $sink] - $target)}]
     if {$best_master eq "" || $error < $best_error} {
       set best_master $master_name
@@ -129,7 +134,9 @@ proc mud_size_to_target {inst masters target name sink arrival_command} {
     }
   }
   $inst swapMaster [$db findMaster $best_master]
-  estimate_parasitics -placement
+  if {$::mud_pad_estimate} {
+    estimate_parasitics -placement
+  }
   return $best_master
 }
 
