@@ -2,6 +2,12 @@ SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIGNOFF_OUT = $(SIGNOFF_ROOT)/build/signoff
 VIEWS_OUT = $(SIGNOFF_ROOT)/build/views
 
+# options of every sign-off run: make signoff SIGNOFF_FLAGS=--release makes
+# each level's run of both revisions the release run, each in its own
+# folder, so that the release needs no second pass over the same results
+# (a release run of the head took 280 s against 215 s for its plain run)
+SIGNOFF_FLAGS ?=
+
 # every level of both revisions to GDS, then the sign-off command at each
 # level and the own checks
 # The two partitions are built side by side (eleven and four threads), the
@@ -56,7 +62,7 @@ signoff-levels:
 
 signoff-level:
 	@test -n "$(LEVEL)" || { echo "signoff-level needs LEVEL"; exit 1; }
-	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_OUT)/$(LEVEL)
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL)
 
 # the ECO revision's runs read its own results, with the base's routed
 # databases as the start of their frozen check
@@ -70,7 +76,7 @@ ECO_SIGNOFF_DEFS_mud_top = -D variant=eco -D synth=build/eco/backend/mud_top/res
   -D tile=build/eco/backend/mud_tile -D head=build/eco/backend/mud_head -D reports=build/signoff-eco
 signoff-eco-level:
 	@test -n "$(ECO_SIGNOFF_DEFS_$(LEVEL))" || { echo "signoff-eco-level needs LEVEL"; exit 1; }
-	signoff run signoff/$(LEVEL).toml $(ECO_SIGNOFF_DEFS_$(LEVEL)) --out $(ECO_SIGNOFF_OUT)/$(LEVEL)
+	signoff run signoff/$(LEVEL).toml $(ECO_SIGNOFF_DEFS_$(LEVEL)) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)/$(LEVEL)
 
 # hand-off views of every level and revision in build/views/REVISION/LEVEL:
 # GDS, LEF, Liberty by corner, netlist, SPEF and a stand-alone SDC for each
