@@ -211,7 +211,11 @@ in both and asynchronous to ``clk``.
 The resets are asserted asynchronously and leave through two-flop
 synchronizers, so only their delay to the first stage is bounded. Paths
 between ``clk`` and ``reg_clk`` are bounded to 909 ps without clock latency
-and have no hold check.
+and have no hold check. In ``func`` the scan inputs (``scan_in[23:0]``) keep
+their input delays and hold check but have no setup check: that mode holds
+``scan_en`` low, so no scan flip-flop loads its scan input, and
+``scripts/checks/scan_inputs.py`` shows on the final netlists that each scan
+input reaches only such flip-flops. Their setup is timed in ``shift``.
 
 ``mud_tile``
 ~~~~~~~~~~~~
@@ -594,18 +598,18 @@ Open items
 ----------
 
 - Neither revision is released. The figures in this document come from
-  the clean-checkout run of 7c60af5. The latest, the fourth clean-checkout
-  run (run record "make signoff from a clean checkout of 00530c1"), gives
-  SIGNOFF PASS at the head of both revisions; the top of both passes every
-  item of its own layout (setup +10.5 ps, hold +8.4 ps, port skew 20.7 ps,
-  IR drop 1.86%, DRC and LVS) but ``record``; the tile of both fails IR
-  drop (0.584% against 0.5% at an SRAM clock buffer), and so the top's
-  ``levels`` item fails. The project's flat checks fail setup there
-  (-26.7 ps, from ``scan_in[2]`` to a scan input of ``u_tile0`` in the
-  functional mode) and the clock window at SS (38.8 ps against 30 ps, at
-  ``u_link0``'s last skid stage); at TT and FF the window passes, and every
-  tree pin is within 60 ps of slew at TT. The tile's tree script has been
-  changed for the IR drop since; no tile with that change has been routed.
+  the clean-checkout run of 7c60af5 unless a section names another run.
+  The fourth clean-checkout run (run record "make signoff from a clean
+  checkout of 00530c1") failed the tile's IR drop, flat setup from
+  ``scan_in[2]`` and the clock window at SS. A trial build with the fixes
+  (run record "Trials after the fourth clean-checkout run") passes them:
+  the tile and the ECO tile give SIGNOFF PASS (IR drop 0.448%), the tops
+  pass every item but ``levels``, which failed only on its stale pending
+  row, and every own check passes on both revisions (flat setup +14.6 ps,
+  clock window 23.6 ps at SS). The functional mode no longer times setup
+  from ``scan_in``, since no flip-flop loads its scan input there; that
+  changes the ``func`` SDC that integration receives. No clean-checkout
+  run of one commit with these fixes has been made.
 - The ECO revision's top keeps the base top's routed database. Sign-off's
   frozen item cannot run on it, since its start is the final layout
   itself, and its ``eco_cells_changed`` goal then has no figure; the

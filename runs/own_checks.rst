@@ -7,7 +7,8 @@ unknowns after reset, the ring loop, the SLVT share and the outline; CI runs
 the first two (``make check-xstate check-loop``). The
 others read the final results of every level and run in ``make signoff``
 after the sign-off runs (``make check-signoff``): setup and hold of the
-hierarchy timed flat, a scan shift through every chain, the clock tree's
+hierarchy timed flat, a scan shift through every chain, the scan inputs'
+reach in the functional mode, the clock tree's
 slew and arrivals, the sharing of the IR-drop limit, and utilization and
 SLVT share on the final layout. Every check prints its figures before its
 verdict, and a missing input fails it.
@@ -71,6 +72,16 @@ Rules
      - Every chain (four in the tile and the head, 24 in the top) returns a
        random pattern exactly, over at least 512 cycles, and the chain
        lengths add up to the scan flip-flops in the netlist.
+   * - ``scan_inputs``
+     - The premise of the functional mode's setup false path from the scan
+       inputs, on the final netlists linked flat with the ``func``
+       constraints: every ``scan_in`` port reaches only SI pins of scan
+       flip-flops, each with SE at a constant 0 under the mode's case
+       analysis, and the kit's next-state function of each such cell does
+       not depend on SI while SE is 0. Its bad input is the ``shift``
+       constraints, where SE is 1 (``make check-own-bad``); on the fourth
+       clean-checkout run's results it failed there on 24 flip-flops and
+       passed with the ``func`` constraints (``runs/trials_after_f76ccf0.rst``).
    * - ``clock_tree``
      - Slew is at most 60 ps at every pin of the tree at the typical
        corner, in both modes, and is reported at the slow and fast

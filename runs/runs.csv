@@ -70,3 +70,10 @@ mud_top,"the same run, merged ECO stage and VT repair",aefa101,5_2_route after t
 mud_top,"the same run, base top sign-off",aefa101,whole sign-off run,+10.5,not read,+8.4,0,0,"33,047 cells; wire 425,113 um","FAIL levels (tile ir), record; port skew 20.7 ps, IR 1.858%; runs/clean_signoff_00530c1.rst"
 mud_top,"the same run, ECO top sign-off",aefa101,whole sign-off run,+10.5,not read,+8.4,0,0,database equal to the base top,"FAIL levels, record (no row); frozen and goals open as tool rows"
 all,"fourth clean-checkout make signoff, views",aefa101,make views,not run,not run,not run,not run,not run,9 files per level and revision,"FAIL: stand-alone SDC reference 0.59 ps (base tile) and 1.57 ps (top) from the committed picks against 0.5 ps; make signoff 5 h 33 min 22 s, status 2"
+mud_tile,"trial of the SRAM clock buffer rule, routed",9b067c3,whole sign-off run,+9.7,not read,+0.5,0,0,"cell area 4127.4 um2; wire 195,655 um","SIGNOFF PASS; IR 0.448% VDD, 0.350% VSS; detailed route 1 h 32 min on 11 threads; runs/trials_after_f76ccf0.rst"
+mud_tile,"ECO tile on that trial",9b067c3,whole sign-off run,+9.6,not read,+0.5,0,0,"141 cells added, 0 moved","SIGNOFF PASS; IR 0.448% VDD; lane operand path +122.4 ps"
+mud_top,"faithful top trial, tree stage",5fc2435,4_cts,not read,not read,not read,not run,not run,"5 branch-net and 6 far clock pins moved","sinks 610.6 to 624.0 ps; runs/trials_after_f76ccf0.rst"
+mud_top,"faithful top trial, ECO stage and VT repair",5fc2435,5_2_route after the VT repair,+12.1,0.0,+10.0,not read,0 after each round,"587 + second-round buffers; 0 VT swaps","clock ECO sinks 603.4 to 615.2 ps after sizes; first route -1591.9 ps (a detour of 129.9 fF between two chain buffers), second round +12.1 ps; 37.5 min"
+mud_top,"faithful top trial, base sign-off",5fc2435,whole sign-off run,+12.1,not read,+3.5,0,0,"cell area 4762.3 um2; wire 425,845 um","every item passes but levels, which failed only on its stale pending row (removed); recorded; own checks all pass (window 23.6/16.8/23.3 ps, flat setup +14.6 ps)"
+mud_top,"faithful top trial, ECO sign-off",5fc2435,whole sign-off run,+11.7,not read,+3.5,0,0,database equal to the base top,"levels as the base; frozen and goals open as tool rows; recorded; own checks all pass"
+all,"views with per-corner SDCs on the fourth run's results",c787266,make views,not run,not run,not run,not run,not run,13 files per level and revision,"pass, no slack moved by 0.01 ps; 25 min"

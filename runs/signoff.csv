@@ -69,18 +69,37 @@ mud_top-base,bench_lanes,2
 mud_top-base,bench_latency_cycles,260
 mud_top-base,bench_loop_cycles,12
 mud_top-base,bench_re_cycles,56
-mud_top-base,cell_area_um2,4802.87
+mud_top-base,cell_area_um2,4762.29
 mud_top-base,core_area_um2,195850
 mud_top-base,die_area_um2,197883
-mud_top-base,excepted_endpoints,252
-mud_top-base,exceptions,18
-mud_top-base,hold_slack_ns,0.008417
+mud_top-base,excepted_endpoints,276
+mud_top-base,exceptions,19
+mud_top-base,hold_slack_ns,0.003516
 mud_top-base,latency_excess_cycles,-188
 mud_top-base,max_delays_ns,10.909
 mud_top-base,period_ns,0.909
-mud_top-base,power_mw,157.744
+mud_top-base,power_mw,157.763
 mud_top-base,re_lane_cycles,112
-mud_top-base,setup_slack_ns,0.010471
+mud_top-base,setup_slack_ns,0.012058
 mud_top-base,synth_cells,25178
-mud_top-base,timed_endpoints,24280
-mud_top-base,wire_length_um,425113
+mud_top-base,timed_endpoints,24256
+mud_top-base,wire_length_um,425845
+mud_top-eco,bench_lanes,2
+mud_top-eco,bench_latency_cycles,260
+mud_top-eco,bench_loop_cycles,12
+mud_top-eco,bench_re_cycles,56
+mud_top-eco,cell_area_um2,4762.29
+mud_top-eco,core_area_um2,195850
+mud_top-eco,die_area_um2,197883
+mud_top-eco,excepted_endpoints,276
+mud_top-eco,exceptions,19
+mud_top-eco,hold_slack_ns,0.003516
+mud_top-eco,latency_excess_cycles,-188
+mud_top-eco,max_delays_ns,10.909
+mud_top-eco,period_ns,0.909
+mud_top-eco,power_mw,158.019
+mud_top-eco,re_lane_cycles,112
+mud_top-eco,setup_slack_ns,0.011675
+mud_top-eco,synth_cells,25178
+mud_top-eco,timed_endpoints,24256
+mud_top-eco,wire_length_um,425845

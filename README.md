@@ -11,30 +11,35 @@ specification, the interface and the design review are in `doc/`.
 
 ![mud_top routed](runs/mud_top_routed.png)
 
-The picture shows the routed top of the fourth clean-checkout `make
-signoff` (partitions of 00530c1, top of aefa101,
-`runs/clean_signoff_00530c1.rst`): the west strip with the link front
+The picture shows the routed top of the trial build of 5fc2435
+(`runs/trials_after_f76ccf0.rst`): the west strip with the link front
 end, the four tiles, the head east of the array, and the LLR stage along
 the east edge.
 
-**Release 1.0 is not made, and nothing is signed off as a whole.** In the
-fourth clean-checkout run the head passes at both revisions (SIGNOFF PASS)
-and the top passes at both every item of its own layout (setup +10.5 ps,
-hold +8.4 ps, port skew 20.7 ps, IR drop 1.86%, DRC and LVS) but `record`,
-whose rows came from an older top. The tile fails its IR drop (0.584%
-against 0.5%, at the buffer of an SRAM clock pin), so the top's `levels`
-item fails too, and the own checks fail flat setup (-26.7 ps) and the
-clock window at SS (38.8 ps). The tile's tree script has been changed for that
-since (smallest SRAM clock buffer within 20 ps of the register mean); a
-copy of that run's tile with the one buffer swapped reads 0.442%, and no
-tile with the change has been routed to the end. What else is open stands
-under "Closed and open" and in `signoff/pending`.
+**Release 1.0 is not made, and nothing is signed off from a clean
+checkout of one commit.** The fourth clean-checkout run (00530c1) failed
+the tile's IR drop, flat setup from `scan_in[2]`, the clock window at SS
+and the hand-off SDC check. Each now has a fix (tile SRAM clock buffer
+sizes, no setup check from the scan inputs in the functional mode with a
+proof of its premise, branch-net registers on a leaf and the clock ECO's
+sizing, an SDC per mode and corner). A trial build of the tile, the ECO
+tile and the top with the committed scripts of 5fc2435, on the fourth
+run's placements and head, gives SIGNOFF PASS at the tile and the ECO
+tile, and at the top every item but `levels`, which failed only on its
+own stale row in `signoff/pending` (now removed); the ECO top has the two
+tool rows open. Every own check passes on both revisions there. The
+clean-checkout `make signoff` of one commit that shows this, within 6
+hours, and the release runs (`make signoff SIGNOFF_FLAGS=--release`) are
+not yet run. What else is open stands under "Closed and open" and in
+`signoff/pending`.
 
 ## Targets and measured results
 
-Figures of the fourth clean-checkout `make signoff`
-(`runs/clean_signoff_00530c1.rst`) for the base and the ECO revision,
-unless another run is named. Figures marked as estimates rest on the
+Figures of the trial build of 5fc2435 (`runs/trials_after_f76ccf0.rst`:
+tile, ECO tile, top and ECO top built with the committed scripts, the head
+and ECO head taken from the fourth clean-checkout `make signoff`,
+`runs/clean_signoff_00530c1.rst`) for the base and the ECO revision,
+unless another run is named. It is a trial, not a clean-checkout run. Figures marked as estimates rest on the
 SRAMs' typical-only views with a 10% derate.
 
 | target | limit | base | ECO revision | source |
@@ -42,15 +47,15 @@ SRAMs' typical-only views with a 10% derate.
 | throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | same | bench `workload` in the sign-off runs |
 | latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 260 cycles | same | bench `latency` |
 | per-user ring loop | 16 cycles | 12 cycles | 12 cycles | bench `loop`, `make check-loop`, `check-eco-loop` |
-| setup at SS, 909 ps | 0 ps | tile +8.9, head +8.5, top +10.5 ps; flat **-26.7 ps (fails)**, from `scan_in[2]` to a scan input of `u_tile0` in the functional mode | tile +8.9, head +6.0, top +10.5 ps; flat **-27.8 ps (fails)** | sign-off runs, `make check-flat-timing`, `check-eco-flat-timing` |
-| hold at every corner | 0 ps | tile +3.7, head +13.1, top +8.4 ps (FF); flat +8.6 ps at SS, +3.7 ps at FF | tile +3.9, head +13.3, top +8.4 ps; flat +9.0 ps at SS, +3.9 ps at FF | same |
-| core reset paths, flat | 10 ps of setup at SS and hold at FF | setup +78.0 ps, hold +13.6 ps | setup +78.0 ps, hold +13.6 ps | `make check-flat-timing` |
-| clock slew at TT | 60 ps | tile 16.7, head 24.5, top 34.3 ps at register pins; every flat tree pin within 60 ps (worst 58.4 ps at `u_tile3/clkbuf_sram_2/Y`) | same partitions' trees; every flat tree pin within 60 ps (58.4 ps) | sign-off runs, `make check-clock-tree` |
-| port registers against the mean arrival | command's bar 45.45 ps; 30 ps across the hierarchy | tile 16.3, head 20.3, top 20.7 ps at SS; flat window **38.8 ps at SS (fails**: `u_link0`'s last skid stage early), 23.5 ps at TT, 27.9 ps at FF | tile 16.1, head 20.4, top 20.7 ps; flat **39.0 ps at SS (fails)**, 23.5 ps at TT, 28.1 ps at FF | same |
-| slew | 320 ps | every level passes, top worst 288.1 ps at SS; flat 0 pins over at SS and FF | same | sign-off runs, `make check-flat-timing` |
-| static IR drop | 0.5% per partition, 2.5% top, 3% together | tile **0.584% (fails)**, head 0.268%, top 1.858%; together 2.442% VDD, 2.139% VSS against 3% (the tile's own share fails) | tile **0.584% (fails)**, head 0.268%, top 1.861%; 2.444%, 2.142% | sign-off runs, `make check-ir-share` |
+| setup at SS, 909 ps | 0 ps | tile +9.7, head +8.5, top +12.1 ps; flat +14.6 ps | tile +9.6, head +6.0, top +11.7 ps; flat +8.1 ps | sign-off runs, `make check-flat-timing`, `check-eco-flat-timing` |
+| hold at every corner | 0 ps | tile +0.5 (FF, into an SRAM), head +13.1, top +3.5 ps (FF); flat +7.3 ps at SS, +0.5 ps at FF | tile +0.5, head +13.3, top +3.5 ps; flat +7.8 ps at SS, +0.5 ps at FF | same |
+| core reset paths, flat | 10 ps of setup at SS and hold at FF | setup +130.0 ps, hold +16.1 ps | setup +130.0 ps, hold +16.1 ps | `make check-flat-timing` |
+| clock slew at TT | 60 ps | top 33.6 ps at register pins; every flat tree pin within 60 ps (worst 58.5 ps at `u_tile3/clkbuf_sram_2/Y`) | same | sign-off runs, `make check-clock-tree` |
+| port registers against the mean arrival | command's bar 45.45 ps; 30 ps across the hierarchy | top 9.4 (SS), 13.1 (TT), 15.9 ps (FF); flat window 23.6 ps at SS, 16.8 ps at TT, 23.3 ps at FF | top the same; flat 23.4, 16.8, 23.5 ps | same |
+| slew | 320 ps | every level passes; flat 0 pins over at SS and FF (the first trial, whose top was mended against the older tile's views, read 6 over, up to 369.5 ps) | same | sign-off runs, `make check-flat-timing` |
+| static IR drop | 0.5% per partition, 2.5% top, 3% together | tile 0.448%, head 0.268%, top 1.857% VDD, 1.687% VSS; every share passes | tile 0.448%, top 1.860%; every share passes | sign-off runs, `make check-ir-share` |
 | ECO cells added and moved | 1% of the base's cells (213 tile, 209 head) | | tile 141 added, 0 moved; head 126 added, 0 moved; top 0 (database equal to the base top's) | ECO sign-off runs' frozen item, `make check-eco-top-frozen` |
-| ECO stages' setup | 0 ps on the ECO revision (plan: 320 ps and 60 ps reserves on the base) | not measured in this run (`make check-eco-reserve` is not part of `make signoff`) | head cycle-12 stage +9.3 ps, tile lane operand path +103.9 ps | `make check-eco-reserve`, `check-eco-reserve-used` |
+| ECO stages' setup | 0 ps on the ECO revision (plan: 320 ps and 60 ps reserves on the base) | not part of `make signoff` (`make check-eco-reserve`) | head cycle-12 stage +9.3 ps, tile lane operand path +122.4 ps | `make check-eco-reserve`, `check-eco-reserve-used` |
 | tile utilization | 46% | 46.1% placed, 51.1% routed | 51.2% routed | `make check-utilization`, sign-off runs |
 | head utilization | 52% | 52.5% placed, 60.1% routed | 60.3% routed | same |
 | top outline | about 2:1 | 629.10 x 314.55 um (2.000) | same | same |
@@ -105,59 +110,42 @@ with their failing inputs, run on its results.
 
 Open:
 
-- **The tile's IR drop.** In the fourth clean-checkout run
-  (`runs/clean_signoff_00530c1.rst`) the tile, and with it the ECO tile,
-  fail IR drop: VDD 0.584% against 0.5% at `clkbuf_sram_1`, the BUFx12
-  that the tree script chose for the upper SRAM's clock pin at the north
-  edge, the grid's weakest point. The same tile with that buffer swapped to
-  a BUFx4 reads 0.442% VDD and 0.350% VSS. The tree script now keeps the
-  smallest SRAM clock buffer whose pin arrives within 20 ps of the register
-  mean; a tile built with it reached global route (+2.0 ps) and its
-  detailed route was ended twice by the kernel for memory beside the top's
-  sign-off runs, so no routed tile with the change exists. The top's
-  `levels` item fails at both revisions for this alone.
-- **Flat setup, -26.7 ps** (ECO revision -27.8 ps), in the functional mode
-  from the port `scan_in[2]` to a scan input of `u_tile0`: the path runs
-  through a buffer of the top's ECO with 176.8 ps of wire after it and
-  through four hold buffers inside the tile. The top's sign-off run, which
-  reads the tile's timing view, passes with +10.5 ps. Not mended.
-- **Clock window at SS, 38.8 ps** against 30 ps (39.0 ps on the ECO
-  revision): `u_link0`'s last skid stage, on the paths to and from
-  `u_tile0`'s link pins, arrives 38.8 ps before the flat mean. TT (23.5 ps)
-  and FF (27.9 ps) pass, and so do every tree pin's slew at TT (58.4 ps)
-  and sign-off's port skew (20.7 ps, 53.1 ps in the run of 485e922). Not
-  mended; the `clock_tree` row in `signoff/pending` says so.
-- **Records.** The top's row in `runs/signoff.csv` came from an older top,
-  so the base top's run failed `record` on cell area and wire length, and
-  the ECO top had no row. A `--record` run on that run's base top renewed
-  its row (it fails only `levels`); the ECO top's `--record` run had not
-  ended when this was written, so the ECO top has no row yet.
+- **A clean-checkout run of one commit.** The fixes for the fourth
+  clean-checkout run's misses (`runs/clean_signoff_00530c1.rst`) are shown
+  by a trial build only (`runs/trials_after_f76ccf0.rst`): the tile with
+  the SRAM clock buffer rule passes IR drop (0.448% against 0.584%), flat
+  setup passes (+14.6 ps) with no setup check from the scan inputs in the
+  functional mode, the clock window passes at every corner (23.6, 16.8,
+  23.3 ps), and the stand-alone SDCs pass by corner. That build took its
+  tile's tree and global route on 4 threads where `make signoff` uses 11,
+  and its head from the fourth run. `runs/signoff.csv` holds the rows of
+  that build's tops (`--record`); the tile's rows lie within 2% of it.
+- **Thin margins.** Hold at FF into the tile's lower SRAM is +0.5 ps, in
+  the tile's run and flat; the top's ECO aims nets into a partition at the
+  320 ps slew limit itself, and a top mended against an older tile's views
+  read 6 pins up to 369.5 ps in flat timing.
+- **The ECO stage's first route.** In the trial it read -1,591.9 ps, from a
+  wire of 129.9 fF between two chain buffers 80 um apart; the second round
+  mended it (+12.1 ps). The cause of the detour is not read.
 - **ECO top, frozen and goals.** Sign-off's frozen item stops on the ECO
   top, whose database is the base top's byte for byte ('frozen.start is
   the final layout itself'), and the goal `eco_cells_changed` then has no
-  figure; both stay in `signoff/pending` as tool rows. Tried again with
-  signoff 1.6d in the fourth clean-checkout run: the same stop.
-  `make check-eco-top-frozen` stands in.
-- **The top's `do_pass` path.** Both rounds of the top's ECO leave
-  `u_seq/do_pass` to `u_seq/head_cmd_slot` about 95 ps short, where an RVT
-  AND2x2 drives a chain buffer; the threshold-voltage repair takes it to
-  +10.5 ps with one swap to SLVT. Not mended at its cause.
-- **Time.** The fourth clean-checkout run built both revisions of every
-  level and ran every sign-off run, own check and the views in 5 h 33 min
-  (status 2, with trials beside it); its top was done 3 h 47 min after
-  the start. A clean-checkout run of one commit that passes
-  within 6 hours is not shown; this run's clone was moved forward before
-  its top started.
-- **Hand-off SDCs.** In the fourth clean-checkout run the check of the
-  stand-alone SDCs failed: one register per clock for every corner lay
-  0.59 ps (base tile) and 1.57 ps (top) from the committed SDC's picks,
-  against 0.5 ps. `make views` now writes an SDC for each mode and corner,
-  each naming its own corner's pick; on that run's results every file of
-  both revisions passes with no slack moved by 0.01 ps
-  (`doc/integration.rst`, "Stand-alone constraints"). Not yet part of a
-  clean-checkout run.
-- **Release 1.0.** `signoff run --release` passes at the head of that run
-  (base revision). It was not run at the other levels, since they fail.
+  figure; both stay in `signoff/pending` as tool rows, and the ECO top's
+  release run cannot pass while they stand. Tried again with signoff 1.6d
+  on the trial's ECO top: the same stop. `make check-eco-top-frozen`
+  stands in.
+- **The top's `do_pass` path.** In the fourth run both rounds of the top's
+  ECO left `u_seq/do_pass` to `u_seq/head_cmd_slot` about 95 ps short and
+  the threshold-voltage repair mended it; in the trial the second round
+  left +12.1 ps and no swap was needed. Not mended at its cause.
+- **Time.** The fourth clean-checkout run took 5 h 33 min with trials beside
+  it. `make signoff` now writes the views beside the base top's run and the
+  base's own checks beside the ECO top's (about 30 minutes of the fourth
+  run's end); the trial's tile routed in 1 h 32 min and its top in 1 h 31
+  min. A clean-checkout run within 6 hours is not yet shown.
+- **Release 1.0.** `signoff run --release` passed at the head of the
+  fourth run (base revision). `make signoff SIGNOFF_FLAGS=--release` makes
+  every level's run of both revisions a release run; it has not been run.
 - Surviving mutants that a test through the ports cannot reach are listed in
   `runs/mutants.rst` with their reason.
 
@@ -193,7 +181,7 @@ figure.
 | `make doc-pins` | the pin tables of `doc/integration.rst`, from the LEF views |
 | `make signoff-levels`, `make signoff-level LEVEL=mud_top` | the sign-off command on results that exist, at every level and then the own checks, or at one level |
 | `make views` | the hand-off views of every level and revision in `build/views/REVISION/LEVEL`, with a stand-alone SDC per mode and corner checked against the committed one at its corner (`check-views-sdc-bad` shows the check failing) |
-| `make check-signoff` | the own checks on the final results (flat timing and slew, scan shift, clock tree, IR sharing, utilization, SLVT) |
+| `make check-signoff` | the own checks on the final results (flat timing and slew, scan shift, scan inputs, clock tree, IR sharing, utilization, SLVT) |
 | `make check-own-bad` | each own check on its failing input |
 | `make model-test`, `make cases` | the reference model's tests, and its generated cases |
 
