@@ -77,3 +77,5 @@ mud_top,"faithful top trial, ECO stage and VT repair",5fc2435,5_2_route after th
 mud_top,"faithful top trial, base sign-off",5fc2435,whole sign-off run,+12.1,not read,+3.5,0,0,"cell area 4762.3 um2; wire 425,845 um","every item passes but levels, which failed only on its stale pending row (removed); recorded; own checks all pass (window 23.6/16.8/23.3 ps, flat setup +14.6 ps)"
 mud_top,"faithful top trial, ECO sign-off",5fc2435,whole sign-off run,+11.7,not read,+3.5,0,0,database equal to the base top,"levels as the base; frozen and goals open as tool rows; recorded; own checks all pass"
 all,"views with per-corner SDCs on the fourth run's results",c787266,make views,not run,not run,not run,not run,not run,13 files per level and revision,"pass, no slack moved by 0.01 ps; 25 min"
+mud_top,"faithful top trial, release run",5fc2435,whole sign-off run --release,+12.1,not read,+3.5,0,0,"cell area 4762.3 um2; wire 425,845 um","SIGNOFF PASS, 30 passed, levels and record pass; 38 min"
+mud_tile,"trial tile and ECO tile, release runs",9b067c3,whole sign-off run --release,+9.7,not read,+0.5,0,0,"base and ECO","SIGNOFF PASS at both; tree and global route byte-identical on 11 threads"

@@ -260,12 +260,50 @@ constraints"). ``make check-views-sdc-bad`` fails on both of its bad inputs,
 as it must (``bc_data[0]`` loses its hold check; the committed file needs
 the sign-off procedures).
 
+Thread count of the tile's tree and global route
+------------------------------------------------
+
+The tile's tree and global route of this trial ran on 4 threads; ``make
+signoff`` runs them on 11. Run again on 11 threads from the same placement
+(3 min and 4 min), both ``4_cts.odb`` and ``5_1_grt.odb`` are byte for byte
+the 4-thread ones, with the same SRAM clock buffers. The trial's tile is
+therefore the tile that ``make signoff`` builds from this placement, as far
+as its detailed route (11 threads in both) repeats.
+
+Release runs on the trial build
+-------------------------------
+
+Each ``signoff run --release`` into a folder of its own, on the trial build,
+with ``signoff/pending`` holding only the ECO top's two tool rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - elapsed, beside other runs
+   * - ``mud_tile``, base
+     - SIGNOFF PASS, 28 passed, record within 2%
+     - 598 s
+   * - ``mud_tile``, ECO revision
+     - SIGNOFF PASS, 29 passed
+     - about 10 min
+   * - ``mud_top``, base
+     - **SIGNOFF PASS**, 30 passed (``levels`` and ``record`` pass; not
+       applicable: lock, frozen, antenna, faults)
+     - 38 min (DRC 2,274 s)
+   * - ``mud_head``, base
+     - SIGNOFF PASS in the fourth clean-checkout run (its inputs are unchanged)
+     - 280 s
+   * - ``mud_head`` and ``mud_top``, ECO revision
+     - not run here; the ECO top cannot pass a release run while its two
+       tool rows stand
+     -
+
 What this does not show
 -----------------------
 
 - A clean-checkout ``make signoff`` of one commit with these fixes, within
   6 hours, and its record; and the release runs (``SIGNOFF_FLAGS=--release``).
-- That the tile's tree and global route give the same result on 11
-  threads as on the 4 that this trial used; the clean run uses 11.
 - The first route of the top's ECO stage (-1,591.9 ps here) is not
   understood.

@@ -26,8 +26,10 @@ sizing, an SDC per mode and corner). A trial build of the tile, the ECO
 tile and the top with the committed scripts of 5fc2435, on the fourth
 run's placements and head, gives SIGNOFF PASS at the tile and the ECO
 tile, and at the top every item but `levels`, which failed only on its
-own stale row in `signoff/pending` (now removed); the ECO top has the two
-tool rows open. Every own check passes on both revisions there. The
+own stale row in `signoff/pending` (now removed); with the row removed,
+`signoff run --release` gives SIGNOFF PASS at the trial's base top and at
+its tile and ECO tile. The ECO top has the two tool rows open. Every own
+check passes on both revisions there. The
 clean-checkout `make signoff` of one commit that shows this, within 6
 hours, and the release runs (`make signoff SIGNOFF_FLAGS=--release`) are
 not yet run. What else is open stands under "Closed and open" and in
@@ -146,6 +148,8 @@ Open:
 - **Release 1.0.** `signoff run --release` passed at the head of the
   fourth run (base revision). `make signoff SIGNOFF_FLAGS=--release` makes
   every level's run of both revisions a release run; it has not been run.
+  On the trial build `--release` passes at the base top, the tile and the
+  ECO tile (`runs/trials_after_f76ccf0.rst`).
 - Surviving mutants that a test through the ports cannot reach are listed in
   `runs/mutants.rst` with their reason.
 
