@@ -97,9 +97,11 @@ check-eco-scan-inputs:
 	python3 $(CHECKS_SCRIPTS)/scan_inputs.py $(ECO_CHECKS_LEVELS) --out $(ECO_CHECKS_OUT)/scan_inputs
 
 check-eco-xstate:
+	@test -n "$(ECO_CHECKS_RTL)" || { echo "check-eco-xstate: no patched RTL in build/eco/tree (make eco-tree)"; exit 1; }
 	python3 $(CHECKS_SCRIPTS)/xstate.py --replace $(ECO_CHECKS_RTL) --out $(ECO_CHECKS_OUT)/xstate
 
 check-eco-loop:
+	@test -n "$(ECO_CHECKS_RTL)" || { echo "check-eco-loop: no patched RTL in build/eco/tree (make eco-tree)"; exit 1; }
 	python3 $(CHECKS_SCRIPTS)/loop.py --replace $(ECO_CHECKS_RTL) --out $(ECO_CHECKS_OUT)/loop
 
 check-eco-utilization:

@@ -4,7 +4,8 @@ Own checks and their failing inputs
 The project's own checks cover what ``signoff`` does not measure. Those that
 need only the RTL and the placed databases are in ``make check-own``:
 unknowns after reset, the ring loop, the SLVT share and the outline; CI runs
-the first two (``make check-xstate check-loop``). The
+the first two (``make check-xstate check-loop``), and the same two on the
+ECO revision's patched RTL (``make check-eco-xstate check-eco-loop``). The
 others read the final results of every level and run in ``make signoff``
 after the sign-off runs (``make check-signoff``): setup and hold of the
 hierarchy timed flat, a scan shift through every chain, the scan inputs'
@@ -276,5 +277,12 @@ that matches nothing (``[WARNING STA-0366] port 'cmd_nothing' not found``),
 on an unconstrained endpoint (``sts_*`` left out of the output delays, two
 ``check_setup`` problems), on a macro 36 nm past the core edge, and on a
 cell moved off its rail (``PSM-0069 Check connectivity failed on VDD``).
+The ECO revision's part of CI was seen to fail on a checkout whose tile
+step no longer took the layer-active patch (one renamed declaration:
+``Hunk #1 FAILED at 93``, ``make eco-tree`` stops), and on an ECO case with
+one expected LLR changed (the ECO top's bench item fails in the vectors
+test). The ECO own checks stop with ``no patched RTL in build/eco/tree``
+when the tree is missing, so that they never run on the base RTL instead.
+
 The turned DEF (about 5 MB) is not kept; it is written by ``write_def`` of
 the placed head and a one-line edit of the macro's orientation.

@@ -1,6 +1,7 @@
 #!/bin/bash
-# checks of every landing: sources at every level, the tile's flow through
-# global placement, early sign-off at every level and the own checks
+# checks of every landing: sources at every level of both revisions, the
+# tile's flow through global placement, early sign-off at every level and the
+# own checks
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -49,6 +50,20 @@ top_synth() {
       --early build/ci/mud_top/results/asap7/mud_top/base/mud_top_ci.v --out "$out/signoff/mud_top-early"
 }
 
+# the ECO revision: its patched tree, its function items and its own checks
+eco_checks() {
+  local level
+  local result=0
+  step eco-tree make eco-tree || return 1
+  for level in mud_tile mud_head mud_top; do
+    step "$level-eco-function" signoff run "signoff/$level.toml" -D variant=eco \
+      --only lock,design,bench -j 4 --out "$out/signoff/$level-eco-function" || result=1
+  done
+  step eco-xstate make check-eco-xstate || result=1
+  step eco-loop make check-eco-loop || result=1
+  return $result
+}
+
 own_checks() {
   step model make model-test &&
     step xstate make check-xstate &&
@@ -61,6 +76,7 @@ tile_flow & pids+=($!)
 head_synth & pids+=($!)
 top_synth & pids+=($!)
 own_checks & pids+=($!)
+eco_checks & pids+=($!)
 
 status=0
 for pid in "${pids[@]}"; do

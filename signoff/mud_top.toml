@@ -103,6 +103,6 @@ reason = "the functional mode holds scan_en low, so no scan flip-flop loads its 
 # constant LLR bits from the head
 [[crossing]]
 scheme = "static"
-from = ["u_head.llr_data"]
-to = ["u_llr.g_entry[*].data"]
-reason = "bits 95 to 83 of an LLR beat are tied to zero inside the head, as the interface defines them, so the head's timing view has no arc for them and they never change; the other bits are timed on clk through the view"
+from = ["u_head.llr_data[83]", "u_head.llr_data[84]", "u_head.llr_data[85]", "u_head.llr_data[86]", "u_head.llr_data[87]", "u_head.llr_data[88]", "u_head.llr_data[89]", "u_head.llr_data[90]", "u_head.llr_data[91]", "u_head.llr_data[92]", "u_head.llr_data[93]", "u_head.llr_data[94]", "u_head.llr_data[95]"]
+to = ["u_llr.g_entry[*].data[83]", "u_llr.g_entry[*].data[84]", "u_llr.g_entry[*].data[85]", "u_llr.g_entry[*].data[86]", "u_llr.g_entry[*].data[87]", "u_llr.g_entry[*].data[88]", "u_llr.g_entry[*].data[89]", "u_llr.g_entry[*].data[90]", "u_llr.g_entry[*].data[91]", "u_llr.g_entry[*].data[92]", "u_llr.g_entry[*].data[93]", "u_llr.g_entry[*].data[94]", "u_llr.g_entry[*].data[95]"]
+reason = "bits 95 to 83 of an LLR beat are tied to zero inside the head, as the interface defines them, so the head's timing view has no arc for them and they never change"

@@ -72,7 +72,9 @@ SRAMs' typical-only views with a 10% derate.
 
 `make ci` runs lock, design, bench (eleven runs), coverage and mutants at
 every level, the tile's flow through placement, early sign-off at every
-level and the own checks of reset unknowns and loop length.
+level and the own checks of reset unknowns and loop length. It also builds
+the ECO revision's patched tree and runs lock, design and bench on it at
+every level, with its reset-unknown and loop checks.
 
 ## RTL freeze
 
