@@ -197,7 +197,7 @@ index f552c51..fea7cb5 100644
  
          if not arguments.check:
 diff --git a/model/mud_model.py b/model/mud_model.py
-index 4980165..db9f29c 100644
+index ff8e358..d114d19 100644
 --- a/model/mud_model.py
 +++ b/model/mud_model.py
 @@ -17,6 +17,10 @@ RECIPROCAL_MAX = 65535
@@ -279,10 +279,10 @@ index 4980165..db9f29c 100644
  def rows_from_words(words, group):
      rows = []
      for user in range(USERS):
-@@ -330,11 +350,11 @@ class LinkReceiver:
-             self.pending = None
+@@ -328,11 +348,11 @@ class LinkReceiver:
+         if kind == KIND_CORRUPT:
+             self.corrupt += 1
          elif kind == KIND_GRAM:
-             self.pending = None
 -            self.gram_word(index, payload)
 +            self.gram_word(index, reserved, payload)
          else:
@@ -293,7 +293,7 @@ index 4980165..db9f29c 100644
          slot_bit = index >> 13
          address = index & 0xFF
          if address >= GRAM_WORDS or (index >> 8) & 0x1F:
-@@ -344,7 +364,7 @@ class LinkReceiver:
+@@ -342,7 +362,7 @@ class LinkReceiver:
          if segment is not None and segment.slot_bit == slot_bit and not segment.resolved():
              raise ContractError(f"link {self.link}: Gram beat for bank {slot_bit} is held "
                                  "behind words of the slot that must drain first")
@@ -302,7 +302,7 @@ index 4980165..db9f29c 100644
  
      def start_segment(self, slot_bit):
          segment = self.current()
-@@ -458,10 +478,11 @@ def run_block(links, writes):
+@@ -456,10 +476,11 @@ def run_block(links, writes):
                  continue
              if group not in tables:
                  grams = [rows_from_words(segment.gram, group) for segment in segments]
@@ -318,7 +318,7 @@ index 4980165..db9f29c 100644
                  values = llrs(finals[user], config.orders[user], sinrs[user], config.scales[user])
                  result.beats.append(pack_llr_beat(tag, user, values))
 diff --git a/model/test_model.py b/model/test_model.py
-index 143eac3..8795fd1 100644
+index b5bd3a1..4254f73 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -13,11 +13,12 @@ import mud_model as model

@@ -327,9 +327,7 @@ class LinkReceiver:
                 return
         if kind == KIND_CORRUPT:
             self.corrupt += 1
-            self.pending = None
         elif kind == KIND_GRAM:
-            self.pending = None
             self.gram_word(index, payload)
         else:
             self.matched_filter(kind, index, reserved, payload)

@@ -147,9 +147,18 @@ def test_errors_in_one_slot():
     slots, links, writes = small_stream()
     clean = beats_by_re(model.run_block(links, writes))
 
-    # corrupt beat between the halves of RE 3
+    # beats taken on their own between the halves of REs 3, 4 and 6
     position = gen_cases.find_beat(links[0], model.KIND_MF_LOW, model.re_tag(0, 3))
     links[0].insert(position + 1, 0)
+    position = gen_cases.find_beat(links[0], model.KIND_MF_LOW, model.re_tag(0, 4))
+    links[0].insert(position + 1, model.gram_beat(0, 200, 0))
+    position = gen_cases.find_beat(links[1], model.KIND_MF_LOW, model.re_tag(0, 6))
+    links[1].insert(position + 1, model.gram_beat(1, 7, 0))
+
+    # high half of RE 15 between the halves of RE 5
+    position = gen_cases.find_beat(links[3], model.KIND_MF_LOW, model.re_tag(0, 5))
+    high = links[3][gen_cases.find_beat(links[3], model.KIND_MF_HIGH, model.re_tag(0, 15))]
+    links[3].insert(position + 1, high)
 
     # group that disagrees with the other links on RE 7
     position = gen_cases.find_beat(links[1], model.KIND_MF_LOW, model.re_tag(0, 7))
@@ -162,8 +171,8 @@ def test_errors_in_one_slot():
     links[2][position + 2:position + 2] = links[2][position:position + 2]
 
     result = model.run_block(links, writes)
-    assert result.erased == [(0, 3), (0, 7), (0, 9)]
-    assert (result.lost_re, result.corrupt, result.stale) == (3, [1, 0, 0, 0], [0, 0, 1, 0])
+    assert result.erased == [(0, 5), (0, 7), (0, 9)]
+    assert (result.lost_re, result.corrupt, result.stale) == (3, [2, 0, 0, 0], [0, 0, 1, 0])
     received = beats_by_re(result)
     for number in range(20):
         tag = model.re_tag(0, number)
