@@ -232,12 +232,12 @@ Register port
 A transfer is a four-phase handshake in ``reg_clk``. The requester sets
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. It holds
 them until ``reg_ack`` rises, then lowers ``reg_req``. The block lowers
-``reg_ack`` after it sees ``reg_req`` low, and the next request may start once
-``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high after a
-read. A transfer takes four to five ``reg_clk`` cycles from the edge that
-raises ``reg_req`` to ``reg_ack`` at the functional clocks, and at most
-ceil(6 T_clk / T_reg) + 4 cycles in general. ``reg_addr`` bits [1:0] are
-ignored, and so are ``reg_wdata`` bits [31:16].
+``reg_ack`` at the first ``reg_clk`` edge at which it samples ``reg_req`` low,
+and the next request may start once ``reg_ack`` is low. ``reg_rdata`` is valid
+while ``reg_ack`` is high after a read. A transfer takes four to five
+``reg_clk`` cycles from the edge that raises ``reg_req`` to ``reg_ack`` at the
+functional clocks, and at most ceil(6 T_clk / T_reg) + 4 cycles in general.
+``reg_addr`` bits [1:0] are ignored, and so are ``reg_wdata`` bits [31:16].
 
 No transfer starts while either side is in reset. A transfer whose request
 is still high when the core reset ends is carried out once. A transfer that
@@ -298,7 +298,9 @@ Registers
 ---------
 
 Addresses are byte addresses. Unmapped reads return 0 and unmapped writes are
-ignored; both are acknowledged.
+ignored; both are acknowledged. Writes to registers marked R are ignored and
+acknowledged. Bits that the table does not name read 0, and writes to them are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +316,10 @@ ignored; both are acknowledged.
    * - 0x004
      - ``STATUS``
      - R
-     - [0] receivers aligned, [2:1] bank holds a loaded slot, [4:3] bank committed, [5] diagonal pass running
+     - [0] every receiver has resumed at one slot since the last core reset,
+       [2:1] bank b's Gram is complete on every link and its slot has not
+       drained (0 for a lost slot, except for one cycle as the slot ends),
+       [4:3] bank committed, [5] diagonal pass running
    * - 0x008
      - ``LOST_RE``
      - R
@@ -348,19 +353,21 @@ ignored; both are acknowledged.
      - RW
      - [0] write 1 to commit the bank; reads 1 while committed
 
-Counters clear at a core reset and lag their events by one cycle. A write
-to any register of bank b while bank b is committed is rejected: the
-register keeps its value, ``CFG_REJECT`` increments, and the write is
-acknowledged. Writing 0 to an uncommitted ``COMMIT`` has no effect. If the slot of a
+Counters clear at a core reset and lag their events by one cycle. A write to
+any register of bank b while bank b is committed is rejected: the register
+keeps its value, ``CFG_REJECT`` increments, and the write is acknowledged.
+Writing 0 to an uncommitted ``COMMIT`` has no effect. If the slot of a
 committed bank drains in the cycle of a write to that bank, the write is
 rejected and the commit bit clears. ``RE_COUNT`` is stored as written, and
 values of 0 or above 8064 are not supported. Unused addresses inside a bank
-are unmapped. A bank's commit bit clears when the
-slot that used it has drained. REs of a slot start only after the slot's diagonal pass and once its bank
-is committed, so a slot's bank must be committed before the slot's first
-matched-filter beat, or its REs wait and the latency limit does not hold.
-A register transfer takes about 66 ``clk`` cycles, so loading a whole bank
-(ten transfers) takes about 660 cycles.
+are unmapped. A bank's commit bit clears when the slot that used it has
+drained, and it can clear while up to 18 of the slot's LLR beats still wait in
+the LLR FIFO and the LLR stage. REs of a slot start only after the slot's
+diagonal pass and once its bank is committed, so a slot's bank must be
+committed before the slot's first matched-filter beat, or its REs wait and the
+latency limit does not hold. A register transfer takes about 77 ``clk`` cycles
+(seven ``reg_clk`` cycles), so loading a whole bank (ten transfers) takes
+about 770 cycles.
 
 Partition ports
 ---------------
