@@ -116,8 +116,8 @@ Ports
 
 Both valid/ready interfaces follow the usual rule: a sender that raises valid
 holds its data and valid until the beat is taken. ``lnk{k}_ready`` and
-``llr_valid`` are low from the fourth ``clk`` cycle after ``rst_n`` falls,
-through the reset and the two cycles after the synchronized reset ends.
+``llr_valid`` are low from the fourth ``clk`` edge after ``rst_n`` falls to the
+third edge after it rises; ``lnk{k}_ready`` can be high from the fourth.
 
 Number formats
 --------------

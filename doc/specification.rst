@@ -459,15 +459,15 @@ register before it is used, with a copy beside each partition's ``rst_n`` pin
 and one for each group of the top's units (link front ends, sequencer and
 command delays, LLR stage, register port). A single register had driven all
 five partitions across the die in one cycle and left 1.3 ps of setup slack in
-flat timing. Every unit still leaves reset in the same cycle as every other. The minimum length of each reset, alone and together, and what a reset
-of one domain alone does, are given with the ports in the interface document.
-From the fourth cycle of a core reset to the second cycle after it ends,
-``lnk{k}_ready`` and ``llr_valid`` are low, and no register transfer starts.
-Behaviour after a reset does not depend on the power-up state, because
-every valid bit, pointer, state and handshake flip-flop is reset and any
-register without a reset is loaded before its value is used. The only clock-domain crossings are in
-the register port: two-flop synchronizers for the request and acknowledge, and
-qualified data for address, write data and read data.
+flat timing. Every unit still leaves reset in the same cycle as every other.
+The minimum length of each reset, alone and together, what a reset of one
+domain alone does, and when the ports follow a reset, are given with the ports
+in the interface document. Behaviour after a reset does not depend on the
+power-up state, because every valid bit, pointer, state and handshake
+flip-flop is reset and any register without a reset is loaded before its
+value is used. The only clock-domain crossings are in the register port:
+two-flop synchronizers for the request and acknowledge, and qualified data for
+address, write data and read data.
 
 Floorplan and clocking
 ----------------------
