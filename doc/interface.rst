@@ -169,13 +169,15 @@ order. Word address 0 comes first because a receiver resumes there after a
 reset. The following rules must hold on
 every link:
 
-- All 192 Gram words of slot n are sent at least 224 cycles before the first
-  matched-filter beat of slot n on any link (the Gram lead).
+- All 192 Gram words of slot n are sent at least 224 cycles, counted between
+  the ``clk`` edges that take them, before the first matched-filter beat of
+  slot n on any link (the Gram lead).
 - The first Gram beat of slot n + 1 is sent only after at least 16 REs of
-  slot n have been sent on that link.
+  slot n, or all of them if slot n has fewer, have been sent on that link.
 - Gram beats of slot n + 1 may be interleaved with matched-filter beats of
   slot n. A Gram beat for a bank whose previous slot has not drained is held
-  with ``lnk{k}_ready`` low until that slot has drained.
+  inside the block, which takes up to six more beats of that link before
+  ``lnk{k}_ready`` falls, until that slot has drained.
 
 What the block does when a rule is broken, or a beat is lost or corrupted:
 
