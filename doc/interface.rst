@@ -196,10 +196,14 @@ What the block does when a rule is broken, or a beat is lost or corrupted:
      - dropped, counted in the link's stale count
    * - matched-filter beat of a slot whose Gram is incomplete on that link
      - the slot is lost: every RE of the slot is erased, the lost-slot count increments, the block resumes at the next slot
-   * - beats after a core reset
+   * - beats after a core reset, corrupt ones included
      - discarded and counted in the link's discard count until the first Gram beat with word address 0, and after it matched-filter beats of the other slot bit until one carries the slot bit of that Gram beat
    * - receivers that resume at different slots after a core reset
-     - those that resumed first drop that slot, with no LLR beats and no lost count, and resume at the next slot's Gram, keeping its word 0 if they already took it; the dropped beats count as discards
+     - those that resumed first drop that slot as soon as another receiver
+       resumes at a later one, with no LLR beats and no lost count, and resume
+       at the next slot's Gram, keeping its word 0 if they already took it;
+       the beats that they discard from then on count as discards, and the
+       beats of that slot that they had taken do not
 
 LLR beats
 ---------
