@@ -188,14 +188,24 @@ What the block does when a rule is broken, or a beat is lost or corrupted:
      - outcome
    * - kind field 00
      - beat dropped, counted in the link's corrupt count
+   * - a Gram beat whose word address is 192 or more, or whose index bits
+       [12:8] are not zero
+     - beat dropped, counted in the link's corrupt count
+   * - a corrupt beat or a Gram beat between the two halves of a word
+     - taken on its own, and the halves still form the word
+   * - a matched-filter beat of another index between the two halves of a
+       word
+     - the low half is dropped
    * - a matched-filter word with a missing half
-     - the incomplete word is dropped and the RE is lost
+     - the half that arrived is dropped without a count, and the RE is lost
    * - RE numbers skipped on one link
      - each skipped RE is lost: erasure beats for all eight users, counted in the lost-RE count
    * - a matched-filter word whose RE tag is at or before the last word accepted on that link
      - dropped, counted in the link's stale count
    * - matched-filter beat of a slot whose Gram is incomplete on that link
-     - the slot is lost: every RE of the slot is erased, the lost-slot count increments, the block resumes at the next slot
+     - the slot is lost: every RE of the slot is erased and counted in the
+       lost-RE count, the lost-slot count increments, the block resumes at
+       the next slot
    * - beats after a core reset, corrupt ones included
      - discarded and counted in the link's discard count until the first Gram beat with word address 0, and after it matched-filter beats of the other slot bit until one carries the slot bit of that Gram beat
    * - receivers that resume at different slots after a core reset
