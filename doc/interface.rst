@@ -116,8 +116,8 @@ Ports
 
 Both valid/ready interfaces follow the usual rule: a sender that raises valid
 holds its data and valid until the beat is taken. ``lnk{k}_ready`` and
-``llr_valid`` are low from the fourth ``clk`` cycle after ``rst_n`` falls,
-through the reset and the two cycles after the synchronized reset ends.
+``llr_valid`` are low from the fourth ``clk`` edge after ``rst_n`` falls to the
+third edge after it rises; ``lnk{k}_ready`` can be high from the fourth.
 
 Number formats
 --------------
@@ -169,13 +169,15 @@ order. Word address 0 comes first because a receiver resumes there after a
 reset. The following rules must hold on
 every link:
 
-- All 192 Gram words of slot n are sent at least 224 cycles before the first
-  matched-filter beat of slot n on any link (the Gram lead).
+- All 192 Gram words of slot n are sent at least 224 cycles, counted between
+  the ``clk`` edges that take them, before the first matched-filter beat of
+  slot n on any link (the Gram lead).
 - The first Gram beat of slot n + 1 is sent only after at least 16 REs of
-  slot n have been sent on that link.
+  slot n, or all of them if slot n has fewer, have been sent on that link.
 - Gram beats of slot n + 1 may be interleaved with matched-filter beats of
   slot n. A Gram beat for a bank whose previous slot has not drained is held
-  with ``lnk{k}_ready`` low until that slot has drained.
+  inside the block, which takes up to six more beats of that link before
+  ``lnk{k}_ready`` falls, until that slot has drained.
 
 What the block does when a rule is broken, or a beat is lost or corrupted:
 
@@ -186,18 +188,32 @@ What the block does when a rule is broken, or a beat is lost or corrupted:
      - outcome
    * - kind field 00
      - beat dropped, counted in the link's corrupt count
+   * - a Gram beat whose word address is 192 or more, or whose index bits
+       [12:8] are not zero
+     - beat dropped, counted in the link's corrupt count
+   * - a corrupt beat or a Gram beat between the two halves of a word
+     - taken on its own, and the halves still form the word
+   * - a matched-filter beat of another index between the two halves of a
+       word
+     - the low half is dropped
    * - a matched-filter word with a missing half
-     - the incomplete word is dropped and the RE is lost
+     - the half that arrived is dropped without a count, and the RE is lost
    * - RE numbers skipped on one link
      - each skipped RE is lost: erasure beats for all eight users, counted in the lost-RE count
    * - a matched-filter word whose RE tag is at or before the last word accepted on that link
      - dropped, counted in the link's stale count
    * - matched-filter beat of a slot whose Gram is incomplete on that link
-     - the slot is lost: every RE of the slot is erased, the lost-slot count increments, the block resumes at the next slot
-   * - beats after a core reset
+     - the slot is lost: every RE of the slot is erased and counted in the
+       lost-RE count, the lost-slot count increments, the block resumes at
+       the next slot
+   * - beats after a core reset, corrupt ones included
      - discarded and counted in the link's discard count until the first Gram beat with word address 0, and after it matched-filter beats of the other slot bit until one carries the slot bit of that Gram beat
    * - receivers that resume at different slots after a core reset
-     - those that resumed first drop that slot, with no LLR beats and no lost count, and resume at the next slot's Gram, keeping its word 0 if they already took it; the dropped beats count as discards
+     - those that resumed first drop that slot as soon as another receiver
+       resumes at a later one, with no LLR beats and no lost count, and resume
+       at the next slot's Gram, keeping its word 0 if they already took it;
+       the beats that they discard from then on count as discards, and the
+       beats of that slot that they had taken do not
 
 LLR beats
 ---------
@@ -232,12 +248,12 @@ Register port
 A transfer is a four-phase handshake in ``reg_clk``. The requester sets
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. It holds
 them until ``reg_ack`` rises, then lowers ``reg_req``. The block lowers
-``reg_ack`` after it sees ``reg_req`` low, and the next request may start once
-``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high after a
-read. A transfer takes four to five ``reg_clk`` cycles from the edge that
-raises ``reg_req`` to ``reg_ack`` at the functional clocks, and at most
-ceil(6 T_clk / T_reg) + 4 cycles in general. ``reg_addr`` bits [1:0] are
-ignored, and so are ``reg_wdata`` bits [31:16].
+``reg_ack`` at the first ``reg_clk`` edge at which it samples ``reg_req`` low,
+and the next request may start once ``reg_ack`` is low. ``reg_rdata`` is valid
+while ``reg_ack`` is high after a read. A transfer takes four to five
+``reg_clk`` cycles from the edge that raises ``reg_req`` to ``reg_ack`` at the
+functional clocks, and at most ceil(6 T_clk / T_reg) + 4 cycles in general.
+``reg_addr`` bits [1:0] are ignored, and so are ``reg_wdata`` bits [31:16].
 
 No transfer starts while either side is in reset. A transfer whose request
 is still high when the core reset ends is carried out once. A transfer that
@@ -298,7 +314,9 @@ Registers
 ---------
 
 Addresses are byte addresses. Unmapped reads return 0 and unmapped writes are
-ignored; both are acknowledged.
+ignored; both are acknowledged. Writes to registers marked R are ignored and
+acknowledged. Bits that the table does not name read 0, and writes to them are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +332,10 @@ ignored; both are acknowledged.
    * - 0x004
      - ``STATUS``
      - R
-     - [0] receivers aligned, [2:1] bank holds a loaded slot, [4:3] bank committed, [5] diagonal pass running
+     - [0] every receiver has resumed at one slot since the last core reset,
+       [2:1] bank b's Gram is complete on every link and its slot has not
+       drained (0 for a lost slot, except for one cycle as the slot ends),
+       [4:3] bank committed, [5] diagonal pass running
    * - 0x008
      - ``LOST_RE``
      - R
@@ -348,19 +369,21 @@ ignored; both are acknowledged.
      - RW
      - [0] write 1 to commit the bank; reads 1 while committed
 
-Counters clear at a core reset and lag their events by one cycle. A write
-to any register of bank b while bank b is committed is rejected: the
-register keeps its value, ``CFG_REJECT`` increments, and the write is
-acknowledged. Writing 0 to an uncommitted ``COMMIT`` has no effect. If the slot of a
+Counters clear at a core reset and lag their events by one cycle. A write to
+any register of bank b while bank b is committed is rejected: the register
+keeps its value, ``CFG_REJECT`` increments, and the write is acknowledged.
+Writing 0 to an uncommitted ``COMMIT`` has no effect. If the slot of a
 committed bank drains in the cycle of a write to that bank, the write is
 rejected and the commit bit clears. ``RE_COUNT`` is stored as written, and
 values of 0 or above 8064 are not supported. Unused addresses inside a bank
-are unmapped. A bank's commit bit clears when the
-slot that used it has drained. REs of a slot start only after the slot's diagonal pass and once its bank
-is committed, so a slot's bank must be committed before the slot's first
-matched-filter beat, or its REs wait and the latency limit does not hold.
-A register transfer takes about 66 ``clk`` cycles, so loading a whole bank
-(ten transfers) takes about 660 cycles.
+are unmapped. A bank's commit bit clears when the slot that used it has
+drained, and it can clear while up to 18 of the slot's LLR beats still wait in
+the LLR FIFO and the LLR stage. REs of a slot start only after the slot's
+diagonal pass and once its bank is committed, so a slot's bank must be
+committed before the slot's first matched-filter beat, or its REs wait and the
+latency limit does not hold. A register transfer takes about 77 ``clk`` cycles
+(seven ``reg_clk`` cycles), so loading a whole bank (ten transfers) takes
+about 770 cycles.
 
 Partition ports
 ---------------
