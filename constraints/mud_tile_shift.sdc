@@ -5,8 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift holds the scan enable high, so every scan flip-flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, so that this mode times both the scan paths
+# (Q to SI) and scan_en itself, from its port with the input delay below to
+# the SE pin of every scan flip-flop and clock gate, against the shift clock
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
@@ -27,7 +28,7 @@ set_load 4 [all_outputs]
 
 # every port gets 40% of the shift period outside
 set outside [at_mean_arrival clk]
-set ports_in [get_ports {ring_in_* bc_* lnk_data* lnk_valid cmd_* rst_n scan_in*}]
+set ports_in [get_ports {ring_in_* bc_* lnk_data* lnk_valid cmd_* rst_n scan_en scan_in*}]
 set ports_out [get_ports {ring_out_* lnk_ready sts_* scan_out*}]
 set_input_delay {*}$outside -max 4000 $ports_in
 set_input_delay {*}$outside -min 0 $ports_in

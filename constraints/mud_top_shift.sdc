@@ -10,8 +10,9 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-# shift holds the scan enable high, so every scan flip-flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, so that this mode times both the scan paths
+# (Q to SI) and scan_en itself, from its port with the input delay below to
+# the SE pin of every scan flip-flop and clock gate, against the shift clock
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

@@ -147,7 +147,12 @@ every minimum is 0. Every level times ``func`` and ``shift`` at SS, TT and
 FF with 5% on-chip variation on cells and wires, 27 ps of setup and 8 ps
 of hold uncertainty, and 10% on the SRAMs, which have only a typical
 view. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF.
-``shift`` holds ``scan_en`` at 1 and clocks ``clk`` at 10 ns.
+``shift`` clocks ``clk`` at 10 ns and leaves ``scan_en`` free, so that its
+paths from the port, with the mode's input delay, to every scan enable are
+timed there. ``func`` holds ``scan_en`` at 0. The partitions' timing views
+are written in ``func``, so their ``scan_en`` pins carry no arc. Each
+partition's own ``shift`` run times its ``scan_en`` input against its input
+delay, and the flat timing check times the whole path from the top's port.
 
 ``mud_top``
 ~~~~~~~~~~~

@@ -450,7 +450,7 @@ Clocks, resets and modes
      - synchronized in the top, synchronous inside every level
    * - ``func``, ``shift``
      - modes
-     - ``shift`` holds ``scan_en`` at 1 by case analysis
+     - ``func`` holds ``scan_en`` at 0 by case analysis, ``shift`` leaves it free and times it at the shift rate
 
 Every flip-flop has a synchronous reset or none, because ASAP7's scan
 flip-flops have no asynchronous reset. Each reset is synchronized by two

@@ -1,8 +1,6 @@
 source $::env(MUD_FLOW)/backend/corner_libs.tcl
 
-# In shift, scan_en holds every clock gate open, and OpenSTA then passes no
-# clock edge through the gates, so the gated flip-flops are timed only in the
-# flow mode, which leaves scan_en free.
+# one mode's constraints
 set mode $::env(MUD_MODE)
 switch $mode {
   func {

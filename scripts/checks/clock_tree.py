@@ -12,13 +12,6 @@ BOUNDARY_WINDOW_PS = 30.0
 SHOWN = 10
 
 TREE_TCL = '''
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the
-# registers behind the gates would have no arrival in shift. The case on
-# scan_en is lifted here; the tree's delays and slews do not depend on it.
-if {{$::env(MUD_MODE) eq "shift"}} {{
-  unset_case_analysis [get_ports scan_en]
-}}
-
 # every pin of a clock's tree, from its port to the register and macro pins
 proc tree_pins {{source}} {{
   set pins [dict create]
@@ -89,7 +82,7 @@ foreach instance {{{instances}}} {{
   foreach pin [get_pins $instance/*] {{
     set bus [regsub {{\\[\\d+\\]$}} [get_property $pin name] ""]
 
-    # scan_en is held constant in either mode, and its fan-out is every scan flip-flop
+    # scan_en changes only between shift bursts, and its fan-out is every scan flip-flop
     if {{$bus ni {{clk scan_en}}}} {{
       dict lappend buses $bus $pin
     }}
