@@ -89,20 +89,26 @@ module mud_tile_link_rx
   // receiver state
   logic               sync_q;
   logic               sync_bank_q;
-  logic               armed_q;
+  logic               synced;
   logic [1:0]         word0_q;
   logic               resume_q;
+  logic [1:0]         started_q;
+  logic [1:0]         fresh;
   logic               low_valid_q;
   logic [TAG_W-1:0]   low_tag_q;
   logic [HALF_W-1:0]  low_data_q;
   logic [3:0]         low_group_q;
-  logic               last_valid_q;
-  logic [TAG_W-1:0]   last_tag_q;
+  logic [1:0]         last_valid_q;
+  logic [1:0][TAG_W-2:0] last_number_q;
   logic [MF_ENTRIES-1:0] occupied_q;
   logic [1:0][7:0]    count_q;
 
+  // the resume cycle classifies as a synchronized receiver does
+  assign synced = sync_q | resume_q;
+
   for (genvar b = 0; b < 2; b++) begin : g_done
     assign gram_done[b] = count_q[b] == 8'(GRAM_WORDS);
+    assign fresh[b] = bank_open[b] && count_q[b] == '0;
   end
 
   // classification of the beat in the register
@@ -116,13 +122,13 @@ module mud_tile_link_rx
   logic complete;
   logic entry_free;
 
-  assign take_gram = beat_valid_q & (sync_q ? (is_gram & address_ok) : sync_beat);
+  assign take_gram = beat_valid_q & (synced ? (is_gram & address_ok) : sync_beat);
   assign gram_free = bank_open[slot_bit] & ~gram_done[slot_bit] & ~gram_busy[slot_bit];
-  assign take_mf = beat_valid_q & sync_q & (is_low | is_high) & (armed_q | (slot_bit == sync_bank_q));
-  assign drop_corrupt = beat_valid_q & sync_q & ~take_gram & ~is_low & ~is_high;
+  assign take_mf = beat_valid_q & synced & (is_low | is_high) & started_q[slot_bit];
+  assign drop_corrupt = beat_valid_q & synced & ~take_gram & ~is_low & ~is_high;
   assign drop_discard = beat_valid_q & ~take_gram & ~take_mf & ~drop_corrupt;
   assign high_match = is_high & low_valid_q & (low_tag_q == index);
-  assign older = last_valid_q && (slot_bit == last_tag_q[TAG_W-1]) && (index[TAG_W-2:0] <= last_tag_q[TAG_W-2:0]);
+  assign older = last_valid_q[slot_bit] && (index[TAG_W-2:0] <= last_number_q[slot_bit]);
   assign complete = take_mf & high_match & ~older;
   assign entry_free = ~occupied_q[index[5:0]] & ~mf_busy;
 
@@ -139,19 +145,12 @@ module mud_tile_link_rx
   assign mf_address = index[5:0];
   assign mf_data = {low_group_q, index, beat_q[HALF_W-1:0], low_data_q};
 
-  // after gram word 0, matched-filter beats stay discarded until one carries
-  // its slot bit, so that leftovers of the old slot cannot fill the buffer
+  // synchronization
   always_ff @(posedge clk) begin
     if (!rst_n || resync) begin
       sync_q <= 1'b0;
-      armed_q <= 1'b0;
-    end else begin
-      if (resume_q || (!sync_q && take_gram && !hold)) begin
-        sync_q <= 1'b1;
-      end
-      if (take_mf && !hold) begin
-        armed_q <= 1'b1;
-      end
+    end else if (resume_q || (!sync_q && take_gram && !hold)) begin
+      sync_q <= 1'b1;
     end
     if (!rst_n) begin
       sync_bank_q <= 1'b0;
@@ -175,7 +174,7 @@ module mud_tile_link_rx
         word0_q <= '0;
       end else begin
         for (int b = 0; b < 2; b++) begin
-          if (gram_write[b] && word_address == '0 && (sync_q || resume_q)) begin
+          if (gram_write[b] && word_address == '0 && synced) begin
             word0_q[b] <= 1'b1;
           end
         end
@@ -183,24 +182,50 @@ module mud_tile_link_rx
     end
   end
 
-  // word assembly and order
+  // A matched-filter word belongs to the slot whose Gram this link has
+  // started on the bank of its slot bit, because a link sends a slot's Gram
+  // before its words. The mark clears while the bank is open and holds no
+  // word of its next slot, so that words of a drained slot, of a slot dropped
+  // by a resync and of the slot before a core reset are discarded.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n) begin
+        started_q[b] <= 1'b0;
+      end else if (resync) begin
+        started_q[b] <= resync_bank == 1'(b) && word0_q[b];
+      end else if (gram_write[b]) begin
+        started_q[b] <= 1'b1;
+      end else if (fresh[b]) begin
+        started_q[b] <= 1'b0;
+      end
+    end
+  end
+
+  // word assembly
   always_ff @(posedge clk) begin
     if (!rst_n || resync) begin
       low_valid_q <= 1'b0;
-      last_valid_q <= 1'b0;
     end else if (take_mf && !hold) begin
       low_valid_q <= is_low;
-      if (complete) begin
-        last_valid_q <= 1'b1;
-      end
     end
     if (take_mf && is_low) begin
       low_tag_q <= index;
       low_data_q <= beat_q[HALF_W-1:0];
       low_group_q <= beat_q[99:96];
     end
-    if (complete && !hold) begin
-      last_tag_q <= index;
+  end
+
+  // order within a slot, kept for each bank until its next slot
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n || resync || fresh[b]) begin
+        last_valid_q[b] <= 1'b0;
+      end else if (mf_write && slot_bit == 1'(b)) begin
+        last_valid_q[b] <= 1'b1;
+      end
+      if (mf_write && slot_bit == 1'(b)) begin
+        last_number_q[b] <= index[TAG_W-2:0];
+      end
     end
   end
 
@@ -223,13 +248,38 @@ module mud_tile_link_rx
     end
   end
 
-  // gram word counts, cleared while the bank is closed
+  // Gram addresses written since the bank opened, and their count
+  logic [1:0][GRAM_WORDS-1:0] written_q;
+  logic [1:0]                 last_write_q;
+  logic [7:0]                 last_address_q;
+  logic [1:0]                 address_new;
+
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+    if (!rst_n) begin
+      last_write_q <= '0;
+    end else begin
+      last_write_q <= gram_write;
+    end
+    last_address_q <= word_address;
+  end
+
+  // The map takes a write a cycle late to keep it off the hold path, so the
+  // write of the cycle before is compared by address.
+  for (genvar b = 0; b < 2; b++) begin : g_written
+    assign address_new[b] = !written_q[b][word_address]
+                            && !(last_write_q[b] && last_address_q == word_address);
+
+    always_ff @(posedge clk) begin
       if (!rst_n || !bank_open[b]) begin
+        written_q[b] <= '0;
         count_q[b] <= '0;
-      end else if (gram_write[b]) begin
-        count_q[b] <= count_q[b] + 1'b1;
+      end else begin
+        if (last_write_q[b]) begin
+          written_q[b][last_address_q] <= 1'b1;
+        end
+        if (gram_write[b] && address_new[b]) begin
+          count_q[b] <= count_q[b] + 1'b1;
+        end
       end
     end
   end
