@@ -319,7 +319,7 @@ module mud_re_sequencer
   end
 
   assign pass_busy = |bank_pass;
-  assign cur_runs = (bank_ready[cur_bank] && commit_q[cur_bank]) || bank_lost[cur_bank];
+  assign cur_runs = (bank_ready[cur_bank] || bank_lost[cur_bank]) && commit_q[cur_bank];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
