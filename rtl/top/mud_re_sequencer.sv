@@ -6,7 +6,7 @@ module mud_re_sequencer
 
   input  logic [3:0]            sts_arrive,
   input  logic [3:0][TAG_W-1:0] sts_arrive_tag,
-  input  logic [3:0]            sts_arrive_group,
+  input  logic [3:0][3:0]       sts_arrive_group,
   input  logic [3:0][1:0]       sts_gram_done,
   input  logic [3:0]            sts_sync,
   input  logic [3:0]            sts_sync_bank,
@@ -75,7 +75,7 @@ module mud_re_sequencer
   // input registers
   logic [3:0]            arrive_q;
   logic [3:0][TAG_W-1:0] arrive_tag_q;
-  logic [3:0]            arrive_group_q;
+  logic [3:0][3:0]       arrive_group_q;
   logic [3:0][1:0]       gram_done_q;
   logic [3:0]            sync_q;
   logic [3:0]            sync_bank_q;
@@ -186,6 +186,7 @@ module mud_re_sequencer
   logic [3:0]  hol_present;
   logic [3:0]  hol_passed;
   logic [3:0]  hol_group;
+  logic        hol_group_bad;
   logic        hol_all;
   logic        hol_decided;
   logic        retire;
@@ -207,10 +208,11 @@ module mud_re_sequencer
     .switch_slot  (switch_slot),
     .hol_present  (hol_present),
     .hol_passed   (hol_passed),
-    .hol_group    (hol_group)
+    .hol_group    (hol_group),
+    .hol_group_bad (hol_group_bad)
   );
 
-  assign hol_all = &hol_present;
+  assign hol_all = &hol_present && !hol_group_bad;
   assign hol_decided = &(hol_present | hol_passed);
   assign retire = do_start || do_erase;
 

@@ -6,7 +6,7 @@ module mud_seq_arrival
 
   input  logic [3:0]            arrive,
   input  logic [3:0][TAG_W-1:0] arrive_tag,
-  input  logic [3:0]            arrive_group,
+  input  logic [3:0][3:0]       arrive_group,
   input  logic [3:0]            drop,
 
   input  logic                  cur_bank,
@@ -16,7 +16,8 @@ module mud_seq_arrival
 
   output logic [3:0]            hol_present,
   output logic [3:0]            hol_passed,
-  output logic [3:0]            hol_group
+  output logic [3:0]            hol_group,
+  output logic                  hol_group_bad
 );
 
   logic [MF_ENTRIES-1:0] hol_select;
@@ -47,6 +48,8 @@ module mud_seq_arrival
     retire_tiles <= hol_present;
   end
 
+  logic [3:0][3:0] group_at_hol;
+
   // per tile: entry records and progress
   for (genvar k = 0; k < 4; k++) begin : g_tile
     logic [TAG_W-1:0]      tag;
@@ -56,6 +59,7 @@ module mud_seq_arrival
     logic [MF_ENTRIES-1:0] held;
     logic [MF_ENTRIES-1:0] held_bank;
     logic [MF_ENTRIES-1:0] held_high;
+    logic [3:0]            group [MF_ENTRIES];
     logic                  progress_valid;
     logic [TAG_W-1:0]      progress;
 
@@ -79,6 +83,7 @@ module mud_seq_arrival
       if (arrive[k]) begin
         held_bank[entry] <= tag[TAG_W-1];
         held_high[entry] <= tag[6];
+        group[entry] <= arrive_group[k];
       end
     end
 
@@ -111,6 +116,13 @@ module mud_seq_arrival
     assign bank_at_hol = |(hol_select & held_bank);
     assign high_at_hol = |(hol_select & held_high);
 
+    always_comb begin
+      group_at_hol[k] = '0;
+      for (int e = 0; e < MF_ENTRIES; e++) begin
+        group_at_hol[k] = group_at_hol[k] | (group[e] & {4{hol_select[e]}});
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         present_q <= 1'b0;
@@ -126,26 +138,14 @@ module mud_seq_arrival
     assign hol_passed[k] = passed_q;
   end
 
-  // an RE can start only if tile 0 holds it, and tile 0 cannot overwrite
-  // the entry until the RE has retired, so tile 0's group is enough
-  logic [3:0] group [MF_ENTRIES];
-  logic [3:0] group_at_hol;
-
+  // the RE starts with tile 0's group, and is lost if another tile's group
+  // differs or tile 0's addresses no Gram group
   always_ff @(posedge clk) begin
-    if (arrive[0]) begin
-      group[g_tile[0].entry] <= arrive_group;
-    end
-  end
-
-  always_comb begin
-    group_at_hol = '0;
-    for (int e = 0; e < MF_ENTRIES; e++) begin
-      group_at_hol = group_at_hol | (group[e] & {4{hol_select[e]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    hol_group <= group_at_hol;
+    hol_group <= group_at_hol[0];
+    hol_group_bad <= group_at_hol[0] >= 4'(GROUPS)
+                     || group_at_hol[1] != group_at_hol[0]
+                     || group_at_hol[2] != group_at_hol[0]
+                     || group_at_hol[3] != group_at_hol[0];
   end
 
 endmodule

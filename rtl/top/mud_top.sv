@@ -181,11 +181,7 @@ module mud_top
   // sequencer
   logic [3:0]            sts_arrive;
   logic [3:0][TAG_W-1:0] sts_arrive_tag;
-  logic [3:0]            sts_arrive_group;
-  // the sequencer needs tile 0's group only
-  // verilator lint_off UNUSEDSIGNAL
-  logic [3:1][3:0]       spare_group;
-  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0][3:0]       sts_arrive_group;
   logic [3:0][1:0]       sts_gram_done;
   logic [3:0]            sts_sync;
   logic [3:0]            sts_sync_bank;
@@ -373,7 +369,7 @@ module mud_top
     .ring_out_data    (ring_data[1]),
     .sts_arrive       (sts_arrive[0]),
     .sts_arrive_tag   (sts_arrive_tag[0]),
-    .sts_arrive_group (sts_arrive_group),
+    .sts_arrive_group (sts_arrive_group[0]),
     .sts_gram_done    (sts_gram_done[0]),
     .sts_sync         (sts_sync[0]),
     .sts_sync_bank    (sts_sync_bank[0]),
@@ -415,7 +411,7 @@ module mud_top
     .ring_out_data    (ring_data[2]),
     .sts_arrive       (sts_arrive[1]),
     .sts_arrive_tag   (sts_arrive_tag[1]),
-    .sts_arrive_group (spare_group[1]),
+    .sts_arrive_group (sts_arrive_group[1]),
     .sts_gram_done    (sts_gram_done[1]),
     .sts_sync         (sts_sync[1]),
     .sts_sync_bank    (sts_sync_bank[1]),
@@ -457,7 +453,7 @@ module mud_top
     .ring_out_data    (ring_data[3]),
     .sts_arrive       (sts_arrive[2]),
     .sts_arrive_tag   (sts_arrive_tag[2]),
-    .sts_arrive_group (spare_group[2]),
+    .sts_arrive_group (sts_arrive_group[2]),
     .sts_gram_done    (sts_gram_done[2]),
     .sts_sync         (sts_sync[2]),
     .sts_sync_bank    (sts_sync_bank[2]),
@@ -499,7 +495,7 @@ module mud_top
     .ring_out_data    (ring_data[4]),
     .sts_arrive       (sts_arrive[3]),
     .sts_arrive_tag   (sts_arrive_tag[3]),
-    .sts_arrive_group (spare_group[3]),
+    .sts_arrive_group (sts_arrive_group[3]),
     .sts_gram_done    (sts_gram_done[3]),
     .sts_sync         (sts_sync[3]),
     .sts_sync_bank    (sts_sync_bank[3]),
