@@ -124,6 +124,8 @@ module mud_re_sequencer
   logic       do_erase;
   logic       do_start;
   logic       do_step;
+  logic       do_free;
+  logic       free_any;
   logic [3:0] resync_tiles;
   logic [3:0] resync_q;
   logic       resync_bank_q;
@@ -185,36 +187,56 @@ module mud_re_sequencer
   logic        hol_complete;
   logic [3:0]  hol_present;
   logic [3:0]  hol_passed;
+  logic [3:0]  hol_held;
   logic [3:0]  hol_group;
   logic        hol_group_bad;
+  logic        slot_left;
   logic        hol_all;
   logic        hol_decided;
   logic        retire;
   logic        retire_q;
+  logic [3:0]  retire_tiles;
   logic        switch_slot;
+  logic [3:0]  junk;
+  logic [3:0]  refused;
+  logic [1:0]  late;
 
   // words that a tile stored before it took a resync are still reported
   // after it, so its arrivals are ignored until it shows sync low
   mud_seq_arrival u_arrival (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .arrive       (arrive_q & ~resync_pending),
-    .arrive_tag   (arrive_tag_q),
-    .arrive_group (arrive_group_q),
-    .drop         (resync_q),
-    .cur_bank     (cur_bank),
-    .hol          (hol),
-    .retire       (retire),
-    .switch_slot  (switch_slot),
-    .hol_present  (hol_present),
-    .hol_passed   (hol_passed),
-    .hol_group    (hol_group),
-    .hol_group_bad (hol_group_bad)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .arrive        (arrive_q & ~resync_pending),
+    .junk          (junk),
+    .arrive_tag    (arrive_tag_q),
+    .arrive_group  (arrive_group_q),
+    .drop          (resync_q),
+    .cur_bank      (cur_bank),
+    .hol           (hol),
+    .retire        (retire),
+    .retire_tiles  (retire_tiles),
+    .switch_slot   (switch_slot),
+    .refused       (refused),
+    .hol_present   (hol_present),
+    .hol_passed    (hol_passed),
+    .hol_held      (hol_held),
+    .hol_group     (hol_group),
+    .hol_group_bad (hol_group_bad),
+    .slot_left     (slot_left)
   );
 
   assign hol_all = &hol_present && !hol_group_bad;
   assign hol_decided = &(hol_present | hol_passed);
   assign retire = do_start || do_erase;
+
+  // A word of the slot that ends, or of a slot that has ended, before the
+  // receivers see its bank reopen, is freed without a record.
+  for (genvar k = 0; k < 4; k++) begin : g_junk
+    logic bank;
+
+    assign bank = arrive_tag_q[k][TAG_W-1];
+    assign junk[k] = arrive_q[k] && !resync_pending[k] && (bank == cur_bank ? switch_slot : late[bank]);
+  end
 
   // banks
   logic [1:0]         gram_all;
@@ -240,10 +262,12 @@ module mud_re_sequencer
     logic [3:0]  close_count;
     logic        close_release;
     logic        release_q;
+    logic [3:0]  late_count;
+    logic        late_q;
 
     for (genvar k = 0; k < 4; k++) begin : g_link
       assign gram_done[k] = gram_done_q[k][b];
-      assign arrive_here[k] = arrive_q[k] && arrive_tag_q[k][TAG_W-1] == 1'(b);
+      assign arrive_here[k] = arrive_q[k] && !junk[k] && arrive_tag_q[k][TAG_W-1] == 1'(b);
     end
 
     assign gram_all[b] = &gram_done;
@@ -256,6 +280,25 @@ module mud_re_sequencer
     assign slot_lost_now[b] = aligned && phase == BANK_OPEN && !gram_all[b]
                               && (lost_arrival[b]
                                   || (cur_bank == 1'(b) && hol_fresh && hol_decided));
+
+    // Words of a drained slot still reach the sequencer until the tiles have
+    // seen the bank reopen, up to eight cycles after it, so they count as
+    // late until then.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        late_q <= 1'b0;
+        late_count <= '0;
+      end else if (phase == BANK_DRAIN) begin
+        late_q <= 1'b1;
+        late_count <= 4'd8;
+      end else if (phase == BANK_OPEN && late_count != 0) begin
+        late_count <= late_count - 4'd1;
+      end else if (phase == BANK_OPEN) begin
+        late_q <= 1'b0;
+      end
+    end
+
+    assign late[b] = late_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -360,6 +403,8 @@ module mud_re_sequencer
   // head-of-line control
   logic       hol_start_ready;
   logic       hol_erase_ready;
+  logic       hol_tail_ready;
+  logic       tail_q;
   logic [4:0] credits;
   logic [4:0] credits_idle;
 
@@ -368,7 +413,10 @@ module mud_re_sequencer
   assign hol_erase_ready = hol_fresh && !hol_complete && cur_runs && hol_decided
                            && (!hol_all || bank_lost[cur_bank])
                            && credits_idle >= 5'd8;
-  assign switch_slot = aligned && hol_fresh && hol_complete && cur_runs;
+  // words past the slot's RE count are freed entry by entry after its last
+  // RE, without LLR beats or a count, before the slot ends
+  assign hol_tail_ready = hol_fresh && hol_complete && cur_runs && slot_left;
+  assign switch_slot = aligned && hol_fresh && hol_complete && cur_runs && !slot_left;
 
   // hol counts a cycle after the retire, which keeps the decision off its
   // incrementer, so hol_fresh stays low for two cycles after a retire
@@ -487,6 +535,7 @@ module mud_re_sequencer
     if (!rst_n) begin
       issue_allowed_q <= 1'b0;
       erase_allowed_q <= 1'b0;
+      tail_q <= 1'b0;
       start_ready_q <= 1'b0;
       rr_moved_q <= 1'b0;
       rr_occupied_q <= '0;
@@ -494,9 +543,10 @@ module mud_re_sequencer
       rr_ready_q <= '0;
     end else begin
       // resync commands come only before alignment and all others only after
-      issue_allowed_q <= !decided && !pass_ready && !hol_erase_ready
+      issue_allowed_q <= !decided && !pass_ready && !hol_erase_ready && !hol_tail_ready
                          && context_busy[STEP_CONTEXTS-1] <= 6'(CONTEXT_REUSE + 1);
-      erase_allowed_q <= !decided && !pass_ready && hol_erase_ready;
+      erase_allowed_q <= !decided && !pass_ready && (hol_erase_ready || hol_tail_ready);
+      tail_q <= hol_tail_ready;
       start_ready_q <= hol_start_ready;
       rr_moved_q <= issue || rr_skip;
       rr_occupied_q <= {|(rr_select_next & occupied_idle), |(rr_select & occupied_idle)};
@@ -506,13 +556,13 @@ module mud_re_sequencer
   end
 
   assign decided = issue || do_erase;
-  assign do_erase = erase_allowed_q;
+  assign do_erase = erase_allowed_q && !free_any;
   assign rr_occupied = rr_occupied_q[rr_moved_q];
   assign rr_step = slot_step[rr];
   assign rr_final = rr_step[3];
   assign rr_ready = rr_ready_q[rr_moved_q];
-  assign do_step = issue_allowed_q && rr_ready;
-  assign do_start = issue_allowed_q && !rr_occupied && start_ready_q;
+  assign do_step = issue_allowed_q && rr_ready && !free_any;
+  assign do_start = issue_allowed_q && !rr_occupied && start_ready_q && !free_any;
   assign rr_skip = rr_occupied ? rr_done_q[rr_moved_q] : !start_ready_q;
 
   always_ff @(posedge clk) begin
@@ -564,12 +614,59 @@ module mud_re_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 5'(CREDITS);
-    end else if (do_erase) begin
+    end else if (do_erase && !tail_q) begin
       credits <= credits_idle - 5'(USERS);
     end else if (do_step && rr_final) begin
       credits <= credits_idle - 5'd1;
     end else begin
       credits <= credits_idle;
+    end
+  end
+
+  // retired holders: every holder of a started RE, the holders of an erased
+  // one, and every holder of a word of the slot in the tail
+  always_comb begin
+    retire_tiles = hol_present;
+    if (tail_q) begin
+      retire_tiles = hol_held;
+    end
+  end
+
+  // Frees of refused and late words, one entry at a time before any other
+  // command but a resync or a pass. Tiles that wait to free the same entry
+  // are served together.
+  logic [3:0]      free_valid;
+  logic [3:0][5:0] free_entry;
+  logic [5:0]      free_pick;
+  logic [3:0]      free_tiles;
+
+  assign free_any = |free_valid;
+  assign do_free = free_any && !do_resync && !do_pass;
+
+  always_comb begin
+    free_pick = free_entry[0];
+    for (int k = 3; k >= 0; k--) begin
+      if (free_valid[k]) begin
+        free_pick = free_entry[k];
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      free_tiles[k] = free_valid[k] && free_entry[k] == free_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!rst_n || resync_q[k]) begin
+        free_valid[k] <= 1'b0;
+      end else if (junk[k] || refused[k]) begin
+        free_valid[k] <= 1'b1;
+      end else if (do_free && free_tiles[k]) begin
+        free_valid[k] <= 1'b0;
+      end
+      if (junk[k] || refused[k]) begin
+        free_entry[k] <= arrive_tag_q[k][5:0];
+      end
     end
   end
 
@@ -606,14 +703,18 @@ module mud_re_sequencer
         head_cmd_valid <= 1'b1;
         head_cmd_op <= HOP_PASS;
         head_cmd_bank <= pass_bank;
+      end else if (do_free) begin
+        cmd_valid <= free_tiles;
+        cmd_op <= OP_FREE;
+        cmd_entry <= free_pick;
       end else if (do_erase) begin
-        cmd_valid <= hol_present;
+        cmd_valid <= retire_tiles;
         cmd_op <= OP_FREE;
         cmd_entry <= hol[5:0];
-        head_cmd_valid <= 1'b1;
+        head_cmd_valid <= !tail_q;
         head_cmd_op <= HOP_ERASE;
         head_cmd_tag <= {cur_bank, hol};
-        evt_lost_re <= 1'b1;
+        evt_lost_re <= !tail_q;
       end else if (do_start) begin
         cmd_valid <= 4'b1111;
         cmd_op <= OP_STEP;

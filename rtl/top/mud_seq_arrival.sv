@@ -5,6 +5,7 @@ module mud_seq_arrival
   input  logic                  rst_n,
 
   input  logic [3:0]            arrive,
+  input  logic [3:0]            junk,
   input  logic [3:0][TAG_W-1:0] arrive_tag,
   input  logic [3:0][3:0]       arrive_group,
   input  logic [3:0]            drop,
@@ -12,18 +13,22 @@ module mud_seq_arrival
   input  logic                  cur_bank,
   input  logic [12:0]           hol,
   input  logic                  retire,
+  input  logic [3:0]            retire_tiles,
   input  logic                  switch_slot,
 
+  output logic [3:0]            refused,
   output logic [3:0]            hol_present,
   output logic [3:0]            hol_passed,
+  output logic [3:0]            hol_held,
   output logic [3:0]            hol_group,
-  output logic                  hol_group_bad
+  output logic                  hol_group_bad,
+  output logic                  slot_left
 );
 
   logic [MF_ENTRIES-1:0] hol_select;
   logic                  retire_q;
   logic [5:0]            retire_entry;
-  logic [3:0]            retire_tiles;
+  logic [3:0]            retire_tiles_q;
 
   // one-hot copy of the head-of-line entry, which keeps the entry decode off
   // the status path
@@ -45,97 +50,131 @@ module mud_seq_arrival
       retire_q <= retire;
     end
     retire_entry <= hol[5:0];
-    retire_tiles <= hol_present;
+    retire_tiles_q <= retire_tiles;
   end
 
   logic [3:0][3:0] group_at_hol;
+  logic [3:0]      tail_left;
 
   // per tile: entry records and progress
   for (genvar k = 0; k < 4; k++) begin : g_tile
     logic [TAG_W-1:0]      tag;
     logic [5:0]            entry;
-    // an entry can hold the head-of-line RE, the RE 64 later or an RE of the
-    // next slot, so it keeps the slot bit and RE number bit 6
+    logic                  bank;
     logic [MF_ENTRIES-1:0] held;
     logic [MF_ENTRIES-1:0] held_bank;
-    logic [MF_ENTRIES-1:0] held_high;
+    logic [2:0]            held_lap [MF_ENTRIES];
     logic [3:0]            group [MF_ENTRIES];
     logic                  progress_valid;
     logic [TAG_W-1:0]      progress;
+    logic [6:0]            ahead;
+    logic                  take;
 
     assign tag = arrive_tag[k];
     assign entry = tag[5:0];
+    assign bank = tag[TAG_W-1];
+
+    // An entry keeps RE number bits 8 to 6, which tell apart the words that
+    // an entry can hold within seven laps of the head-of-line RE, so a word
+    // further ahead is refused: its entry is freed and its RE is lost on
+    // this link. A word of the next slot is counted from its RE 0.
+    assign ahead = bank == cur_bank ? tag[12:6] - hol[12:6] : tag[12:6];
+    assign take = arrive[k] && !junk[k] && ahead < 7'd8;
+    assign refused[k] = arrive[k] && !junk[k] && ahead >= 7'd8;
+
+    // words held of each bank
+    logic [1:0][6:0] count;
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 2; b++) begin
+        if (!rst_n || drop[k]) begin
+          count[b] <= '0;
+        end else begin
+          count[b] <= count[b] + 7'(take && bank == 1'(b))
+                      - 7'(retire_q && retire_tiles_q[k] && cur_bank == 1'(b));
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n || drop[k]) begin
         held <= '0;
       end else begin
-        if (retire_q && retire_tiles[k]) begin
+        if (retire_q && retire_tiles_q[k]) begin
           held[retire_entry] <= 1'b0;
         end
-        if (arrive[k]) begin
+        if (take) begin
           held[entry] <= 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (arrive[k]) begin
-        held_bank[entry] <= tag[TAG_W-1];
-        held_high[entry] <= tag[6];
+      if (take) begin
+        held_bank[entry] <= bank;
+        held_lap[entry] <= tag[8:6];
         group[entry] <= arrive_group[k];
       end
     end
 
+    // a late word of a drained slot is no progress in the current one
     always_ff @(posedge clk) begin
       if (!rst_n || drop[k]) begin
         progress_valid <= 1'b0;
-      end else if (arrive[k]) begin
-        progress_valid <= !(switch_slot && tag[TAG_W-1] == cur_bank);
+      end else if (arrive[k] && !junk[k]) begin
+        progress_valid <= 1'b1;
       end else if (switch_slot && progress[TAG_W-1] == cur_bank) begin
         progress_valid <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (arrive[k]) begin
+      if (arrive[k] && !junk[k]) begin
         progress <= tag;
       end
     end
 
     // head-of-line status, one cycle behind the records
-    logic held_at_hol;
-    logic bank_at_hol;
-    logic high_at_hol;
-    logic present_q;
-    logic passed_q;
+    logic       held_at_hol;
+    logic       bank_at_hol;
+    logic [2:0] lap_at_hol;
+    logic       present_q;
+    logic       passed_q;
+    logic       held_q;
 
     // the entry's bits are selected before they are compared, which keeps
-    // cur_bank and hol[6] off the 64-entry trees
+    // cur_bank and hol off the 64-entry trees
     assign held_at_hol = |(hol_select & held);
     assign bank_at_hol = |(hol_select & held_bank);
-    assign high_at_hol = |(hol_select & held_high);
 
     always_comb begin
+      lap_at_hol = '0;
       group_at_hol[k] = '0;
       for (int e = 0; e < MF_ENTRIES; e++) begin
+        lap_at_hol = lap_at_hol | (held_lap[e] & {3{hol_select[e]}});
         group_at_hol[k] = group_at_hol[k] | (group[e] & {4{hol_select[e]}});
       end
     end
 
+    // a tile whose progress has reached the head-of-line RE has decided it,
+    // also when it refused the word
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         present_q <= 1'b0;
         passed_q <= 1'b0;
+        held_q <= 1'b0;
       end else begin
-        present_q <= held_at_hol && bank_at_hol == cur_bank && high_at_hol == hol[6];
+        present_q <= held_at_hol && bank_at_hol == cur_bank && lap_at_hol == hol[8:6];
         passed_q <= progress_valid
-                    && (progress[TAG_W-1] != cur_bank || progress[12:0] > hol);
+                    && (progress[TAG_W-1] != cur_bank || progress[12:0] >= hol);
+        held_q <= held_at_hol && bank_at_hol == cur_bank;
       end
     end
 
     assign hol_present[k] = present_q;
     assign hol_passed[k] = passed_q;
+    assign hol_held[k] = held_q;
+    assign tail_left[k] = count[cur_bank] != '0;
   end
 
   // the RE starts with tile 0's group, and is lost if another tile's group
@@ -147,5 +186,7 @@ module mud_seq_arrival
                      || group_at_hol[2] != group_at_hol[0]
                      || group_at_hol[3] != group_at_hol[0];
   end
+
+  assign slot_left = |tail_left;
 
 endmodule
