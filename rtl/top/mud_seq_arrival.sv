@@ -5,24 +5,30 @@ module mud_seq_arrival
   input  logic                  rst_n,
 
   input  logic [3:0]            arrive,
+  input  logic [3:0]            junk,
   input  logic [3:0][TAG_W-1:0] arrive_tag,
-  input  logic [3:0]            arrive_group,
+  input  logic [3:0][3:0]       arrive_group,
   input  logic [3:0]            drop,
 
   input  logic                  cur_bank,
   input  logic [12:0]           hol,
   input  logic                  retire,
+  input  logic [3:0]            retire_tiles,
   input  logic                  switch_slot,
 
+  output logic [3:0]            refused,
   output logic [3:0]            hol_present,
   output logic [3:0]            hol_passed,
-  output logic [3:0]            hol_group
+  output logic [3:0]            hol_held,
+  output logic [3:0]            hol_group,
+  output logic                  hol_group_bad,
+  output logic                  slot_left
 );
 
   logic [MF_ENTRIES-1:0] hol_select;
   logic                  retire_q;
   logic [5:0]            retire_entry;
-  logic [3:0]            retire_tiles;
+  logic [3:0]            retire_tiles_q;
 
   // one-hot copy of the head-of-line entry, which keeps the entry decode off
   // the status path
@@ -44,108 +50,199 @@ module mud_seq_arrival
       retire_q <= retire;
     end
     retire_entry <= hol[5:0];
-    retire_tiles <= hol_present;
+    retire_tiles_q <= retire_tiles;
   end
+
+  logic [3:0][3:0] group_at_hol;
+  logic [3:0]      tail_left;
 
   // per tile: entry records and progress
   for (genvar k = 0; k < 4; k++) begin : g_tile
     logic [TAG_W-1:0]      tag;
     logic [5:0]            entry;
-    // an entry can hold the head-of-line RE, the RE 64 later or an RE of the
-    // next slot, so it keeps the slot bit and RE number bit 6
+    logic                  bank;
     logic [MF_ENTRIES-1:0] held;
     logic [MF_ENTRIES-1:0] held_bank;
-    logic [MF_ENTRIES-1:0] held_high;
+    logic [MF_ENTRIES-1:0] held_jump;
+    logic [3:0]            group [MF_ENTRIES];
     logic                  progress_valid;
     logic [TAG_W-1:0]      progress;
+    logic                  take;
 
     assign tag = arrive_tag[k];
     assign entry = tag[5:0];
+    assign bank = tag[TAG_W-1];
+
+    // A word within 64 REs of the head-of-line RE is the only word of its
+    // entry in that range, so its entry tells its RE. A word further ahead
+    // follows a gap on this link and opens a jump: it and the words after it
+    // carry the other entry mark than the plain words and are placed by the
+    // jump's first RE, until the head-of-line RE reaches that RE and they
+    // become plain. A word 64 or more REs past the first RE of a jump still
+    // ahead is refused: its entry is freed and its RE is lost on this link.
+    // A word of the next slot is counted from its RE 0.
+    logic [1:0]       jump_valid;
+    logic [1:0][12:0] jump_start;
+    logic [1:0]       plain;
+    logic             jump_reached;
+    logic             merged;
+    logic             active;
+    logic             plain_now;
+    logic [12:0]      base;
+    logic [12:0]      distance;
+    logic             near;
+    logic             open_jump;
+
+    // the head-of-line RE counts up by one, so it reaches a jump that is
+    // ahead of it exactly when it equals the jump's first RE
+    assign jump_reached = jump_valid[cur_bank] && jump_start[cur_bank] == hol;
+    assign merged = bank == cur_bank && jump_reached;
+    assign active = jump_valid[bank] && !merged;
+    assign plain_now = plain[bank] ^ merged;
+
+    // a reached jump starts at the head-of-line RE, so the distance is taken
+    // from the jump's first RE whenever a jump is held, which keeps the
+    // equality test beside the subtraction rather than in front of it
+    always_comb begin
+      base = '0;
+      if (jump_valid[bank]) begin
+        base = jump_start[bank];
+      end else if (bank == cur_bank) begin
+        base = hol;
+      end
+    end
+
+    assign distance = tag[12:0] - base;
+    assign near = distance < 13'd64;
+    assign open_jump = !active && !near;
+    assign take = arrive[k] && !junk[k] && (near || !active);
+    assign refused[k] = arrive[k] && !junk[k] && active && !near;
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 2; b++) begin
+        if (!rst_n || drop[k]) begin
+          jump_valid[b] <= 1'b0;
+          plain[b] <= 1'b0;
+        end else if (switch_slot && cur_bank == 1'(b)) begin
+          jump_valid[b] <= 1'b0;
+        end else if (take && open_jump && bank == 1'(b)) begin
+          jump_valid[b] <= 1'b1;
+          plain[b] <= plain_now;
+        end else if (jump_reached && cur_bank == 1'(b)) begin
+          jump_valid[b] <= 1'b0;
+          plain[b] <= !plain[b];
+        end
+        if (take && open_jump && bank == 1'(b)) begin
+          jump_start[b] <= tag[12:0];
+        end
+      end
+    end
+
+    // words held of each bank
+    logic [1:0][6:0] count;
+
+    always_ff @(posedge clk) begin
+      for (int b = 0; b < 2; b++) begin
+        if (!rst_n || drop[k]) begin
+          count[b] <= '0;
+        end else begin
+          count[b] <= count[b] + 7'(take && bank == 1'(b))
+                      - 7'(retire_q && retire_tiles_q[k] && cur_bank == 1'(b));
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n || drop[k]) begin
         held <= '0;
       end else begin
-        if (retire_q && retire_tiles[k]) begin
+        if (retire_q && retire_tiles_q[k]) begin
           held[retire_entry] <= 1'b0;
         end
-        if (arrive[k]) begin
+        if (take) begin
           held[entry] <= 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (arrive[k]) begin
-        held_bank[entry] <= tag[TAG_W-1];
-        held_high[entry] <= tag[6];
+      if (take) begin
+        held_bank[entry] <= bank;
+        held_jump[entry] <= active || open_jump ? !plain_now : plain_now;
+        group[entry] <= arrive_group[k];
       end
     end
 
+    // a late word of a drained slot is no progress in the current one
     always_ff @(posedge clk) begin
       if (!rst_n || drop[k]) begin
         progress_valid <= 1'b0;
-      end else if (arrive[k]) begin
-        progress_valid <= !(switch_slot && tag[TAG_W-1] == cur_bank);
+      end else if (arrive[k] && !junk[k]) begin
+        progress_valid <= 1'b1;
       end else if (switch_slot && progress[TAG_W-1] == cur_bank) begin
         progress_valid <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (arrive[k]) begin
+      if (arrive[k] && !junk[k]) begin
         progress <= tag;
       end
     end
 
     // head-of-line status, one cycle behind the records
-    logic held_at_hol;
-    logic bank_at_hol;
-    logic high_at_hol;
-    logic present_q;
-    logic passed_q;
+    logic       held_at_hol;
+    logic       bank_at_hol;
+    logic       jump_at_hol;
+    logic       present_q;
+    logic       passed_q;
+    logic       held_q;
 
     // the entry's bits are selected before they are compared, which keeps
-    // cur_bank and hol[6] off the 64-entry trees
+    // cur_bank and hol off the 64-entry trees
     assign held_at_hol = |(hol_select & held);
     assign bank_at_hol = |(hol_select & held_bank);
-    assign high_at_hol = |(hol_select & held_high);
+    assign jump_at_hol = |(hol_select & held_jump);
 
+    always_comb begin
+      group_at_hol[k] = '0;
+      for (int e = 0; e < MF_ENTRIES; e++) begin
+        group_at_hol[k] = group_at_hol[k] | (group[e] & {4{hol_select[e]}});
+      end
+    end
+
+    // a tile whose progress has reached the head-of-line RE has decided it,
+    // also when it refused the word
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         present_q <= 1'b0;
         passed_q <= 1'b0;
+        held_q <= 1'b0;
       end else begin
-        present_q <= held_at_hol && bank_at_hol == cur_bank && high_at_hol == hol[6];
+        present_q <= held_at_hol && bank_at_hol == cur_bank
+                     && (jump_at_hol == plain[cur_bank] || jump_reached);
         passed_q <= progress_valid
-                    && (progress[TAG_W-1] != cur_bank || progress[12:0] > hol);
+                    && (progress[TAG_W-1] != cur_bank || progress[12:0] >= hol);
+        held_q <= held_at_hol && bank_at_hol == cur_bank;
       end
     end
 
     assign hol_present[k] = present_q;
     assign hol_passed[k] = passed_q;
+    assign hol_held[k] = held_q;
+    assign tail_left[k] = count[cur_bank] != '0;
   end
 
-  // an RE can start only if tile 0 holds it, and tile 0 cannot overwrite
-  // the entry until the RE has retired, so tile 0's group is enough
-  logic [3:0] group [MF_ENTRIES];
-  logic [3:0] group_at_hol;
-
+  // the RE starts with tile 0's group, and is lost if another tile's group
+  // differs or tile 0's addresses no Gram group
   always_ff @(posedge clk) begin
-    if (arrive[0]) begin
-      group[g_tile[0].entry] <= arrive_group;
-    end
+    hol_group <= group_at_hol[0];
+    hol_group_bad <= group_at_hol[0] >= 4'(GROUPS)
+                     || group_at_hol[1] != group_at_hol[0]
+                     || group_at_hol[2] != group_at_hol[0]
+                     || group_at_hol[3] != group_at_hol[0];
   end
 
-  always_comb begin
-    group_at_hol = '0;
-    for (int e = 0; e < MF_ENTRIES; e++) begin
-      group_at_hol = group_at_hol | (group[e] & {4{hol_select[e]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    hol_group <= group_at_hol;
-  end
+  assign slot_left = |tail_left;
 
 endmodule
