@@ -102,7 +102,9 @@ module mud_tb;
   int core_reset_cycles;
   int seed;
   string test;
+  string test_list;
   longint watchdog;
+  longint watch_base;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -144,7 +146,7 @@ module mud_tb;
     cycle <= cycle + 1;
 
   always @(posedge clk) begin
-    if (cycle == watchdog) begin
+    if (cycle == watch_base + watchdog) begin
       foreach (res[i]) begin
         if (!res[i].done && !res[i].voided) begin
           $display("watchdog: first open RE is slot %0d RE %0d (tag %0d), %0d of its beats seen, keeper at slot %0d",
@@ -199,7 +201,9 @@ module mud_tb;
   // bank keeper: loads and commits each slot's bank once its previous slot has drained
   bit keeper_on;
   bit keeper_busy;
+  bit keeper_started;
   int keeper_slot;
+  int keeper_hold = -1;
   bit commit_tried;
   logic [31:0] shadow [2][9];
   bit shadow_ok [2];
@@ -240,7 +244,7 @@ module mud_tb;
     bit ok;
     int b;
     forever begin
-      if (!keeper_on || keeper_slot >= slots.size()) begin
+      if (!keeper_on || keeper_slot >= slots.size() || keeper_slot == keeper_hold) begin
         keeper_busy = 0;
         @(posedge clk);
       end
@@ -260,6 +264,7 @@ module mud_tb;
           load_bank(slots[keeper_slot], ok);
           if (ok) begin
             commit_tried = 1;
+            commit_cycle[keeper_slot] = cycle;
             u_reg.access(1, commit_addr(b), 32'd1, value, ok);
             if (ok) begin
               keeper_slot++;
@@ -385,7 +390,7 @@ module mud_tb;
     u_reg.expect_read(ADDR_CFG_REJECT, 32'(exp_reject), 32'hFFFF);
     for (int k = 0; k < clusters; k++) begin
       u_reg.expect_read(count0_addr(k), {16'(exp_discard[k]), 16'(exp_corrupt[k])},
-                        discard_exact ? 32'hFFFF_FFFF : 32'h0000_FFFF);
+                        discard_exact || discard_known[k] ? 32'hFFFF_FFFF : 32'h0000_FFFF);
       u_reg.expect_read(count1_addr(k), 32'(exp_stale[k]), 32'hFFFF);
     end
   endtask
@@ -456,9 +461,17 @@ module mud_tb;
   task automatic start_traffic();
     keeper_slot = 0;
     keeper_on = 1;
-    fork
-      keeper();
-    join_none
+    start_keeper();
+  endtask
+
+  // one keeper serves every test of a run
+  task automatic start_keeper();
+    if (!keeper_started) begin
+      keeper_started = 1;
+      fork
+        keeper();
+      join_none
+    end
   endtask
 
   function automatic real steady_cycles_per_re(int skip_head, int skip_tail);
@@ -519,9 +532,7 @@ module mud_tb;
       queue_slot(slots[s], 0);
     keeper_slot = 2;
     keeper_on = 1;
-    fork
-      keeper();
-    join_none
+    start_keeper();
     drain();
     check_counters();
     if (with_lead) begin
@@ -699,9 +710,7 @@ module mud_tb;
     queue_slot(slots[1], 0);
     keeper_slot = 1;
     keeper_on = 1;
-    fork
-      keeper();
-    join_none
+    start_keeper();
     while (traffic_left()) begin
       u_reg.expect_read(ADDR_ID, ID_VALUE, '1);
       u_reg.read(ADDR_STATUS, value);
@@ -1075,9 +1084,7 @@ module mud_tb;
     load_bank_now(slots[0]);
     u_reg.write(commit_addr(0), 32'd1);
     keeper_on = 1;
-    fork
-      keeper();
-    join_none
+    start_keeper();
     repeat (2500) @(posedge clk);
     ready_force_low = 0;
     ready_pct = 60;
@@ -1398,19 +1405,7 @@ module mud_tb;
     $display("vectors: case %s, golden model checked on %0d REs, %0d beats differ", name, checked, differ);
   endfunction
 
-  initial begin
-    watchdog = 100000;
-    for (int k = 0; k < clusters; k++) begin
-      low_accept_re[k] = -1;
-      for (int s = 0; s < MAX_SLOTS; s++) begin
-        gram_open[k][s] = -1;
-        mf_sent[k][s] = 0;
-      end
-    end
-    for (int s = 0; s < MAX_SLOTS; s++)
-      gram_complete[s] = -1;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+  task automatic run_test();
     case (test)
       "workload": run_workload();
       "latency": run_paced(1);
@@ -1428,6 +1423,43 @@ module mud_tb;
     if (errors == 0 && outstanding != 0 && test != "vectors")
       fail($sformatf("%0d REs never completed", outstanding));
     $display("%s: %0d REs checked, %0d cycles", test, res.size(), cycle);
+  endtask
+
+  // both resets and a clean slate between the tests of one run
+  task automatic fresh_start();
+    keeper_pause();
+    @(posedge clk);
+    rst_n <= 0;
+    reg_rst_n = 0;
+    reset_window = 1;
+    flush_links = 1;
+    repeat (5) @(posedge clk);
+    quiet = 1;
+    flush_links = 0;
+    keeper_slot = 0;
+    keeper_hold = -1;
+    commit_tried = 0;
+    clear_run();
+  endtask
+
+  // +test takes one test or several separated by commas
+  initial begin
+    int start;
+    watchdog = 100000;
+    clear_run();
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list.getc(i) == ",") begin
+        test = test_list.substr(start, i - 1);
+        if (start > 0)
+          fresh_start();
+        start = i + 1;
+        watch_base = cycle;
+        run_test();
+      end
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -11,12 +11,14 @@ module mud_tb_link (
   bit in_word;
   longint high_due;
   longint last_offer;
+  int skipped_low;
 
   initial begin
     data = '0;
     valid = 0;
     in_word = 0;
     last_offer = -100000;
+    skipped_low = -1;
   end
 
   function automatic bit gram_eligible(int k);
@@ -27,11 +29,14 @@ module mud_tb_link (
     head = gram_q[k][0];
     if (gram_open[k][head.slot_seq] < 0) begin
       prior = head.slot_seq - 1;
-      if (prior < 0 || slots[prior].re_count == 0 || mf_sent[k][prior] >= slots[head.slot_seq].gram_after)
+      if (prior < 0 || slots[prior].re_count == 0 ||
+          mf_sent[k][prior] + mf_skipped[k][prior] >= slots[head.slot_seq].gram_after)
         gram_open[k][head.slot_seq] = cycle;
       else
         return 0;
     end
+    if (cycle < head.not_before)
+      return 0;
     return cycle >= gram_open[k][head.slot_seq] + gram_skew[k];
   endfunction
 
@@ -61,15 +66,17 @@ module mud_tb_link (
       if (beat.kind == BEAT_GRAM && beat.addr == 0) begin
         discarding[k] = 0;
         skip_other[k] = 1;
-        skip_bit[k] = beat.data[125];
+        skip_seq[k] = beat.slot_seq;
       end
       else begin
         exp_discard[k]++;
       end
     end
 
-    // after resuming, words of the other slot bit are discarded until one of the resumed slot comes
-    else if (skip_other[k] && (beat.kind == BEAT_LOW || beat.kind == BEAT_HIGH) && beat.data[125] != skip_bit[k]) begin
+    // After resuming, leftover words of the slot before are discarded until a
+    // word of a later slot comes. A slot's Gram precedes its words on a link,
+    // so a word of the slot after is never a leftover.
+    else if (skip_other[k] && (beat.kind == BEAT_LOW || beat.kind == BEAT_HIGH) && beat.slot_seq < skip_seq[k]) begin
       exp_discard[k]++;
     end
     else begin
@@ -108,8 +115,13 @@ module mud_tb_link (
         gram_complete[gram_q[k][0].slot_seq] = cycle;
       void'(gram_q[k].pop_front());
     end
-    while (mf_q[k].size() > 0 && mf_q[k][0].drop)
+    while (mf_q[k].size() > 0 && mf_q[k][0].drop) begin
+      if (mf_q[k][0].kind == BEAT_LOW)
+        skipped_low = mf_q[k][0].re_index;
+      else if (mf_q[k][0].kind == BEAT_HIGH && mf_q[k][0].re_index >= 0 && mf_q[k][0].re_index == skipped_low)
+        mf_skipped[k][mf_q[k][0].slot_seq]++;
       void'(mf_q[k].pop_front());
+    end
   endtask
 
   always @(posedge clk) begin
@@ -122,7 +134,14 @@ module mud_tb_link (
     if (quiet && ready && cycle >= 4)
       fail($sformatf("link %0d ready during core reset", k));
 
-    if (valid && ready) begin
+    // a beat left over from the previous test of the run is withdrawn under reset
+    if (flush_links) begin
+      valid <= 0;
+      in_word = 0;
+      skipped_low = -1;
+      shown_valid[k] = 0;
+    end
+    else if (valid && ready) begin
       accepted(k, current);
       if (current.kind == BEAT_LOW) begin
         in_word = 1;
@@ -137,7 +156,7 @@ module mud_tb_link (
 
     // a beat taken while ready is still undefined would be lost, so the
     // sender starts in the fourth cycle, as one reset with the block does
-    if (cycle >= 3 && (!valid || ready)) begin
+    if (cycle >= 3 && (!valid || ready) && !flush_links) begin
       skip_dropped(k);
       take_gram = 0;
       take_mf = 0;

@@ -79,6 +79,10 @@ package mud_tb_pkg;
   entry_t shown [4];
   bit shown_valid [4];
 
+  // words that a link leaves out still move it on toward the next slot's Gram
+  int mf_skipped [4][MAX_SLOTS];
+  bit flush_links;
+
   // expected counters since the last core reset
   int exp_corrupt [4];
   int exp_stale [4];
@@ -88,8 +92,9 @@ package mud_tb_pkg;
   int exp_reject;
   bit discarding [4];
   bit discard_exact = 1;
+  bit discard_known [4];
   bit skip_other [4];
-  bit skip_bit [4];
+  int skip_seq [4];
 
   // llr side
   int ready_pct = 100;
@@ -102,6 +107,9 @@ package mud_tb_pkg;
   int latency_limit;
   longint done_cycle [$];
   longint last_progress;
+
+  // register side
+  longint commit_cycle [MAX_SLOTS];
 
   function automatic void fail(string message);
     errors++;
@@ -482,6 +490,50 @@ package mud_tb_pkg;
           pending[t].delete(i);
       end
     end
+  endfunction
+
+  // every expectation and traffic setting back to its start, for the next test of a run
+  function automatic void clear_run();
+    slots.delete();
+    res.delete();
+    for (int t = 0; t < TAGS; t++)
+      pending[t].delete();
+    outstanding = 0;
+    lead = GRAM_LEAD;
+    pace = 0;
+    gram_first = 1;
+    idle_pct = 0;
+    for (int k = 0; k < clusters; k++) begin
+      gram_q[k].delete();
+      mf_q[k].delete();
+      gram_skew[k] = 0;
+      low_accept_re[k] = -1;
+      shown_valid[k] = 0;
+      discarding[k] = 0;
+      discard_known[k] = 0;
+      skip_other[k] = 0;
+      skip_seq[k] = 0;
+      for (int s = 0; s < MAX_SLOTS; s++) begin
+        mf_sent[k][s] = 0;
+        mf_skipped[k][s] = 0;
+        gram_left[s][k] = 0;
+        gram_open[k][s] = -1;
+      end
+    end
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      gram_complete[s] = -1;
+      commit_cycle[s] = -1;
+    end
+    discard_exact = 1;
+    ready_pct = 100;
+    ready_hold_max = 0;
+    ready_force_low = 0;
+    latency_max = 0;
+    latency_count = 0;
+    latency_limit = 0;
+    done_cycle.delete();
+    last_progress = cycle;
+    clear_counts();
   endfunction
 
   function automatic void clear_counts();
