@@ -1405,6 +1405,297 @@ module mud_tb;
     $display("vectors: case %s, golden model checked on %0d REs, %0d beats differ", name, checked, differ);
   endfunction
 
+  // directed cases of broken link traffic
+  localparam longint HELD = 64'h7FFF_FFFF_FFFF;
+
+  function automatic int gram_word(int k, int slot_seq, int addr);
+    foreach (gram_q[k][i]) begin
+      if (gram_q[k][i].slot_seq == slot_seq && gram_q[k][i].addr == addr)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // a slot shorter than 16 REs lets the next slot's Gram follow its last RE
+  function automatic void short_slots(int counts []);
+    slot_c slot;
+    for (int s = 0; s < counts.size(); s++) begin
+      slot = new_slot(counts[s], s == 0 || counts[s - 1] >= 16 ? 16 : counts[s - 1]);
+      queue_slot(slot, 1);
+    end
+  endfunction
+
+  function automatic void withhold_slot(int k, int slot_seq);
+    foreach (mf_q[k][i]) begin
+      if (mf_q[k][i].slot_seq == slot_seq)
+        mf_q[k][i].drop = 1;
+    end
+    foreach (res[i]) begin
+      if (res[i].slot_seq == slot_seq && !res[i].erased) begin
+        set_erased(res[i]);
+        exp_lost_re++;
+      end
+    end
+  endfunction
+
+  function automatic void set_group(int k, int slot_seq, int number, int group);
+    int index;
+    index = find_mf(k, slot_seq, number, BEAT_LOW);
+    mf_q[k][index].data[99:96] = 4'(group);
+  endfunction
+
+  task automatic run_resume_split();
+    watchdog = 60000;
+    pace = 112 / mud_pkg::LANES;
+    gram_first = 0;
+    queue_slots(9, 20, 16, 0);
+    power_on();
+    start_traffic();
+    resume_apart(1, 4'b0010);
+    wait_slot_done(3);
+    resume_apart(5, 4'b1001);
+    drain();
+    keeper_pause();
+    check_counters();
+  endtask
+
+  // The links in early hold valid low before the slot's Gram word 0 while the
+  // others take it, and all send on once the core reset ends. The early links
+  // resume a slot ahead of the others, and that slot gives no beats or counts.
+  // Their discard count is left unchecked, because which of the dropped slot's
+  // beats it takes is not stated.
+  task automatic resume_apart(int slot_seq, logic [3:0] early);
+    bit ready_to_cut;
+    for (int k = 0; k < clusters; k++) begin
+      if (early[k])
+        gram_q[k][gram_word(k, slot_seq, 0)].not_before = HELD;
+    end
+    ready_to_cut = 0;
+    while (!ready_to_cut) begin
+      @(posedge clk);
+      ready_to_cut = 1;
+      for (int k = 0; k < clusters; k++) begin
+        if (!early[k] && gram_left[slot_seq][k] > 188)
+          ready_to_cut = 0;
+        if (early[k] && (shown_valid[k] || (mf_q[k].size() > 0 && mf_q[k][0].slot_seq < slot_seq)))
+          ready_to_cut = 0;
+      end
+    end
+    keeper_pause();
+    core_reset(core_reset_cycles);
+    for (int k = 0; k < clusters; k++) begin
+      discard_known[k] = next_sync_slot(k) == resume;
+      if (early[k])
+        gram_q[k][gram_word(k, slot_seq, 0)].not_before = 0;
+    end
+    if (reset_first != slot_seq || resume != slot_seq + 1)
+      fail($sformatf("resume_split: receivers resume at slots %0d to %0d, not %0d to %0d",
+                     reset_first, resume, slot_seq, slot_seq + 1));
+    first_access_after_core_reset();
+    settle_after_reset();
+    wait_slot_done(resume);
+    keeper_pause();
+    check_counters();
+    keeper_on = 1;
+    $display("resume_split: links %b resumed at slot %0d and the others at slot %0d, which was detected",
+             early, slot_seq, resume);
+  endtask
+
+  // a lost slot whose bank is committed long after its first matched-filter beat
+  task automatic run_late_commit();
+    int counts [5] = '{20, 24, 40, 30, 20};
+    int link;
+    int address;
+    int delay;
+    watchdog = 80000;
+    for (int s = 0; s < 5; s++)
+      void'(new_slot(counts[s], 16));
+
+    // slot 4 takes bank 0 after the lost slot with orders and scales of its own
+    for (int u = 0; u < users; u++) begin
+      slots[4].order[u] = (slots[2].order[u] + 1) % 4;
+      slots[4].scale[u] = slots[2].scale[u] % 255 + 1;
+    end
+    for (int s = 0; s < 5; s++)
+      queue_slot(slots[s], 1);
+
+    // slot 2 misses one Gram word on one link
+    link = urange(0, 3);
+    address = urange(1, 191);
+    gram_q[link][gram_word(link, 2, address)].drop = 1;
+    foreach (res[i]) begin
+      if (res[i].slot_seq == 2)
+        set_erased(res[i]);
+    end
+    exp_lost_re = 40;
+    exp_lost_slot = 1;
+
+    // bank 0 is loaded and committed 200 to 2000 cycles after slot 2's first word on every link
+    power_on();
+    keeper_hold = 2;
+    start_traffic();
+    for (int k = 0; k < clusters; k++) begin
+      while (mf_sent[k][2] == 0)
+        @(posedge clk);
+    end
+    delay = urange(200, 2000);
+    repeat (delay) @(posedge clk);
+    keeper_hold = -1;
+    drain();
+    keeper_pause();
+    check_counters();
+    foreach (res[i]) begin
+      if (res[i].slot_seq == 2 && res[i].done && res[i].user_cycle[0] <= commit_cycle[2])
+        fail($sformatf("late_commit: slot 2 RE %0d erased at cycle %0d, before its bank's commit at cycle %0d",
+                       res[i].number, res[i].user_cycle[0], commit_cycle[2]));
+    end
+    for (int b = 0; b < 2; b++)
+      u_reg.expect_read(commit_addr(b), 32'd0, 32'h1);
+    $display("late_commit: Gram word %0d of slot 2 missing on link %0d, bank 0 loaded %0d cycles after the slot's first words",
+             address, link, delay);
+  endtask
+
+  // after the power-up reset link 1 sends slot 0's Gram and none of its words
+  task automatic run_silent_first();
+    int counts [4];
+    watchdog = 40000;
+    for (int s = 0; s < 4; s++)
+      counts[s] = urange(1, 20);
+    short_slots(counts);
+    withhold_slot(1, 0);
+    power_on();
+    start_traffic();
+    drain();
+    keeper_pause();
+    check_counters();
+    $display("silent_first: slots of %0d, %0d, %0d and %0d REs", counts[0], counts[1], counts[2], counts[3]);
+  endtask
+
+  // slots of one RE and then of 20, each with a slot that one link leaves out
+  task automatic run_silent_slot();
+    int counts [9] = '{1, 1, 1, 1, 1, 1, 20, 20, 20};
+    watchdog = 50000;
+    short_slots(counts);
+    withhold_slot(2, 2);
+    withhold_slot(3, 7);
+    power_on();
+    start_traffic();
+    drain();
+    keeper_pause();
+    check_counters();
+  endtask
+
+  // Link 1 skips 128 REs, and its next word lands in the buffer entry of the
+  // first skipped RE while link 3 still holds that RE back.
+  task automatic run_far_word();
+    int first;
+    re_c far;
+    watchdog = 80000;
+    queue_slots(1, 320, 16, 1);
+    first = urange(1, 40);
+    for (int n = first; n < first + 128; n++) begin
+      mf_q[1][find_mf(1, 0, n, BEAT_LOW)].drop = 1;
+      mf_q[1][find_mf(1, 0, n, BEAT_HIGH)].drop = 1;
+      set_erased(find_re(0, n));
+    end
+    exp_lost_re = 128;
+    mf_q[3][find_mf(3, 0, first, BEAT_LOW)].not_before = HELD;
+    power_on();
+    start_traffic();
+    far = find_re(0, first + 128);
+    while (far.last_in_cycle == 0)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    mf_q[3][find_mf(3, 0, first, BEAT_LOW)].not_before = 0;
+    drain();
+    keeper_pause();
+    check_counters();
+    $display("far_word: REs %0d to %0d skipped on link 1", first, first + 127);
+  endtask
+
+  // groups that differ between links or lie outside 0 to 11
+  task automatic run_group_mismatch();
+    re_c re;
+    watchdog = 40000;
+    queue_slots(2, 24, 16, 1);
+    re = find_re(0, 5);
+    set_group(2, 0, 5, (re.group + urange(1, 11)) % 12);
+    set_erased(re);
+    set_group(0, 0, 9, urange(12, 15));
+    set_erased(find_re(0, 9));
+    for (int k = 0; k < clusters; k++)
+      set_group(k, 0, 13, 14);
+    set_erased(find_re(0, 13));
+    set_group(3, 1, 3, 15);
+    set_erased(find_re(1, 3));
+    re = find_re(1, 8);
+    set_group(1, 1, 8, (re.group + urange(1, 11)) % 12);
+    set_erased(re);
+    exp_lost_re = 5;
+    power_on();
+    start_traffic();
+    drain();
+    keeper_pause();
+    check_counters();
+  endtask
+
+  // A Gram word of slot 0 is sent twice on one link, first with other
+  // content, so the link sends 193 beats for the slot's 192 addresses.
+  task automatic run_gram_repeat();
+    int link;
+    int group;
+    int user;
+    int address;
+    int index;
+    entry_t real_word;
+    entry_t early_word;
+    watchdog = 40000;
+    queue_slots(3, 24, 16, 1);
+    link = urange(0, 3);
+    group = find_re(0, 0).group;
+    user = urange(1, 7);
+    address = 16 * group + 2 * user + user / 4;
+    index = gram_word(link, 0, address);
+    real_word = gram_q[link][index];
+    gram_q[link].delete(index);
+    early_word = real_word;
+    for (int e = 0; e < entries; e++) begin
+      early_word.data[24*e +: 24] = pack(re_part(real_word.data[24*e +: 24]) + 301,
+                                         im_part(real_word.data[24*e +: 24]) - 77);
+    end
+    gram_q[link].insert(1, early_word);
+    gram_q[link].insert(3, real_word);
+    gram_left[0][link]++;
+    power_on();
+    start_traffic();
+    drain();
+    keeper_pause();
+    check_counters();
+    $display("gram_repeat: word %0d of slot 0 sent twice on link %0d", address, link);
+  endtask
+
+  // link 0 sends a word numbered 20 after the last RE of slots of 18
+  task automatic run_beyond_count();
+    int index;
+    logic [127:0] data;
+    watchdog = 40000;
+    queue_slots(4, 18, 16, 1);
+    for (int s = 0; s < 2; s++) begin
+      index = find_mf(0, s, 17, BEAT_HIGH);
+      for (int half = 0; half < 2; half++) begin
+        data = {2'(2 + half), 1'(s), 13'd20, 16'($urandom), 32'($urandom), 32'($urandom), 32'($urandom)};
+        if (half == 0)
+          data[99:96] = 4'(urange(0, 11));
+        mf_q[0].insert(index + 1 + half, new_entry(data, s, half == 0 ? BEAT_LOW : BEAT_HIGH, 0, -1));
+      end
+    end
+    power_on();
+    start_traffic();
+    drain();
+    keeper_pause();
+    check_counters();
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": run_workload();
@@ -1415,6 +1706,14 @@ module mud_tb;
       "reset_core": run_reset_core();
       "reset_reg": run_reset_reg();
       "reset_both": run_reset_both();
+      "resume_split": run_resume_split();
+      "late_commit": run_late_commit();
+      "silent_first": run_silent_first();
+      "silent_slot": run_silent_slot();
+      "far_word": run_far_word();
+      "group_mismatch": run_group_mismatch();
+      "gram_repeat": run_gram_repeat();
+      "beyond_count": run_beyond_count();
       "errors": run_errors();
       "backpressure": run_backpressure();
       "vectors": run_vectors();
