@@ -83,7 +83,7 @@
    "+test=reset_core",
    "+test=reset_reg",
    "+test=reset_both",
-   "+test=errors",
+   "+test=errors,resume_split,late_commit,silent_first,silent_slot,far_word,group_mismatch,gram_repeat,beyond_count",
    "+test=backpressure",
    "+test=vectors"
   ],

@@ -24,8 +24,14 @@ tile = files('rtl/tile/*.sv')
 head = files('rtl/head/*.sv')
 top = files('rtl/top/*.sv')
 bench_files = ['tb/mud_tb_pkg.sv'] + [f for f in files('tb/*.sv') if f != 'tb/mud_tb_pkg.sv']
+
+# The directed cases of broken link traffic join the errors run, each on a
+# fresh block, because a bench may have twelve runs and the ECO bench adds one.
+link_cases = ['resume_split', 'late_commit', 'silent_first', 'silent_slot', 'far_word',
+              'group_mismatch', 'gram_repeat', 'beyond_count']
 runs = ['+test=workload', '+test=latency', '+test=nolead', '+test=loop', '+test=regs',
-        '+test=reset_core', '+test=reset_reg', '+test=reset_both', '+test=errors',
+        '+test=reset_core', '+test=reset_reg', '+test=reset_both',
+        '+test=' + ','.join(['errors'] + link_cases),
         '+test=backpressure', '+test=vectors']
 
 everything = [package] + common + tile + head + top
