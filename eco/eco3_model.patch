@@ -197,7 +197,7 @@ index f552c51..fea7cb5 100644
  
          if not arguments.check:
 diff --git a/model/mud_model.py b/model/mud_model.py
-index ff8e358..d114d19 100644
+index 99cde46..2a69aa5 100644
 --- a/model/mud_model.py
 +++ b/model/mud_model.py
 @@ -17,6 +17,10 @@ RECIPROCAL_MAX = 65535
@@ -279,7 +279,7 @@ index ff8e358..d114d19 100644
  def rows_from_words(words, group):
      rows = []
      for user in range(USERS):
-@@ -328,11 +348,11 @@ class LinkReceiver:
+@@ -330,11 +350,11 @@ class LinkReceiver:
          if kind == KIND_CORRUPT:
              self.corrupt += 1
          elif kind == KIND_GRAM:
@@ -293,16 +293,16 @@ index ff8e358..d114d19 100644
          slot_bit = index >> 13
          address = index & 0xFF
          if address >= GRAM_WORDS or (index >> 8) & 0x1F:
-@@ -342,7 +362,7 @@ class LinkReceiver:
-         if segment is not None and segment.slot_bit == slot_bit and not segment.resolved():
+@@ -347,7 +367,7 @@ class LinkReceiver:
+         if len(self.collecting[slot_bit]) == GRAM_WORDS:
              raise ContractError(f"link {self.link}: Gram beat for bank {slot_bit} is held "
-                                 "behind words of the slot that must drain first")
+                                 "behind a slot that this link has not yet sent words of")
 -        self.collecting[slot_bit][address] = payload
 +        self.collecting[slot_bit][address] = (reserved << 96) | payload
  
      def start_segment(self, slot_bit):
          segment = self.current()
-@@ -456,10 +476,11 @@ def run_block(links, writes):
+@@ -467,10 +487,11 @@ def run_block(links, writes):
                  continue
              if group not in tables:
                  grams = [rows_from_words(segment.gram, group) for segment in segments]
@@ -318,7 +318,7 @@ index ff8e358..d114d19 100644
                  values = llrs(finals[user], config.orders[user], sinrs[user], config.scales[user])
                  result.beats.append(pack_llr_beat(tag, user, values))
 diff --git a/model/test_model.py b/model/test_model.py
-index b5bd3a1..4254f73 100644
+index 92b53eb..27c0039 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -13,11 +13,12 @@ import mud_model as model

@@ -302,6 +302,7 @@ class LinkReceiver:
         self.link = link
         self.configs = configs
         self.synced = False
+        self.sync_bit = 0
         self.corrupt = 0
         self.discard = 0
         self.stale = 0
@@ -322,6 +323,7 @@ class LinkReceiver:
         if not self.synced:
             if kind == KIND_GRAM and index & 0x1FFF == 0:
                 self.synced = True
+                self.sync_bit = index >> 13
             else:
                 self.discard += 1
                 return
@@ -342,6 +344,9 @@ class LinkReceiver:
         if segment is not None and segment.slot_bit == slot_bit and not segment.resolved():
             raise ContractError(f"link {self.link}: Gram beat for bank {slot_bit} is held "
                                 "behind words of the slot that must drain first")
+        if len(self.collecting[slot_bit]) == GRAM_WORDS:
+            raise ContractError(f"link {self.link}: Gram beat for bank {slot_bit} is held "
+                                "behind a slot that this link has not yet sent words of")
         self.collecting[slot_bit][address] = payload
 
     def start_segment(self, slot_bit):
@@ -357,10 +362,16 @@ class LinkReceiver:
     def matched_filter(self, kind, tag, reserved, payload):
         slot_bit = tag >> 13
         segment = self.current()
-        if segment is None or segment.slot_bit != slot_bit:
+        if self.collecting[slot_bit]:
             self.pending = None
+            following = self.sync_bit if segment is None else 1 - segment.slot_bit
+            if following != slot_bit:
+                self.start_segment(following)
             self.start_segment(slot_bit)
             segment = self.current()
+        elif segment is None or segment.slot_bit != slot_bit:
+            self.discard += 1
+            return
         if not segment.gram_complete:
             return
         if kind == KIND_MF_LOW:

@@ -206,6 +206,79 @@ def test_incomplete_gram_loses_the_slot():
                                           for beat in model.erasure_beats(model.re_tag(1, number))]
 
 
+def slot_words_left_out(beats, slot_bit):
+    def kept(beat):
+        kind, index, _, _ = model.beat_fields(beat)
+        return kind not in (model.KIND_MF_LOW, model.KIND_MF_HIGH) or index >> 13 != slot_bit
+    return [beat for beat in beats if kept(beat)]
+
+
+def test_slot_left_out_on_one_link():
+    slots, links, writes = small_stream(slot_count=3)
+    clean = model.run_block(links, writes)
+    erased = [beat for number in range(20) for beat in model.erasure_beats(model.re_tag(1, number))]
+    first, second = 20 * model.USERS, 40 * model.USERS
+
+    # Gram without words: every RE is lost
+    words_missing = list(links)
+    words_missing[1] = slot_words_left_out(links[1], 1)
+    result = model.run_block(words_missing, writes)
+    assert (result.lost_re, result.lost_slot, result.discard, result.stale) == (20, 0, [0] * 4, [0] * 4)
+
+    # words without Gram: discarded and counted, and the slot is lost
+    gram_missing = list(links)
+    gram_missing[2] = [beat for beat in links[2]
+                       if not (model.beat_fields(beat)[0] == model.KIND_GRAM
+                               and model.beat_fields(beat)[1] >> 13 == 1)]
+    result = model.run_block(gram_missing, writes)
+    assert (result.lost_re, result.lost_slot, result.discard) == (20, 1, [0, 0, 40, 0])
+
+    for outcome in (model.run_block(words_missing, writes), result):
+        assert outcome.beats[:first] == clean.beats[:first]
+        assert outcome.beats[first:second] == erased
+        assert outcome.beats[second:] == clean.beats[second:]
+        assert not outcome.pending
+
+    # no word of the first slot after reset
+    slots, links, writes = small_stream(slot_count=2)
+    links[0] = slot_words_left_out(links[0], 0)
+    result = model.run_block(links, writes)
+    assert result.erased == [(0, number) for number in range(20)]
+    assert (result.lost_slot, result.discard, result.stale, result.pending) == (0, [0] * 4, [0] * 4, [])
+
+    # slots of one RE: the slot after the missing word is not stale
+    slots, links, writes = small_stream(slot_count=5, re_count=1)
+    lows = [position for position, beat in enumerate(links[2])
+            if model.beat_fields(beat)[0] == model.KIND_MF_LOW]
+    del links[2][lows[2]:lows[2] + 2]
+    result = model.run_block(links, writes)
+    assert result.erased == [(2, 0)]
+    assert (result.stale, result.discard, result.pending) == ([0] * 4, [0] * 4, [])
+
+
+def test_late_word_after_its_bank_reopened():
+    slots, links, writes = small_stream(slot_count=3)
+    position = gen_cases.find_beat(links[3], model.KIND_MF_LOW, model.re_tag(0, 19))
+    late = links[3][position:position + 2]
+    del links[3][position:position + 2]
+    position = gen_cases.find_beat(links[3], model.KIND_MF_HIGH, model.re_tag(1, 2))
+    links[3][position + 1:position + 1] = late
+    result = model.run_block(links, writes)
+    assert result.erased == [(0, 19)]
+    assert (result.lost_slot, result.discard, result.stale) == (0, [0, 0, 0, 2], [0] * 4)
+
+
+def test_gram_beat_past_a_complete_gram_is_refused():
+    slots, links, writes = small_stream(slot_count=2)
+    position = gen_cases.find_beat(links[1], model.KIND_MF_LOW, model.re_tag(1, 0))
+    links[1].insert(position, model.gram_beat(1, 9, 0))
+    try:
+        model.run_block(links, writes)
+    except model.ContractError:
+        return
+    raise AssertionError("a Gram beat that would stall the link was accepted")
+
+
 def test_gram_beat_behind_undrained_slot_is_refused():
     slots, links, writes = small_stream()
     position = gen_cases.find_beat(links[0], model.KIND_MF_LOW, model.re_tag(0, 4))
