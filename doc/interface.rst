@@ -166,8 +166,9 @@ Link rules
 A link sends, for every slot, the slot's 192 Gram words, word address 0 first
 and the rest in any order, and then the slot's matched-filter words in RE
 order. Word address 0 comes first because a receiver resumes there after a
-reset. The following rules must hold on
-every link:
+reset. A matched-filter word belongs to the slot whose Gram that link has
+started on the bank of its slot bit. The following rules must hold on every
+link:
 
 - All 192 Gram words of slot n are sent at least 224 cycles, counted between
   the ``clk`` edges that take them, before the first matched-filter beat of
@@ -191,6 +192,10 @@ What the block does when a rule is broken, or a beat is lost or corrupted:
    * - a Gram beat whose word address is 192 or more, or whose index bits
        [12:8] are not zero
      - beat dropped, counted in the link's corrupt count
+   * - a Gram word sent twice
+     - written again, and the later content holds. The address counts once
+       toward the 192, so a repeat after the Gram is complete is held as a
+       beat of the bank's next slot.
    * - a corrupt beat or a Gram beat between the two halves of a word
      - taken on its own, and the halves still form the word
    * - a matched-filter beat of another index between the two halves of a
@@ -200,14 +205,39 @@ What the block does when a rule is broken, or a beat is lost or corrupted:
      - the half that arrived is dropped without a count, and the RE is lost
    * - RE numbers skipped on one link
      - each skipped RE is lost: erasure beats for all eight users, counted in the lost-RE count
-   * - a matched-filter word whose RE tag is at or before the last word accepted on that link
+   * - no matched-filter word of a slot on one link
+     - every RE of the slot is lost once that link delivers a word of a
+       later slot, and the slot waits until then. If the slot's Gram is
+       incomplete on that link, the slot is lost as below.
+   * - a matched-filter word whose RE number is at or beyond the slot's
+       ``RE_COUNT``
+     - dropped without a count when the slot ends
+   * - a matched-filter word whose group is 12 or more, or differs from the
+       group of the same RE on another link
+     - the RE is lost
+   * - a matched-filter word whose RE number is at or below that of the last
+       word accepted on that link for the same slot
      - dropped, counted in the link's stale count
+   * - a word 64 or more REs past the first word after an earlier gap on
+       its link, where that first word was 64 or more REs ahead of the
+       head-of-line RE (specification, RE flow; RE 0 for the next slot) and
+       the head-of-line RE has not reached it yet
+     - dropped without a count, and its RE is lost
    * - matched-filter beat of a slot whose Gram is incomplete on that link
      - the slot is lost: every RE of the slot is erased and counted in the
        lost-RE count, the lost-slot count increments, the block resumes at
        the next slot
+   * - matched-filter beat of a slot whose Gram that link has not started
+     - discarded and counted in the link's discard count, and the slot is
+       lost as above once that link delivers a word of a later slot
+   * - a matched-filter word of a slot that has ended
+     - dropped until the slot has drained and its bank has reopened, without
+       a count unless it is stale, and from then on taken as a beat of the
+       bank's next slot
    * - beats after a core reset, corrupt ones included
-     - discarded and counted in the link's discard count until the first Gram beat with word address 0, and after it matched-filter beats of the other slot bit until one carries the slot bit of that Gram beat
+     - discarded and counted in the link's discard count until the first
+       Gram beat with word address 0. Words of the slot before the reset are
+       then beats of a slot whose Gram that link has not started.
    * - receivers that resume at different slots after a core reset
      - those that resumed first drop that slot as soon as another receiver
        resumes at a later one, with no LLR beats and no lost count, and resume
@@ -378,10 +408,11 @@ rejected and the commit bit clears. ``RE_COUNT`` is stored as written, and
 values of 0 or above 8064 are not supported. Unused addresses inside a bank
 are unmapped. A bank's commit bit clears when the slot that used it has
 drained, and it can clear while up to 18 of the slot's LLR beats still wait in
-the LLR FIFO and the LLR stage. REs of a slot start only after the slot's
-diagonal pass and once its bank is committed, so a slot's bank must be
-committed before the slot's first matched-filter beat, or its REs wait and the
-latency limit does not hold. A register transfer takes about 77 ``clk`` cycles
+the LLR FIFO and the LLR stage. A slot's REs, and the erasures of a lost slot,
+start only once its bank is committed, and a slot's REs also wait for its
+diagonal pass. A slot's bank must therefore be committed before the slot's
+first matched-filter beat, or its REs wait and the latency limit does not
+hold. A register transfer takes about 77 ``clk`` cycles
 (seven ``reg_clk`` cycles), so loading a whole bank (ten transfers) takes
 about 770 cycles.
 
