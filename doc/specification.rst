@@ -401,13 +401,13 @@ sequencer keeps, for each tile, the last tag taken (its progress) and, for each
 buffer entry, the tiles that hold it.
 
 REs start in RE order. The head-of-line RE of the current slot is decided once
-every tile's progress has passed it. If all four tiles hold it, it starts in
-the next free estimate slot of the round, provided that its slot's diagonal
-pass is done and its configuration bank is committed. Otherwise it is lost:
-the tiles that hold it free its entry, the head sends its eight beats with the
-erasure flag, and ``LOST_RE`` increments. Because an RE is retired only after
-every link has passed its tag, a late word for it can only reach a receiver
-whose progress is already beyond it, and the receiver drops it as stale.
+every tile's progress has passed it. If all four tiles hold it with one group
+below 12, it starts in the next free estimate slot of the round, provided that
+its slot's diagonal pass is done and its configuration bank is committed.
+Otherwise it is lost: the tiles that hold it free its entry, the head sends its
+eight beats with the erasure flag, and ``LOST_RE`` increments. Because an RE is
+retired only after every link has passed its tag, a late word for it from a
+link that has sent a later word of the slot is dropped as stale.
 
 The sequencer decides from flags registered a cycle ahead, and makes no
 decision in the cycle after one, so no command follows a start, step or
@@ -416,14 +416,17 @@ cycles. The paced latency run measures 261 cycles at L = 2 against the
 budget's 479, because its REs rarely wait a whole round for a slot.
 
 A slot ends when the head-of-line reaches the slot's RE count
-(``BANK{b}_RE_COUNT``). The slot has drained when its last RE has finished or
+(``BANK{b}_RE_COUNT``), after the tiles have freed any word of the slot still
+held at or beyond it. The slot has drained when its last RE has finished or
 been erased. Its bank then reopens for the Gram of the slot after next, and
 its configuration bank's commit bit clears.
 
 A matched-filter word of a slot whose Gram is still incomplete on that link
-marks the slot lost. It gets no diagonal pass, each of its REs is erased as its
-turn comes, ``LOST_SLOT`` increments once, and the block resumes at the next
-slot.
+marks the slot lost, and so does a current slot whose Gram is incomplete once
+every link has passed its first RE. A lost slot gets no diagonal pass. Its
+erasures, like a slot's REs, wait for its bank's commit. Each of its REs is
+then erased in turn up to its own RE count, ``LOST_SLOT`` increments once,
+its drain clears its own commit, and the block resumes at the next slot.
 
 A final step is issued only with an LLR credit in hand, and an erasure only
 with eight. The sequencer holds 16 credits, the FIFO depth, and gets one back
