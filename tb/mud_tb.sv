@@ -1445,7 +1445,7 @@ module mud_tb;
   endfunction
 
   task automatic run_resume_split();
-    watchdog = 60000;
+    watchdog = 30000;
     pace = 112 / mud_pkg::LANES;
     gram_first = 0;
     queue_slots(9, 20, 16, 0);
@@ -1507,7 +1507,7 @@ module mud_tb;
     int link;
     int address;
     int delay;
-    watchdog = 80000;
+    watchdog = 25000;
     for (int s = 0; s < 5; s++)
       void'(new_slot(counts[s], 16));
 
@@ -1545,9 +1545,11 @@ module mud_tb;
     keeper_pause();
     check_counters();
     foreach (res[i]) begin
-      if (res[i].slot_seq == 2 && res[i].done && res[i].user_cycle[0] <= commit_cycle[2])
+      if (res[i].slot_seq == 2 && res[i].done && res[i].user_cycle[0] <= commit_cycle[2]) begin
         fail($sformatf("late_commit: slot 2 RE %0d erased at cycle %0d, before its bank's commit at cycle %0d",
                        res[i].number, res[i].user_cycle[0], commit_cycle[2]));
+        break;
+      end
     end
     for (int b = 0; b < 2; b++)
       u_reg.expect_read(commit_addr(b), 32'd0, 32'h1);
@@ -1558,7 +1560,7 @@ module mud_tb;
   // after the power-up reset link 1 sends slot 0's Gram and none of its words
   task automatic run_silent_first();
     int counts [4];
-    watchdog = 40000;
+    watchdog = 15000;
     for (int s = 0; s < 4; s++)
       counts[s] = urange(1, 20);
     short_slots(counts);
@@ -1574,7 +1576,7 @@ module mud_tb;
   // slots of one RE and then of 20, each with a slot that one link leaves out
   task automatic run_silent_slot();
     int counts [9] = '{1, 1, 1, 1, 1, 1, 20, 20, 20};
-    watchdog = 50000;
+    watchdog = 20000;
     short_slots(counts);
     withhold_slot(2, 2);
     withhold_slot(3, 7);
@@ -1590,7 +1592,7 @@ module mud_tb;
   task automatic run_far_word();
     int first;
     re_c far;
-    watchdog = 80000;
+    watchdog = 30000;
     queue_slots(1, 320, 16, 1);
     first = urange(1, 40);
     for (int n = first; n < first + 128; n++) begin
@@ -1616,7 +1618,7 @@ module mud_tb;
   // groups that differ between links or lie outside 0 to 11
   task automatic run_group_mismatch();
     re_c re;
-    watchdog = 40000;
+    watchdog = 12000;
     queue_slots(2, 24, 16, 1);
     re = find_re(0, 5);
     set_group(2, 0, 5, (re.group + urange(1, 11)) % 12);
@@ -1649,7 +1651,7 @@ module mud_tb;
     int index;
     entry_t real_word;
     entry_t early_word;
-    watchdog = 40000;
+    watchdog = 15000;
     queue_slots(3, 24, 16, 1);
     link = urange(0, 3);
     group = find_re(0, 0).group;
@@ -1678,7 +1680,7 @@ module mud_tb;
   task automatic run_beyond_count();
     int index;
     logic [127:0] data;
-    watchdog = 40000;
+    watchdog = 15000;
     queue_slots(4, 18, 16, 1);
     for (int s = 0; s < 2; s++) begin
       index = find_mf(0, s, 17, BEAT_HIGH);
