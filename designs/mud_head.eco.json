@@ -76,10 +76,10 @@
    "+test=nolead",
    "+test=loop",
    "+test=regs",
-   "+test=reset_core",
+   "+test=reset_core,resume_split",
    "+test=reset_reg",
    "+test=reset_both",
-   "+test=errors,resume_split,late_commit,silent_first,silent_slot,far_word,group_mismatch,gram_repeat,beyond_count",
+   "+test=errors,late_commit,silent_first,silent_slot,far_word,group_mismatch,gram_repeat,beyond_count",
    "+test=backpressure",
    "+test=vectors",
    "+test=layers"

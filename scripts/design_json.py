@@ -25,12 +25,13 @@ head = files('rtl/head/*.sv')
 top = files('rtl/top/*.sv')
 bench_files = ['tb/mud_tb_pkg.sv'] + [f for f in files('tb/*.sv') if f != 'tb/mud_tb_pkg.sv']
 
-# The directed cases of broken link traffic join the errors run, each on a
-# fresh block, because a bench may have twelve runs and the ECO bench adds one.
-link_cases = ['resume_split', 'late_commit', 'silent_first', 'silent_slot', 'far_word',
-              'group_mismatch', 'gram_repeat', 'beyond_count']
+# The directed cases of broken link traffic join the reset and error runs,
+# each on a fresh block, because a bench may have twelve runs and the ECO
+# bench adds one.
+link_cases = ['late_commit', 'silent_first', 'silent_slot', 'far_word', 'group_mismatch',
+              'gram_repeat', 'beyond_count']
 runs = ['+test=workload', '+test=latency', '+test=nolead', '+test=loop', '+test=regs',
-        '+test=reset_core', '+test=reset_reg', '+test=reset_both',
+        '+test=reset_core,resume_split', '+test=reset_reg', '+test=reset_both',
         '+test=' + ','.join(['errors'] + link_cases),
         '+test=backpressure', '+test=vectors']
 
