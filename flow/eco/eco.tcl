@@ -420,6 +420,44 @@ proc eco_destroy_net {name} {
 }
 
 source $::env(MUD_ECO_PATCH)
+
+# new loads of input ports
+# Sign-off wants a buffer between every switching port and its logic, and
+# shift mode leaves scan_en switching, so loads that the patch hangs on an
+# input port's net move to the net behind the port's buffer.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set moved {}
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[eco_is_new $inst]} {
+      lappend moved $iterm
+    } elseif {$buffer eq "" && [string match BUF* [[$inst getMaster] getName]]} {
+      set buffer $inst
+    }
+  }
+  if {[llength $moved] == 0} {
+    continue
+  }
+  if {$buffer eq ""} {
+    utl::warn FLW 957 "ECO: new loads on port [$bterm getName], which meets no buffer, stay on the port"
+    continue
+  }
+  set behind [[$buffer findITerm Y] getNet]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $behind
+  }
+
+  # the port's net lost its wire in the moves, so it is routed again
+  dict unset ::nets_before [$net getName]
+  utl::info FLW 958 "ECO: [llength $moved] new loads of port [$bterm getName] moved behind [$buffer getName]"
+}
+
 set new_cells {}
 set new_flops {}
 foreach inst [$block getInsts] {
