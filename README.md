@@ -12,27 +12,20 @@ specification, the interface and the design review are in `doc/`.
 ![mud_top routed](runs/mud_top_routed.png)
 
 The picture shows the routed top of the trial build of 5fc2435
-(`runs/trials_after_f76ccf0.rst`): the west strip with the link front
-end, the four tiles, the head east of the array, and the LLR stage along
-the east edge.
+(`runs/trials_after_f76ccf0.rst`), before the link receiver and sequencer
+mends: the west strip with the link front end, the four tiles, the head
+east of the array, and the LLR stage along the east edge.
 
-**Release 1.0 is not made, and nothing is signed off from a clean
-checkout of one commit.** The fourth clean-checkout run (00530c1) failed
-the tile's IR drop, flat setup from `scan_in[2]`, the clock window at SS
-and the hand-off SDC check. Each now has a fix (tile SRAM clock buffer
-sizes, no setup check from the scan inputs in the functional mode with a
-proof of its premise, branch-net registers on a leaf and the clock ECO's
-sizing, an SDC per mode and corner). A trial build of the tile, the ECO
-tile and the top with the committed scripts of 5fc2435, on the fourth
-run's placements and head, gives SIGNOFF PASS at the tile and the ECO
-tile, and at the top every item but `levels`, which failed only on its
-own stale row in `signoff/pending` (now removed); with the row removed,
-`signoff run --release` gives SIGNOFF PASS at the trial's base top and at
-its tile and ECO tile. The ECO top has the two tool rows open. Every own
-check passes on both revisions there. The
-clean-checkout `make signoff` of one commit that shows this, within 6
-hours, and the release runs (`make signoff SIGNOFF_FLAGS=--release`) are
-not yet run. What else is open stands under "Closed and open" and in
+**Release 1.0 is not made, and the current RTL is not signed off.** The
+link receiver and the RE sequencer were mended for broken link traffic
+(see "RTL freeze"), and the shift mode now times `scan_en` at every level.
+The testbench's directed tests of those cases pass on both revisions, with
+coverage and mutants. The new layout (`runs/link_mends_layout.rst`) reached
+the head and ECO head and the tile's detailed route; the top, the ECO tile
+and the ECO top are not built on this RTL, and the figures below for them
+are of the trial build of 5fc2435, whose RTL is older. The top's synthesis
+now gives 28,092 logic cells against the bar of 27,000, which is listed in
+`signoff/pending`. What else is open stands under "Closed and open" and in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -101,6 +94,29 @@ Changes after the freeze:
   49 cycles, and the ports follow a core reset from its fourth cycle; the
   bench runs its reset tests at 49 cycles, and its link senders start in the
   fourth cycle of the power-on reset.
+- `mud_tile_link_rx`: the beat that waits in the resume cycle is taken as
+  by a synchronized receiver; a matched-filter word is taken only for the
+  slot whose Gram that link has started on the word's bank, and the stale
+  test compares words of one slot only; a Gram is complete when all 192
+  addresses have been written (a map of written addresses per bank), so a
+  repeated word counts once. Reason: the directed tests `resume_split`,
+  `silent_first`, `silent_slot` and `gram_repeat` (a slot lost after a core
+  reset at mixed slots, a whole slot discarded after a link sent no word of
+  the slot before, a slot's word taken as stale against the slot two
+  before, and a hang after a repeated Gram word). Each receiver gains about
+  410 flip-flops, and the tile synthesizes to 23,791 cells (21,436 before).
+- `mud_re_sequencer`, `mud_seq_arrival`: a lost slot's erasures wait for its
+  bank's commit; each tile's group is kept for every buffer entry, and an RE
+  whose groups differ between links or reach 12 is erased; a word 64 or more
+  REs ahead of the head-of-line RE is placed by a jump register of each tile
+  and bank, so it is never taken for the head-of-line RE; words at or beyond
+  `RE_COUNT` and late words of an ended slot are freed without a count.
+  Reason: the directed tests `late_commit`, `group_mismatch`, `far_word`,
+  `silent_slot` and `beyond_count` (a lost slot ending at another slot's RE
+  count before its commit, groups never compared, an RE computed from the
+  word 128 REs later, and hangs). The top synthesizes to 30,667 cells, 28,092
+  of them logic cells, against 25,183 and 23,143 before (CI synthesis); the
+  per-tile group records alone take about 3,200 cells.
 
 ## Closed and open
 
@@ -114,6 +130,30 @@ with their failing inputs, run on its results.
 
 Open:
 
+- **Layout of the current RTL.** The link mends and the timed `scan_en`
+  are laid out at the head and ECO head only; the tile's build did not end
+  within the run's time, and the top, ECO tile and ECO top are not built
+  (`runs/link_mends_layout.rst`). The static crossing entry for the head's
+  constant LLR bits now names bits 83 to 95 alone; the top's crossings
+  item has not run with it.
+- **Top size.** The flow's synthesis of the top gives 28,092 logic cells
+  against 27,000. The per-tile group records that compare the group field
+  of an RE across the four links take about 3,200 cells (`signoff/pending`).
+- **Broken link traffic that the mends leave.** Read from the RTL and the
+  directed tests, not all simulated:
+  a slot of which one link sends no Gram word, or no word at all, waits
+  until that link sends a word of a later slot, and stays pending if none
+  comes; a word of a current slot that comes after its link has sent words
+  of the next slot, for an RE already decided, is still taken and may hold
+  that link (read from the RTL only); a second gap on one link that puts a
+  word 64 or more REs past the first word of a pending gap, while another
+  link lags behind that gap, loses the word's RE instead of detecting it;
+  each tile has one pending free, so late or refused words on three or
+  more links at once can leave a buffer entry occupied; a word of a slot
+  that comes less than 8 cycles after its bank reopens is freed without a
+  count instead of losing a slot whose Gram is absent. The model takes every
+  late word as arriving after its bank reopened, and does not count a
+  repeated word of a lost slot as stale; the block does both otherwise.
 - **A clean-checkout run of one commit.** The fixes for the fourth
   clean-checkout run's misses (`runs/clean_signoff_00530c1.rst`) are shown
   by a trial build only (`runs/trials_after_f76ccf0.rst`): the tile with
