@@ -364,7 +364,7 @@ ignored.
      - R
      - [0] every receiver has resumed at one slot since the last core reset,
        [2:1] bank b's Gram is complete on every link and its slot has not
-       drained (0 for a lost slot, except for one cycle as the slot ends),
+       drained (0 for a lost slot, except while it drains),
        [4:3] bank committed, [5] diagonal pass running
    * - 0x008
      - ``LOST_RE``
