@@ -655,6 +655,13 @@ module mud_re_sequencer
     end
   end
 
+  // entry field of each arrival, selected by generate for Icarus
+  logic [3:0][5:0] arrive_entry;
+
+  for (genvar k = 0; k < 4; k++) begin : g_arrive_entry
+    assign arrive_entry[k] = arrive_tag_q[k][5:0];
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (!rst_n || resync_q[k]) begin
@@ -665,7 +672,7 @@ module mud_re_sequencer
         free_valid[k] <= 1'b0;
       end
       if (junk[k] || refused[k]) begin
-        free_entry[k] <= arrive_tag_q[k][5:0];
+        free_entry[k] <= arrive_entry[k];
       end
     end
   end
