@@ -79,7 +79,32 @@ moves the patch's loads of an input port behind the port's buffer (here
 ``hold5349``) and routes the port's net again. The second ECO head stopped
 on its own wire check (``FLW-0919``, ``scan_en`` differed from the base's
 wires without being routed), since the moves had cut the net's wire; the
-third one routes that net.
+third one routes that net (268 nets in its first round, 24 min in all).
+
+Sign-off runs with ``--record`` on 0d6c4ce (``runs/signoff.csv`` renewed
+for both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (SS)
+     - hold
+     - cell area
+   * - head, base
+     - SIGNOFF PASS, 28 items
+     - +8.5 ps
+     - +13.1 ps
+     - 3,550.5 um2
+   * - head, ECO revision
+     - SIGNOFF PASS, 29 items (123 cells changed)
+     - +6.1 ps
+     - +13.4 ps
+     - 3,561.7 um2
+
+``--release`` was not run on them: a release run compares with the record
+and cannot write it, and the record had to be renewed first.
 
 Tile
 ----
@@ -87,5 +112,18 @@ Tile
 Tile build from 19:54 UTC on 11 threads: placement done at 20:10, tree at
 20:18, global route at 20:26 with setup +3.1 ps and hold +10.0 ps at the
 flow's corners. Detailed route started at 20:27 and left 11,208 violations
-after its first iteration, 2,127 after the second; it ran beside the head's
-route, the ECO head and the testbench's mutant runs.
+after its first iteration, 2,127 after the second, 1,756 after the third
+and 131 after the fourth (01:37 UTC, 5 h 10 min in); it ran beside the
+head's route, the ECO head, the head's sign-off runs, CI and the
+testbench's mutant runs. The earlier trial's tile routed in 1 h 32 min. The
+tile was not finished, so it has no sign-off run on this RTL.
+
+CI
+--
+
+The first CI run of the mends failed the four-state check, which Icarus
+could not elaborate (a part-select of ``arrive_tag_q[k]`` in a procedural
+loop of the sequencer); 0d6c4ce selects the field by a generate loop. The
+run of 0d6c4ce passed every group but the top's function items, whose
+output folder held a traceback of the killed earlier run (``holds files
+that signoff did not write``); that group was not run again.

@@ -79,3 +79,6 @@ mud_top,"faithful top trial, ECO sign-off",5fc2435,whole sign-off run,+11.7,not 
 all,"views with per-corner SDCs on the fourth run's results",c787266,make views,not run,not run,not run,not run,not run,13 files per level and revision,"pass, no slack moved by 0.01 ps; 25 min"
 mud_top,"faithful top trial, release run",5fc2435,whole sign-off run --release,+12.1,not read,+3.5,0,0,"cell area 4762.3 um2; wire 425,845 um","SIGNOFF PASS, 30 passed, levels and record pass; 38 min"
 mud_tile,"trial tile and ECO tile, release runs",9b067c3,whole sign-off run --release,+9.7,not read,+0.5,0,0,"base and ECO","SIGNOFF PASS at both; tree and global route byte-identical on 11 threads"
+mud_head,"link mends layout, base",0d6c4ce,whole sign-off run --record,+8.5,not read,+13.1,0,0,cell area 3550.5 um2,"SIGNOFF PASS, 28 passed; shift mode times scan_en (17058 endpoints)"
+mud_head,"link mends layout, ECO",0d6c4ce,whole sign-off run --record,+6.1,not read,+13.4,0,0,cell area 3561.7 um2,"SIGNOFF PASS, 29 passed; scan_en loads of the patch moved behind the port buffer"
+mud_tile,"link mends layout, base",3e23ebb,detailed route (4th iteration),+3.1 at global route,not read,+10.0 at global route,0,131 after 4th iteration,"23,791 synthesized cells; core 133.38 x 132.84 um","not finished within the session; no sign-off run"

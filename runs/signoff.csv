@@ -3,35 +3,35 @@ mud_head-base,bench_lanes,2
 mud_head-base,bench_latency_cycles,260
 mud_head-base,bench_loop_cycles,12
 mud_head-base,bench_re_cycles,56
-mud_head-base,cell_area_um2,3558.56
+mud_head-base,cell_area_um2,3550.52
 mud_head-base,core_area_um2,6573.25
 mud_head-base,die_area_um2,6954.66
 mud_head-base,excepted_endpoints,0
-mud_head-base,exceptions,2
-mud_head-base,hold_slack_ns,0.010761
+mud_head-base,exceptions,1
+mud_head-base,hold_slack_ns,0.013138
 mud_head-base,period_ns,0.909
-mud_head-base,power_mw,9.47602
-mud_head-base,setup_slack_ns,0.009012
+mud_head-base,power_mw,9.46693
+mud_head-base,setup_slack_ns,0.008503
 mud_head-base,synth_cells,20883
-mud_head-base,timed_endpoints,13714
-mud_head-base,wire_length_um,87030.9
+mud_head-base,timed_endpoints,17058
+mud_head-base,wire_length_um,86826.2
 mud_head-eco,bench_lanes,2
 mud_head-eco,bench_latency_cycles,260
 mud_head-eco,bench_loop_cycles,12
 mud_head-eco,bench_re_cycles,56
-mud_head-eco,cell_area_um2,3562.04
+mud_head-eco,cell_area_um2,3561.75
 mud_head-eco,core_area_um2,6573.25
 mud_head-eco,die_area_um2,6954.66
-mud_head-eco,eco_cells_changed,126
+mud_head-eco,eco_cells_changed,123
 mud_head-eco,excepted_endpoints,0
-mud_head-eco,exceptions,2
-mud_head-eco,hold_slack_ns,0.013308
+mud_head-eco,exceptions,1
+mud_head-eco,hold_slack_ns,0.013383
 mud_head-eco,period_ns,0.909
-mud_head-eco,power_mw,9.52512
-mud_head-eco,setup_slack_ns,0.005993
+mud_head-eco,power_mw,9.52436
+mud_head-eco,setup_slack_ns,0.006058
 mud_head-eco,synth_cells,20850
-mud_head-eco,timed_endpoints,13714
-mud_head-eco,wire_length_um,88599.5
+mud_head-eco,timed_endpoints,17058
+mud_head-eco,wire_length_um,88568.4
 mud_tile-base,bench_lanes,2
 mud_tile-base,bench_latency_cycles,260
 mud_tile-base,bench_loop_cycles,12

@@ -20,8 +20,9 @@ east of the array, and the LLR stage along the east edge.
 link receiver and the RE sequencer were mended for broken link traffic
 (see "RTL freeze"), and the shift mode now times `scan_en` at every level.
 The testbench's directed tests of those cases pass on both revisions, with
-coverage and mutants. The new layout (`runs/link_mends_layout.rst`) reached
-the head and ECO head and the tile's detailed route; the top, the ECO tile
+coverage and mutants. The new layout (`runs/link_mends_layout.rst`) gives
+SIGNOFF PASS at the head and the ECO head (plain runs with `--record`, no
+release run) and reached the tile's detailed route; the top, the ECO tile
 and the ECO top are not built on this RTL, and the figures below for them
 are of the trial build of 5fc2435, whose RTL is older. The top's synthesis
 now gives 28,092 logic cells against the bar of 27,000, which is listed in
