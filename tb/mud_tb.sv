@@ -1698,6 +1698,161 @@ module mud_tb;
     check_counters();
   endtask
 
+  // Every link sends 32 more words of a slot of 10 REs, numbered 10 to 41,
+  // held until released, so that they come after the slot has ended.
+  function automatic void queue_late_words(int slot_seq);
+    int index;
+    logic [127:0] data;
+    for (int k = 0; k < clusters; k++) begin
+      index = find_mf(k, slot_seq, slots[slot_seq].re_count - 1, BEAT_HIGH) + 1;
+      for (int n = slots[slot_seq].re_count; n < slots[slot_seq].re_count + 32; n++) begin
+        for (int half = 0; half < 2; half++) begin
+          data = {2'(2 + half), 1'(slot_seq), 13'(n), 16'($urandom), 32'($urandom), 32'($urandom), 32'($urandom)};
+          if (half == 0)
+            data[99:96] = 4'(urange(0, 11));
+          mf_q[k].insert(index, new_entry(data, slot_seq, half == 0 ? BEAT_LOW : BEAT_HIGH, 0, -1));
+          index++;
+        end
+      end
+      mf_q[k][index - 64].not_before = HELD;
+    end
+  endfunction
+
+  // REs of a slot whose LLR beats have all left, and the cycle of the last beat
+  function automatic int finished_res(int slot_seq, output longint last);
+    int count;
+    count = 0;
+    last = 0;
+    foreach (res[i]) begin
+      if (res[i].slot_seq == slot_seq && res[i].done) begin
+        count++;
+        if (res[i].user_cycle[7] > last)
+          last = res[i].user_cycle[7];
+      end
+    end
+    return count;
+  endfunction
+
+  // a hang ends the wait and is left to drain, which reports it
+  task automatic wait_finished(int slot_seq, int count, output longint last, output bit ok);
+    ok = 1;
+    while (finished_res(slot_seq, last) < count) begin
+      @(negedge clk);
+      if (cycle - last_progress >= STALL_CYCLES) begin
+        ok = 0;
+        return;
+      end
+    end
+  endtask
+
+  function automatic void release_held(int k, int slot_seq, longint start);
+    foreach (mf_q[k][i]) begin
+      if (mf_q[k][i].slot_seq == slot_seq && mf_q[k][i].not_before == HELD) begin
+        mf_q[k][i].not_before = start;
+        return;
+      end
+    end
+  endfunction
+
+  // Late words of ended slots on every link while their slots drain: first
+  // with links 2 and 3 two cycles behind links 0 and 1, then four times with
+  // delays drawn at random. Each free lost leaves a buffer entry taken, and
+  // the link stops at its next word for that entry, so the last slot of 64
+  // REs uses every entry once more.
+  task automatic run_late_burst();
+    int counts [13] = '{10, 64, 64, 20, 10, 20, 10, 20, 10, 20, 10, 20, 64};
+    int delay [4];
+    longint point;
+    bit ok;
+    watchdog = 60000;
+    for (int s = 0; s < 13; s++) begin
+      void'(new_slot(counts[s], s > 0 && counts[s - 1] == 10 ? 42 : 16));
+      queue_slot(slots[s], 1);
+    end
+
+    // Each later slot of 10 REs starts once the slot before has drained, so
+    // that its first REs start together as in slot 0 and it has ended by the
+    // time its third RE has left.
+    for (int s = 0; s < 13; s++) begin
+      if (counts[s] == 10) begin
+        for (int k = 0; k < clusters; k++) begin
+          if (s > 0)
+            mf_q[k][find_mf(k, s, 0, BEAT_LOW)].not_before = HELD;
+        end
+        queue_late_words(s);
+      end
+    end
+    power_on();
+    start_traffic();
+
+    // The earliest that a link can offer a held word is the second edge
+    // after the last beat of the third RE, and each link adds its own delay.
+    ok = 1;
+    for (int s = 0; s < 13 && ok; s++) begin
+      if (counts[s] == 10 && s > 0) begin
+        wait_finished(s - 1, counts[s - 1], point, ok);
+        for (int k = 0; k < clusters; k++)
+          release_held(k, s, 0);
+      end
+      if (counts[s] == 10 && ok) begin
+        wait_finished(s, 3, point, ok);
+        for (int k = 0; k < clusters; k++) begin
+          delay[k] = s == 0 ? 2 * (k / 2) : urange(0, 3);
+          release_held(k, s, point + 1 + delay[k]);
+        end
+        $display("late_burst: late words of slot %0d start %0d, %0d, %0d and %0d cycles after the earliest, which follows cycle %0d",
+                 s, delay[0], delay[1], delay[2], delay[3], point);
+      end
+    end
+    drain();
+    keeper_pause();
+    check_counters();
+  endtask
+
+  // Link 3 skips REs 37 to 134 and 140 to 206 of a slot of 400, and link 1
+  // holds its RE 37 back until link 3 has delivered RE 227. Only the skipped
+  // REs are lost.
+  task automatic run_second_gap();
+    int delivered;
+    int idle;
+    watchdog = 50000;
+    queue_slot(new_slot(400, 16), 1);
+    queue_slot(new_slot(20, 16), 1);
+    for (int n = 37; n < 207; n++) begin
+      if (n < 135 || n > 139) begin
+        mf_q[3][find_mf(3, 0, n, BEAT_LOW)].drop = 1;
+        mf_q[3][find_mf(3, 0, n, BEAT_HIGH)].drop = 1;
+        set_erased(find_re(0, n));
+        exp_lost_re++;
+      end
+    end
+    mf_q[1][find_mf(1, 0, 37, BEAT_LOW)].not_before = HELD;
+    power_on();
+    start_traffic();
+
+    // RE 227 is link 3's 63rd word of the slot. A block that holds RE 207 on
+    // link 3 instead of refusing it never takes RE 227, so link 1 also goes
+    // on once every RE before 37 is out and link 3 has stood for 500 cycles.
+    delivered = 0;
+    idle = 0;
+    while (mf_sent[3][0] < 63 && idle < 500) begin
+      @(posedge clk);
+      if (mf_sent[3][0] != delivered || !find_re(0, 36).done) begin
+        delivered = mf_sent[3][0];
+        idle = 0;
+      end
+      else begin
+        idle++;
+      end
+    end
+    mf_q[1][find_mf(1, 0, 37, BEAT_LOW)].not_before = 0;
+    $display("second_gap: link 1 sends RE 37 at cycle %0d, after %0d words of the slot on link 3",
+             cycle, mf_sent[3][0]);
+    drain();
+    keeper_pause();
+    check_counters();
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": run_workload();
@@ -1716,6 +1871,8 @@ module mud_tb;
       "group_mismatch": run_group_mismatch();
       "gram_repeat": run_gram_repeat();
       "beyond_count": run_beyond_count();
+      "late_burst": run_late_burst();
+      "second_gap": run_second_gap();
       "errors": run_errors();
       "backpressure": run_backpressure();
       "vectors": run_vectors();
