@@ -632,49 +632,56 @@ module mud_re_sequencer
     end
   end
 
-  // Frees of refused and late words, one entry at a time before any other
-  // command but a resync or a pass. Tiles that wait to free the same entry
-  // are served together.
-  logic [3:0]      free_valid;
-  logic [3:0][5:0] free_entry;
-  logic [5:0]      free_pick;
-  logic [3:0]      free_tiles;
+  // Frees of refused and late words go out one entry per command, before
+  // any command but a resync or a pass. A receiver takes no word into an
+  // entry that waits for its free, so one wait bit per tile and entry holds
+  // every free. The wait bits turn by one place each cycle, which keeps the
+  // bits of entry free_scan in place 0, and the tiles that wait on that
+  // entry are freed together.
+  logic [5:0] free_scan;
+  logic [5:0] free_entry;
+  logic [3:0] free_tiles;
+  logic       free_load;
 
-  assign free_any = |free_valid;
+  assign free_any = |free_tiles;
   assign do_free = free_any && !do_resync && !do_pass;
-
-  always_comb begin
-    free_pick = free_entry[0];
-    for (int k = 3; k >= 0; k--) begin
-      if (free_valid[k]) begin
-        free_pick = free_entry[k];
-      end
-    end
-    for (int k = 0; k < 4; k++) begin
-      free_tiles[k] = free_valid[k] && free_entry[k] == free_pick;
-    end
-  end
-
-  // entry field of each arrival, selected by generate for Icarus
-  logic [3:0][5:0] arrive_entry;
-
-  for (genvar k = 0; k < 4; k++) begin : g_arrive_entry
-    assign arrive_entry[k] = arrive_tag_q[k][5:0];
-  end
+  assign free_load = !free_any || do_free;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+    if (!rst_n) begin
+      free_scan <= 6'd0;
+    end else begin
+      free_scan <= free_scan + 6'd1;
+    end
+    if (free_load) begin
+      free_entry <= free_scan;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_free
+    logic [MF_ENTRIES-1:0] waiting;
+    logic [5:0]            place;
+    logic [MF_ENTRIES-1:0] arrive_mask;
+    logic                  offered;
+
+    // place of the arrival's entry in the next cycle
+    assign place = arrive_tag_q[k][5:0] - free_scan - 6'd1;
+    assign arrive_mask = junk[k] || refused[k] ? MF_ENTRIES'(1) << place : '0;
+
+    // a resync clears the tile's buffer, and with it the frees it waits for
+    always_ff @(posedge clk) begin
       if (!rst_n || resync_q[k]) begin
-        free_valid[k] <= 1'b0;
-      end else if (junk[k] || refused[k]) begin
-        free_valid[k] <= 1'b1;
-      end else if (do_free && free_tiles[k]) begin
-        free_valid[k] <= 1'b0;
-      end
-      if (junk[k] || refused[k]) begin
-        free_entry[k] <= arrive_entry[k];
+        waiting <= '0;
+        offered <= 1'b0;
+      end else begin
+        waiting <= {waiting[0] && !free_load, waiting[MF_ENTRIES-1:1]} | arrive_mask;
+        if (free_load) begin
+          offered <= waiting[0];
+        end
       end
     end
+
+    assign free_tiles[k] = offered;
   end
 
   // command registers
@@ -713,7 +720,7 @@ module mud_re_sequencer
       end else if (do_free) begin
         cmd_valid <= free_tiles;
         cmd_op <= OP_FREE;
-        cmd_entry <= free_pick;
+        cmd_entry <= free_entry;
       end else if (do_erase) begin
         cmd_valid <= retire_tiles;
         cmd_op <= OP_FREE;
