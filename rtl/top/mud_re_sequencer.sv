@@ -198,7 +198,6 @@ module mud_re_sequencer
   logic [3:0]  retire_tiles;
   logic        switch_slot;
   logic [3:0]  junk;
-  logic [3:0]  refused;
   logic [1:0]  late;
 
   // words that a tile stored before it took a resync are still reported
@@ -216,7 +215,6 @@ module mud_re_sequencer
     .retire        (retire),
     .retire_tiles  (retire_tiles),
     .switch_slot   (switch_slot),
-    .refused       (refused),
     .hol_present   (hol_present),
     .hol_passed    (hol_passed),
     .hol_held      (hol_held),
@@ -632,12 +630,12 @@ module mud_re_sequencer
     end
   end
 
-  // Frees of refused and late words go out one entry per command, before
-  // any command but a resync or a pass. A receiver takes no word into an
-  // entry that waits for its free, so one wait bit per tile and entry holds
-  // every free. The wait bits turn by one place each cycle, which keeps the
-  // bits of entry free_scan in place 0, and the tiles that wait on that
-  // entry are freed together.
+  // Frees of late words go out one entry per command, before any command
+  // but a resync or a pass. A receiver takes no word into an entry that
+  // waits for its free, so one wait bit per tile and entry holds every free.
+  // The wait bits turn by one place each cycle, which keeps the bits of
+  // entry free_scan in place 0, and the tiles that wait on that entry are
+  // freed together.
   logic [5:0] free_scan;
   logic [5:0] free_entry;
   logic [3:0] free_tiles;
@@ -666,7 +664,7 @@ module mud_re_sequencer
 
     // place of the arrival's entry in the next cycle
     assign place = arrive_tag_q[k][5:0] - free_scan - 6'd1;
-    assign arrive_mask = junk[k] || refused[k] ? MF_ENTRIES'(1) << place : '0;
+    assign arrive_mask = junk[k] ? MF_ENTRIES'(1) << place : '0;
 
     // a resync clears the tile's buffer, and with it the frees it waits for
     always_ff @(posedge clk) begin

@@ -16,7 +16,6 @@ module mud_seq_arrival
   input  logic [3:0]            retire_tiles,
   input  logic                  switch_slot,
 
-  output logic [3:0]            refused,
   output logic [3:0]            hol_present,
   output logic [3:0]            hol_passed,
   output logic [3:0]            hol_held,
@@ -63,7 +62,7 @@ module mud_seq_arrival
     logic                  bank;
     logic [MF_ENTRIES-1:0] held;
     logic [MF_ENTRIES-1:0] held_bank;
-    logic [MF_ENTRIES-1:0] held_jump;
+    logic [6:0]            held_high [MF_ENTRIES];
     logic [3:0]            group [MF_ENTRIES];
     logic                  progress_valid;
     logic [TAG_W-1:0]      progress;
@@ -72,71 +71,7 @@ module mud_seq_arrival
     assign tag = arrive_tag[k];
     assign entry = tag[5:0];
     assign bank = tag[TAG_W-1];
-
-    // A word within 64 REs of the head-of-line RE is the only word of its
-    // entry in that range, so its entry tells its RE. A word further ahead
-    // follows a gap on this link and opens a jump: it and the words after it
-    // carry the other entry mark than the plain words and are placed by the
-    // jump's first RE, until the head-of-line RE reaches that RE and they
-    // become plain. A word 64 or more REs past the first RE of a jump still
-    // ahead is refused: its entry is freed and its RE is lost on this link.
-    // A word of the next slot is counted from its RE 0.
-    logic [1:0]       jump_valid;
-    logic [1:0][12:0] jump_start;
-    logic [1:0]       plain;
-    logic             jump_reached;
-    logic             merged;
-    logic             active;
-    logic             plain_now;
-    logic [12:0]      base;
-    logic [12:0]      distance;
-    logic             near;
-    logic             open_jump;
-
-    // the head-of-line RE counts up by one, so it reaches a jump that is
-    // ahead of it exactly when it equals the jump's first RE
-    assign jump_reached = jump_valid[cur_bank] && jump_start[cur_bank] == hol;
-    assign merged = bank == cur_bank && jump_reached;
-    assign active = jump_valid[bank] && !merged;
-    assign plain_now = plain[bank] ^ merged;
-
-    // a reached jump starts at the head-of-line RE, so the distance is taken
-    // from the jump's first RE whenever a jump is held, which keeps the
-    // equality test beside the subtraction rather than in front of it
-    always_comb begin
-      base = '0;
-      if (jump_valid[bank]) begin
-        base = jump_start[bank];
-      end else if (bank == cur_bank) begin
-        base = hol;
-      end
-    end
-
-    assign distance = tag[12:0] - base;
-    assign near = distance < 13'd64;
-    assign open_jump = !active && !near;
-    assign take = arrive[k] && !junk[k] && (near || !active);
-    assign refused[k] = arrive[k] && !junk[k] && active && !near;
-
-    always_ff @(posedge clk) begin
-      for (int b = 0; b < 2; b++) begin
-        if (!rst_n || drop[k]) begin
-          jump_valid[b] <= 1'b0;
-          plain[b] <= 1'b0;
-        end else if (switch_slot && cur_bank == 1'(b)) begin
-          jump_valid[b] <= 1'b0;
-        end else if (take && open_jump && bank == 1'(b)) begin
-          jump_valid[b] <= 1'b1;
-          plain[b] <= plain_now;
-        end else if (jump_reached && cur_bank == 1'(b)) begin
-          jump_valid[b] <= 1'b0;
-          plain[b] <= !plain[b];
-        end
-        if (take && open_jump && bank == 1'(b)) begin
-          jump_start[b] <= tag[12:0];
-        end
-      end
-    end
+    assign take = arrive[k] && !junk[k];
 
     // words held of each bank
     logic [1:0][6:0] count;
@@ -165,10 +100,13 @@ module mud_seq_arrival
       end
     end
 
+    // The entry and RE number bits 12 to 6 give the word's whole RE, so a
+    // word is placed however far it is ahead of the head-of-line RE. Words of
+    // the next slot count from its RE 0.
     always_ff @(posedge clk) begin
       if (take) begin
         held_bank[entry] <= bank;
-        held_jump[entry] <= active || open_jump ? !plain_now : plain_now;
+        held_high[entry] <= tag[12:6];
         group[entry] <= arrive_group[k];
       end
     end
@@ -177,7 +115,7 @@ module mud_seq_arrival
     always_ff @(posedge clk) begin
       if (!rst_n || drop[k]) begin
         progress_valid <= 1'b0;
-      end else if (arrive[k] && !junk[k]) begin
+      end else if (take) begin
         progress_valid <= 1'b1;
       end else if (switch_slot && progress[TAG_W-1] == cur_bank) begin
         progress_valid <= 1'b0;
@@ -185,7 +123,7 @@ module mud_seq_arrival
     end
 
     always_ff @(posedge clk) begin
-      if (arrive[k] && !junk[k]) begin
+      if (take) begin
         progress <= tag;
       end
     end
@@ -193,7 +131,7 @@ module mud_seq_arrival
     // head-of-line status, one cycle behind the records
     logic       held_at_hol;
     logic       bank_at_hol;
-    logic       jump_at_hol;
+    logic [6:0] high_at_hol;
     logic       present_q;
     logic       passed_q;
     logic       held_q;
@@ -202,25 +140,24 @@ module mud_seq_arrival
     // cur_bank and hol off the 64-entry trees
     assign held_at_hol = |(hol_select & held);
     assign bank_at_hol = |(hol_select & held_bank);
-    assign jump_at_hol = |(hol_select & held_jump);
 
     always_comb begin
+      high_at_hol = '0;
       group_at_hol[k] = '0;
       for (int e = 0; e < MF_ENTRIES; e++) begin
+        high_at_hol = high_at_hol | (held_high[e] & {7{hol_select[e]}});
         group_at_hol[k] = group_at_hol[k] | (group[e] & {4{hol_select[e]}});
       end
     end
 
-    // a tile whose progress has reached the head-of-line RE has decided it,
-    // also when it refused the word
+    // a tile whose progress has reached the head-of-line RE has decided it
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         present_q <= 1'b0;
         passed_q <= 1'b0;
         held_q <= 1'b0;
       end else begin
-        present_q <= held_at_hol && bank_at_hol == cur_bank
-                     && (jump_at_hol == plain[cur_bank] || jump_reached);
+        present_q <= held_at_hol && bank_at_hol == cur_bank && high_at_hol == hol[12:6];
         passed_q <= progress_valid
                     && (progress[TAG_W-1] != cur_bank || progress[12:0] >= hol);
         held_q <= held_at_hol && bank_at_hol == cur_bank;
