@@ -1764,7 +1764,7 @@ module mud_tb;
     int delay [4];
     longint point;
     bit ok;
-    watchdog = 60000;
+    watchdog = 45000;
     for (int s = 0; s < 13; s++) begin
       void'(new_slot(counts[s], s > 0 && counts[s - 1] == 10 ? 42 : 16));
       queue_slot(slots[s], 1);
@@ -1815,7 +1815,7 @@ module mud_tb;
   task automatic run_second_gap();
     int delivered;
     int idle;
-    watchdog = 50000;
+    watchdog = 35000;
     queue_slot(new_slot(400, 16), 1);
     queue_slot(new_slot(20, 16), 1);
     for (int n = 37; n < 207; n++) begin
