@@ -1698,14 +1698,14 @@ module mud_tb;
     check_counters();
   endtask
 
-  // Every link sends 32 more words of a slot of 10 REs, numbered 10 to 41,
+  // Every link sends more words of a slot, numbered on from its RE count,
   // held until released, so that they come after the slot has ended.
-  function automatic void queue_late_words(int slot_seq);
+  function automatic void queue_late_words(int slot_seq, int count);
     int index;
     logic [127:0] data;
     for (int k = 0; k < clusters; k++) begin
       index = find_mf(k, slot_seq, slots[slot_seq].re_count - 1, BEAT_HIGH) + 1;
-      for (int n = slots[slot_seq].re_count; n < slots[slot_seq].re_count + 32; n++) begin
+      for (int n = slots[slot_seq].re_count; n < slots[slot_seq].re_count + count; n++) begin
         for (int half = 0; half < 2; half++) begin
           data = {2'(2 + half), 1'(slot_seq), 13'(n), 16'($urandom), 32'($urandom), 32'($urandom), 32'($urandom)};
           if (half == 0)
@@ -1714,7 +1714,7 @@ module mud_tb;
           index++;
         end
       end
-      mf_q[k][index - 64].not_before = HELD;
+      mf_q[k][index - 2 * count].not_before = HELD;
     end
   endfunction
 
@@ -1779,7 +1779,7 @@ module mud_tb;
           if (s > 0)
             mf_q[k][find_mf(k, s, 0, BEAT_LOW)].not_before = HELD;
         end
-        queue_late_words(s);
+        queue_late_words(s, 32);
       end
     end
     power_on();
@@ -1807,6 +1807,50 @@ module mud_tb;
     drain();
     keeper_pause();
     check_counters();
+  endtask
+
+  // Late words of a slot of 10 REs on bank 1 go on until well after its bank
+  // has reopened. Those that a receiver takes before it sees the reopen reach
+  // the sequencer after it and must still be dropped, and the next slot of
+  // the bank must be detected. How many words come after the reopen, and are
+  // discarded and counted, depends on timing, so discard counts go unchecked.
+  task automatic run_late_reopen();
+    int counts [4] = '{20, 10, 20, 20};
+    int discards [4];
+    logic [31:0] value;
+    longint point;
+    bit ok;
+    watchdog = 14000;
+    for (int s = 0; s < 4; s++) begin
+      void'(new_slot(counts[s], s == 2 ? 170 : 16));
+      queue_slot(slots[s], 1);
+    end
+    for (int k = 0; k < clusters; k++)
+      mf_q[k][find_mf(k, 1, 0, BEAT_LOW)].not_before = HELD;
+    queue_late_words(1, 160);
+    discard_exact = 0;
+    power_on();
+    start_traffic();
+    wait_finished(0, 20, point, ok);
+    for (int k = 0; k < clusters; k++)
+      release_held(k, 1, 0);
+    if (ok)
+      wait_finished(1, 3, point, ok);
+    for (int k = 0; k < clusters; k++)
+      release_held(k, 1, point + 1);
+    drain();
+    keeper_pause();
+    check_counters();
+
+    // a link with no discard sent all its late words before the reopen
+    for (int k = 0; k < clusters; k++) begin
+      u_reg.read(count0_addr(k), value);
+      if (value[31:16] == 0)
+        fail($sformatf("late_reopen: link %0d discarded no late word, so none came after the reopen", k));
+      discards[k] = int'(value[31:16]);
+    end
+    $display("late_reopen: %0d, %0d, %0d and %0d late words discarded after the reopen",
+             discards[0], discards[1], discards[2], discards[3]);
   endtask
 
   // Link 3 skips REs 37 to 134 and 140 to 206 of a slot of 400, and link 1
@@ -1872,6 +1916,7 @@ module mud_tb;
       "gram_repeat": run_gram_repeat();
       "beyond_count": run_beyond_count();
       "late_burst": run_late_burst();
+      "late_reopen": run_late_reopen();
       "second_gap": run_second_gap();
       "errors": run_errors();
       "backpressure": run_backpressure();
