@@ -1849,7 +1849,7 @@ module mud_tb;
         fail($sformatf("late_reopen: link %0d discarded no late word, so none came after the reopen", k));
       discards[k] = int'(value[31:16]);
     end
-    $display("late_reopen: %0d, %0d, %0d and %0d late words discarded after the reopen",
+    $display("late_reopen: %0d, %0d, %0d and %0d beats of late words discarded after the reopen",
              discards[0], discards[1], discards[2], discards[3]);
   endtask
 
