@@ -218,11 +218,6 @@ What the block does when a rule is broken, or a beat is lost or corrupted:
    * - a matched-filter word whose RE number is at or below that of the last
        word accepted on that link for the same slot
      - dropped, counted in the link's stale count
-   * - a word 64 or more REs past the first word after an earlier gap on
-       its link, where that first word was 64 or more REs ahead of the
-       head-of-line RE (specification, RE flow; RE 0 for the next slot) and
-       the head-of-line RE has not reached it yet
-     - dropped without a count, and its RE is lost
    * - matched-filter beat of a slot whose Gram is incomplete on that link
      - the slot is lost: every RE of the slot is erased and counted in the
        lost-RE count, the lost-slot count increments, the block resumes at

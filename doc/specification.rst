@@ -398,7 +398,13 @@ RE flow
 Matched-filter words arrive in RE order on each link, with gaps where REs were
 lost. Each tile reports every word that it stores with its RE tag, and the
 sequencer keeps, for each tile, the last tag taken (its progress) and, for each
-buffer entry, the tiles that hold it.
+buffer entry, whether the tile holds a word there and that word's whole tag.
+The entry gives RE number bits [5:0], so the record keeps the slot bit and
+bits [12:6]. A word is therefore placed by its own RE, however far ahead of
+the head-of-line RE a gap on its link has put it. Words that the sequencer
+drops (late words of an ended slot, and words at or beyond the RE count)
+are freed by one command per entry, and a free waits in a bit per tile and
+entry until it is sent, so none is lost.
 
 REs start in RE order. The head-of-line RE of the current slot is decided once
 every tile's progress has passed it. If all four tiles hold it with one group

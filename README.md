@@ -108,16 +108,19 @@ Changes after the freeze:
   410 flip-flops, and the tile synthesizes to 23,791 cells (21,436 before).
 - `mud_re_sequencer`, `mud_seq_arrival`: a lost slot's erasures wait for its
   bank's commit; each tile's group is kept for every buffer entry, and an RE
-  whose groups differ between links or reach 12 is erased; a word 64 or more
-  REs ahead of the head-of-line RE is placed by a jump register of each tile
-  and bank, so it is never taken for the head-of-line RE; words at or beyond
-  `RE_COUNT` and late words of an ended slot are freed without a count.
-  Reason: the directed tests `late_commit`, `group_mismatch`, `far_word`,
-  `silent_slot` and `beyond_count` (a lost slot ending at another slot's RE
-  count before its commit, groups never compared, an RE computed from the
-  word 128 REs later, and hangs). The top synthesizes to 30,667 cells, 28,092
-  of them logic cells, against 25,183 and 23,143 before (CI synthesis); the
-  per-tile group records alone take about 3,200 cells.
+  whose groups differ between links or reach 12 is erased; each tile's
+  record of a buffer entry keeps the word's slot bit and RE number bits
+  [12:6], so a word is placed by its whole RE however many gaps its link
+  has; words at or beyond `RE_COUNT` and late words of an ended slot are
+  freed without a count, through a wait bit per tile and entry, so no free
+  is lost. Reason: the directed tests `late_commit`, `group_mismatch`,
+  `far_word`, `silent_slot`, `beyond_count`, `late_burst` and `second_gap`
+  (a lost slot ending at another slot's RE count before its commit, groups
+  never compared, an RE computed from the word 128 REs later, REs that
+  every link delivered erased after a second gap on one link, and hangs).
+  The top synthesizes to 36,293 cells, 33,099 of them logic cells, against
+  25,183 and 23,143 before (CI synthesis); the group records take about
+  3,200 cells and the RE number records about 4,200.
 
 ## Closed and open
 
@@ -137,22 +140,24 @@ Open:
   (`runs/link_mends_layout.rst`). The static crossing entry for the head's
   constant LLR bits now names bits 83 to 95 alone; the top's crossings
   item has not run with it.
-- **Top size.** The flow's synthesis of the top gives 28,092 logic cells
-  against 27,000. The per-tile group records that compare the group field
-  of an RE across the four links take about 3,200 cells (`signoff/pending`).
+- **Top size.** The flow's synthesis of the top gives 33,099 logic cells
+  against 30,000, 1.5 times the top's setting of 20,000 (`signoff/pending`).
+  The per-tile group records take about 3,200 cells and the per-tile RE
+  number records about 4,200, most of them write-enable multiplexers. A
+  synthesis trial that wrote each tile's entry record through one clock
+  gate (256 gates) gave 27,466 logic cells; it is not taken, because the
+  top's clock trunk builds and evens out trees for its region taps only,
+  and would leave the gated branches unbuilt and unbalanced.
 - **Broken link traffic that the mends leave.** Read from the RTL and the
   directed tests, not all simulated:
   a slot of which one link sends no Gram word, or no word at all, waits
   until that link sends a word of a later slot, and stays pending if none
   comes; a word of a current slot that comes after its link has sent words
   of the next slot, for an RE already decided, is still taken and may hold
-  that link (read from the RTL only); a second gap on one link that puts a
-  word 64 or more REs past the first word of a pending gap, while another
-  link lags behind that gap, loses the word's RE instead of detecting it;
-  each tile has one pending free, so late or refused words on three or
-  more links at once can leave a buffer entry occupied; a word of a slot
-  that comes less than 8 cycles after its bank reopens is freed without a
-  count instead of losing a slot whose Gram is absent. The model takes every
+  that link (read from the RTL only); a word of a slot that comes less
+  than 8 cycles after its bank reopens is freed without a count instead of
+  losing a slot whose Gram is absent; a dropped word's free waits up to 64
+  cycles for its entry's turn, and its entry stays occupied until then. The model takes every
   late word as arriving after its bank reopened, and does not count a
   repeated word of a lost slot as stale; the block does both otherwise.
 - **A clean-checkout run of one commit.** The fixes for the fourth
