@@ -549,9 +549,14 @@ corrected from the placed counts at RTL freeze (tile 21,357 at L = 2, head
 of the head and the top left out the head's 16-beat LLR FIFO and, at the
 top, the link front end (three two-entry skid stages of 129 bits on each of
 the four links, 3,108 flip-flops) and the sequencer's arrival records (1,092
-flip-flops). The sign-off limit on cells at each level is a ceiling at twice
-the first estimate, which synthesis settings alone can move by half, and not
-a planned size.
+flip-flops). The link mends grew the tile's receivers by about 410
+flip-flops each and the sequencer's arrival records to a group and an RE
+number record per tile and buffer entry, so the tile's outline became
+134.46 x 133.92 um (18,006.9 um2 at 46% placed utilization) and the top
+synthesizes to 33,099 logic cells. The sign-off setting of cells at each
+level is a ceiling and not a planned size: twice the first estimate for the
+tile (44,000) and the head (36,000), and 20,000 for the top, of which
+sign-off allows 1.5 times.
 
 ECO design-in
 -------------

@@ -3,17 +3,135 @@ Layout of the link receiver and sequencer mends (partial)
 
 The receiver mends (``mud_tile_link_rx``) and the sequencer mends
 (``mud_re_sequencer``, ``mud_seq_arrival``), with the shift mode that times
-``scan_en``, were laid out from an empty ``build/`` on this 15-core, 47 GB
-machine, by the targets of ``make signoff`` run one at a time: the head and
-ECO head from the constraints of 340166a, the tile from the RTL of 3e23ebb.
-No input of the tile's or head's build changed after those commits. The run
-did not reach the top, the ECO tile or the ECO top within the time, so no
-level of either revision has a new sign-off pass from this build except
-those listed below, and no clean-checkout ``make signoff`` of one commit was
-run.
+``scan_en``, were laid out twice from an empty ``build/`` on this 15-core,
+47 GB machine, by the targets of ``make signoff`` run one at a time. Neither
+build reached the top, the ECO tile or the ECO top, so no clean-checkout
+``make signoff`` of one commit was run and the top has no sign-off run on
+this RTL.
+
+Second build
+------------
+
+The second build took the tile and the head from the RTL and constraints
+of 0c21750 (no input of either changed after it) and the sequencer of
+f48d9b4, with the bench of 4a4eb27. Partitions: tile on 11 threads and
+head on 4, side by side, from 03:40 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tile
+     - head
+   * - synthesis to global route
+     - 03:40 to 04:05; setup +3.1 ps, hold +10.0 ps at global route
+     - 03:40 to 04:20
+   * - detailed route
+     - from 04:05; 11,208 violations after the first iteration (05:13),
+       2,127 after the second (06:59) and 1,756 after the third (08:16);
+       the fourth was still running when this record was written (08:40 UTC)
+     - done at 05:30
+   * - views
+     - not reached
+     - 05:34
+
+The tile's route is the same as in the first build, iteration for
+iteration, since its inputs and thread count are the same. Its second
+iteration took 1 h 46 min and its third 1 h 17 min while the head's two release runs, the ECO head
+and CI ran beside it (a load of up to 41 on 15 cores).
+
+Sign-off runs of the second build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (SS)
+     - hold
+     - cell area
+   * - head, base, ``--release``
+     - SIGNOFF PASS, 29 items, record included
+     - +8.5 ps
+     - +13.1 ps
+     - 3,550.5 um2
+   * - head, ECO revision, ``--release``
+     - SIGNOFF PASS, 30 items (123 cells added, 0 moved)
+     - +6.1 ps
+     - +13.4 ps
+     - 3,561.7 um2
+
+The first release run of the ECO head failed bench, coverage, mutants and
+gatesim with ``BENCH FAIL unknown test late_burst``: its ECO tree had been
+patched from the bench before the directed tests were merged, while the
+design description already listed them. ``make eco-tree`` patched the
+current bench, and the second run passed. The base head's release run was
+repeated for the same reason on the final bench (``--out`` of its own);
+both base runs pass with the same figures.
+
+Trial top on the tile's global-route views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see the new sequencer in the top before the tile was routed, the tile's
+views were written from its global-route database (``views.tcl`` with the
+stage ``5_1_grt``, placement parasitics, one session a corner) into a
+folder outside ``build/``, and ``make top-grt`` ran on them with its own
+``TOP_BE_WORK``. It is a trial: the views differ from the routed tile's,
+and nothing of it is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - top synthesis (sequencer of f48d9b4)
+     - 36,293 cells, 33,099 without buffers and ties
+   * - setup after the tree (SS, flow SDC)
+     - -575.2 ps from ``scan_en``, -301.7 ps in the core clock
+   * - hold after the tree
+     - +9.8 ps
+
+Two causes show in the tree stage's worst paths:
+
+.. code-block:: text
+
+   Startpoint: u_seq/cur_bank$_SDFFE_PN0P_
+   Endpoint: u_seq/u_arrival/g_tile[3].held_high[2][6]$_DFFE_PP_
+   ...   u_seq/_3646_/Y (OR4x1_ASAP7_75t_SL) ... u_seq/u_arrival/_18560_/Y (BUFx2_ASAP7_75t_L)
+   -301.7   slack (VIOLATED)
+
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_regs/reg_rdata[24]$_SDFFE_PN0P_ (clocked by reg_clk)
+   Path Group: path delay
+   -575.2   slack (VIOLATED)
+
+The first is the write enable of the new RE number records: the decision
+whether an arrival is taken (the late-word and slot-end tests, which read
+``cur_bank`` and the head-of-line state) runs through the entry decode into
+twelve record bits per tile and entry, about 1,100 ps at SS. The records'
+data could be written on every arrival and only the held bit on a taken
+one, since a receiver never puts a word into an entry whose record is
+live; the held bit's enable would still need the decision a cycle earlier.
+Not changed here.
+
+The second is a constraint fault of the top's shift and flow SDCs:
+``scan_en`` has its input delay on ``clk``, and the bound of one core cycle
+between ``clk`` and ``reg_clk`` (``set_max_delay 909`` between the clocks)
+then applies to its path to the register port's scan flip-flops. In the
+shift mode, with an input delay of 4,000 ps, that path cannot meet the
+bound, so the top's shift mode will fail until ``scan_en`` to the
+``reg_clk`` flip-flops gets a bound of its own. Not changed here.
+
+
+First build
+-----------
+
+The first build took the head and ECO head from the constraints of
+340166a and the tile from the RTL of 3e23ebb, with the sequencer's jump
+register in place of the RE number records.
 
 Sizes
------
+~~~~~
 
 The receiver keeps a map of written Gram addresses per bank (2 x 192
 flip-flops), a started mark and a stale record per bank. The sequencer keeps
@@ -51,7 +169,7 @@ shared group per entry needs a record per RE that the entry can hold, and
 the tiles hold words of different REs in one entry after a gap on one link.
 
 Head and ECO head
------------------
+~~~~~~~~~~~~~~~~~
 
 The head's inputs changed only in its shift SDC (``scan_en`` free there,
 with an input delay). Head build: 19:41 to 21:50 UTC on 4 threads, beside
@@ -107,7 +225,7 @@ for both):
 and cannot write it, and the record had to be renewed first.
 
 Tile
-----
+~~~~
 
 Tile build from 19:54 UTC on 11 threads: placement done at 20:10, tree at
 20:18, global route at 20:26 with setup +3.1 ps and hold +10.0 ps at the
@@ -119,7 +237,7 @@ testbench's mutant runs. The earlier trial's tile routed in 1 h 32 min. The
 tile was not finished, so it has no sign-off run on this RTL.
 
 CI
---
+~~
 
 The first CI run of the mends failed the four-state check, which Icarus
 could not elaborate (a part-select of ``arrive_tag_q[k]`` in a procedural

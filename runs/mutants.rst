@@ -14,8 +14,8 @@ mutants over all modules and 20 in control logic. The bars are 26 of 30 and
      - survivors
    * - ``mud_top``
      - 30 of 30
-     - 19 of 20
-     - 106
+     - 20 of 20
+     - none
    * - ``mud_tile``
      - 29 of 30
      - 18 of 20
@@ -25,10 +25,16 @@ mutants over all modules and 20 in control logic. The bars are 26 of 30 and
      - 19 of 20
      - 13, 95
 
-The numbers are those of the draw on the RTL with the registered LLR
-output (commit 6d9b378 and its bench); a change to the RTL renumbers the
-draw, so the head's tag survivor was 93 and the top's arrival survivor 105
-in the draw before.
+The tile's and the head's numbers are those of the draw on the RTL with
+the registered LLR output (commit 6d9b378 and its bench); a change to the
+RTL renumbers the draw, so the head's tag survivor was 93 in the draw
+before. The top's are those of the draw on the sequencer of f48d9b4 with
+the bench of 4a4eb27. Its first run there left one control mutant alive,
+the late-word window of bank 1 ended at the bank's reopen
+(``phase == BANK_OPEN && late_count != 0`` inverted in ``mud_re_sequencer``).
+The directed test ``late_reopen`` (late words of a bank-1 slot that go on
+past its bank's reopen) now fails on it, since slot 2's REs come out
+erased.
 
 The first draw left survivors at the top (15, 96, 97, 103, 105), the tile
 (20, 90, 95, 106) and the head (13, 93). The bench then got a stale repeat of
@@ -40,11 +46,6 @@ the RTL.
 
 The survivors left, and why no test through the top's ports shows them:
 
-- Top 106 (``mud_seq_arrival``, ``arrive[0]`` stuck at 1 in the logic of
-  ``held_high``): between arrivals the record rewrites the bit that the last
-  arrival already wrote, and a later arrival rewrites both bits, so reuse of
-  an entry by RE + 64 ends the same. The hand-made mutant passed all eleven
-  runs.
 - Tile 20 and 90 (``mud_tile_link_rx``, ``arrive_group[3]`` inverted and
   ``mf_write`` stuck at 1 in the logic of ``arrive_tag``): both change the
   tile's arrival fields only in cycles without ``sts_arrive``, and the

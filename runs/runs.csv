@@ -82,3 +82,7 @@ mud_tile,"trial tile and ECO tile, release runs",9b067c3,whole sign-off run --re
 mud_head,"link mends layout, base",0d6c4ce,whole sign-off run --record,+8.5,not read,+13.1,0,0,cell area 3550.5 um2,"SIGNOFF PASS, 28 passed; shift mode times scan_en (17058 endpoints)"
 mud_head,"link mends layout, ECO",0d6c4ce,whole sign-off run --record,+6.1,not read,+13.4,0,0,cell area 3561.7 um2,"SIGNOFF PASS, 29 passed; scan_en loads of the patch moved behind the port buffer"
 mud_tile,"link mends layout, base",3e23ebb,detailed route (4th iteration),+3.1 at global route,not read,+10.0 at global route,0,131 after 4th iteration,"23,791 synthesized cells; core 133.38 x 132.84 um","not finished within the session; no sign-off run"
+mud_head,"link mends layout, second build, base",4a4eb27,whole sign-off run --release,+8.5,not read,+13.1,0,0,cell area 3550.5 um2,"SIGNOFF PASS, 29 passed, record included"
+mud_head,"link mends layout, second build, ECO",4a4eb27,whole sign-off run --release,+6.1,not read,+13.4,0,0,cell area 3561.7 um2,"SIGNOFF PASS, 30 passed (123 cells added, 0 moved); first run failed on an ECO tree patched before the new tests"
+mud_tile,"link mends layout, second build, base",0c21750,detailed route (4th iteration),+3.1 at global route,not read,+10.0 at global route,0,"1,756 after 3rd iteration","core 133.38 x 132.84 um; die 134.46 x 133.92 um","not finished; no sign-off run"
+mud_top,"trial top on the tile's global-route views",f48d9b4,clock tree (4_cts),-575.2 (scan_en to reg_clk); -301.7 in clk,not read,+9.8,not run,not run,"36,293 synthesized cells, 33,099 logic cells","trial outside build/; record write enable and scan_en bound to reg_clk miss"

@@ -20,12 +20,12 @@ east of the array, and the LLR stage along the east edge.
 link receiver and the RE sequencer were mended for broken link traffic
 (see "RTL freeze"), and the shift mode now times `scan_en` at every level.
 The testbench's directed tests of those cases pass on both revisions, with
-coverage and mutants. The new layout (`runs/link_mends_layout.rst`) gives
-SIGNOFF PASS at the head and the ECO head (plain runs with `--record`, no
-release run) and reached the tile's detailed route; the top, the ECO tile
-and the ECO top are not built on this RTL, and the figures below for them
-are of the trial build of 5fc2435, whose RTL is older. The top's synthesis
-now gives 28,092 logic cells against the bar of 27,000, which is listed in
+coverage and mutants. The layout of this RTL (`runs/link_mends_layout.rst`)
+gives SIGNOFF PASS at the head and the ECO head (release runs) and reached
+the tile's detailed route; the tile, the top, the ECO tile and the ECO top
+have no sign-off run on it, and the figures below for them are of the
+trial build of 5fc2435, whose RTL is older. The top's synthesis gives
+33,099 logic cells against the bar of 30,000, which is listed in
 `signoff/pending`. What else is open stands under "Closed and open" and in
 `signoff/pending`.
 
@@ -59,10 +59,10 @@ SRAMs' typical-only views with a 10% derate.
 | SLVT share | at most 28% | tile 0.2%, head 2.6%, top 0.3%, design 0.6% | the same | `make check-slvt-final` |
 | tile size | 22,000 cells planned (first estimate 22,000) | 21,436 synthesized; 26,671 placed cells counted by sign-off | 21,476 synthesized | `runs/sizing.rst`, sign-off runs |
 | head size | 21,000 cells planned (first estimate 18,000) | 20,883 synthesized; 26,582 placed cells counted by sign-off | 20,850 synthesized | same |
-| top size | 25,000 cells of its own planned (first estimate 9,000) | 25,178 synthesized, 23,138 logic cells (sign-off's size figures, 27,000 allowed) | same | same |
+| top size | 25,000 cells of its own planned (first estimate 9,000) | trial: 25,178 synthesized, 23,138 logic cells (sign-off's size figures); current RTL: 36,293 synthesized, 33,099 logic cells by `make top-synth-ci`, against 30,000 allowed (listed miss) | same | same |
 | routing, DRC, LVS | no violation; no class beyond a stock block's | 0 at every level; DRC and LVS pass | same | sign-off runs |
 | coverage | 90% of lines and branches | 100% at every level, no exclusion | 100% | sign-off runs |
-| mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 19 | same counts on the patched RTL | sign-off runs, `runs/mutants.rst` |
+| mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 20 (draw on f48d9b4) | same counts on the patched RTL | sign-off runs, `runs/mutants.rst` |
 
 `make ci` runs lock, design, bench (eleven runs), coverage and mutants at
 every level, the tile's flow through placement, early sign-off at every
@@ -135,9 +135,23 @@ with their failing inputs, run on its results.
 Open:
 
 - **Layout of the current RTL.** The link mends and the timed `scan_en`
-  are laid out at the head and ECO head only; the tile's build did not end
-  within the run's time, and the top, ECO tile and ECO top are not built
-  (`runs/link_mends_layout.rst`). The static crossing entry for the head's
+  are signed off at the head and ECO head only. The tile's detailed route
+  did not end within either build's time, so the top, ECO tile and ECO top
+  are not built on their final views; a trial top on the tile's
+  global-route views shows how far the new sequencer gets
+  (`runs/link_mends_layout.rst`). The tile's pin table in `doc/generated`
+  still gives the outline before the receiver mends (131.76 x 131.22 um,
+  against 134.46 x 133.92 um now); `make doc-pins` renews it from the final
+  views.
+- **Top timing with the RE number records.** The trial top on the tile's
+  global-route views missed setup after the tree by 301.7 ps in the core
+  clock, on the write enable of the RE number records (the decision to take
+  an arrival, through the entry decode, into twelve record bits per tile
+  and entry), and by 575.2 ps from `scan_en` to the register port's
+  `reg_clk` scan flip-flops, which the top's shift and flow SDCs bound to
+  one core cycle through the `clk`-to-`reg_clk` bound. Both need a change
+  (the enable a cycle earlier, and a bound of its own for `scan_en` into
+  `reg_clk`) before the top can pass (`runs/link_mends_layout.rst`). The static crossing entry for the head's
   constant LLR bits now names bits 83 to 95 alone; the top's crossings
   item has not run with it.
 - **Top size.** The flow's synthesis of the top gives 33,099 logic cells
