@@ -425,7 +425,10 @@ A slot ends when the head-of-line reaches the slot's RE count
 (``BANK{b}_RE_COUNT``), after the tiles have freed any word of the slot still
 held at or beyond it. The slot has drained when its last RE has finished or
 been erased. Its bank then reopens for the Gram of the slot after next, and
-its configuration bank's commit bit clears.
+its configuration bank's commit bit clears. A word of the slot that reaches
+the sequencer in the cycle in which the slot ends, or in any cycle after it
+until eight cycles after its bank has reopened, is dropped and freed,
+whatever its RE number.
 
 A matched-filter word of a slot whose Gram is still incomplete on that link
 marks the slot lost, and so does a current slot whose Gram is incomplete once

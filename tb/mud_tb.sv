@@ -1897,6 +1897,51 @@ module mud_tb;
     check_counters();
   endtask
 
+  // In each of the first 44 of 46 slots of 20 REs, link 0 holds its RE 19
+  // back until RE 18 has left, so that the slot ends a fixed number of cycles
+  // after link 0's RE 19, and link 1 then sends one more word of the slot,
+  // numbered 64 + e, offered D cycles after link 0's RE 19: D = 0 in slot 0,
+  // 1 in slot 1 and so on. Whatever cycle such a word reaches the sequencer
+  // in, before, at or after the slot's switch, it is dropped without a count
+  // and frees its buffer entry. e stops at 18, because entry 19 of link 1
+  // still holds RE 19 then and would delay the word.
+  task automatic run_after_switch();
+    int index;
+    int e;
+    logic [127:0] data;
+    longint point;
+    bit ok;
+    watchdog = 60000;
+    for (int s = 0; s < 46; s++)
+      queue_slot(new_slot(20, 16), 1);
+    for (int s = 0; s < 44; s++) begin
+      mf_q[0][find_mf(0, s, 19, BEAT_LOW)].not_before = HELD;
+      index = find_mf(1, s, 19, BEAT_HIGH) + 1;
+      e = urange(0, 18);
+      for (int half = 0; half < 2; half++) begin
+        data = {2'(2 + half), 1'(s), 13'(64 + e), 16'($urandom), 32'($urandom), 32'($urandom), 32'($urandom)};
+        if (half == 0)
+          data[99:96] = 4'(urange(0, 11));
+        mf_q[1].insert(index + half, new_entry(data, s, half == 0 ? BEAT_LOW : BEAT_HIGH, 0, -1));
+      end
+      mf_q[1][index].not_before = HELD;
+    end
+    power_on();
+    start_traffic();
+    ok = 1;
+    for (int s = 0; s < 44 && ok; s++) begin
+      wait_finished(s, 19, point, ok);
+      if (ok) begin
+        mf_q[0][find_mf(0, s, 19, BEAT_LOW)].not_before = point + 1;
+        release_held(1, s, point + 1 + s);
+      end
+    end
+    drain();
+    keeper_pause();
+    check_counters();
+    $display("after_switch: 44 words past the RE count sent 0 to 43 cycles after the slot's last RE");
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": run_workload();
@@ -1918,6 +1963,7 @@ module mud_tb;
       "late_burst": run_late_burst();
       "late_reopen": run_late_reopen();
       "second_gap": run_second_gap();
+      "after_switch": run_after_switch();
       "errors": run_errors();
       "backpressure": run_backpressure();
       "vectors": run_vectors();

@@ -279,14 +279,14 @@ module mud_re_sequencer
                               && (lost_arrival[b]
                                   || (cur_bank == 1'(b) && hol_fresh && hol_decided));
 
-    // Words of a drained slot still reach the sequencer until the tiles have
+    // Words of an ended slot still reach the sequencer until the tiles have
     // seen the bank reopen, up to eight cycles after it, so they count as
-    // late until then.
+    // late from the cycle after the slot's switch until then.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         late_q <= 1'b0;
         late_count <= '0;
-      end else if (phase == BANK_DRAIN) begin
+      end else if (phase == BANK_DRAIN || (switch_slot && cur_bank == 1'(b))) begin
         late_q <= 1'b1;
         late_count <= 4'd8;
       end else if (phase == BANK_OPEN && late_count != 0) begin

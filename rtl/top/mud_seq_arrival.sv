@@ -73,16 +73,27 @@ module mud_seq_arrival
     assign bank = tag[TAG_W-1];
     assign take = arrive[k] && !junk[k];
 
-    // words held of each bank
+    // words held of each bank, with a flag for each count that is not zero,
+    // which keeps the counters' compare off the decision on each arrival
     logic [1:0][6:0] count;
+    logic [1:0][6:0] count_next;
+    logic [1:0]      count_left;
+
+    always_comb begin
+      for (int b = 0; b < 2; b++) begin
+        count_next[b] = count[b] + 7'(take && bank == 1'(b))
+                        - 7'(retire_q && retire_tiles_q[k] && cur_bank == 1'(b));
+      end
+    end
 
     always_ff @(posedge clk) begin
       for (int b = 0; b < 2; b++) begin
         if (!rst_n || drop[k]) begin
           count[b] <= '0;
+          count_left[b] <= 1'b0;
         end else begin
-          count[b] <= count[b] + 7'(take && bank == 1'(b))
-                      - 7'(retire_q && retire_tiles_q[k] && cur_bank == 1'(b));
+          count[b] <= count_next[b];
+          count_left[b] <= count_next[b] != '0;
         end
       end
     end
@@ -102,9 +113,13 @@ module mud_seq_arrival
 
     // The entry and RE number bits 12 to 6 give the word's whole RE, so a
     // word is placed however far it is ahead of the head-of-line RE. Words of
-    // the next slot count from its RE 0.
+    // the next slot count from its RE 0. These fields are written on every
+    // arrival, dropped or not, which keeps the drop decision off their write
+    // enables: they are read only while the entry's held bit is set, and a
+    // tile sends a word to an entry only once the word before it there has
+    // been freed.
     always_ff @(posedge clk) begin
-      if (take) begin
+      if (arrive[k]) begin
         held_bank[entry] <= bank;
         held_high[entry] <= tag[12:6];
         group[entry] <= arrive_group[k];
@@ -167,7 +182,7 @@ module mud_seq_arrival
     assign hol_present[k] = present_q;
     assign hol_passed[k] = passed_q;
     assign hol_held[k] = held_q;
-    assign tail_left[k] = count[cur_bank] != '0;
+    assign tail_left[k] = count_left[cur_bank];
   end
 
   // the RE starts with tile 0's group, and is lost if another tile's group
