@@ -64,6 +64,18 @@ set_input_delay {*}$reg_outside -min 0 $reg_scan_in
 set_output_delay {*}$reg_outside -max 4000 $reg_scan_out
 set_output_delay {*}$reg_outside -min 0 $reg_scan_out
 
+# scan_en reaches the SE pins of the scan flip-flops of both clocks. It is
+# timed against each clock's own edge: with the core ports' input delay on clk
+# into the flip-flops on clk, and with the same delay on reg_clk into the
+# register port's flip-flops, which form the last chain. The paths that would
+# pair scan_en on one clock with flip-flops on the other are not timed, and
+# the crossing bounds below therefore do not take scan_en into the register
+# port's flip-flops as a crossing of one core cycle.
+set_input_delay {*}$reg_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # rst_n and reg_rst_n are asserted asynchronously and enter through two-flop
 # synchronizers, so only their delay to the first stage is bounded. They get
 # no input delay, because that would count from the registers' mean clock
