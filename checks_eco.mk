@@ -64,6 +64,7 @@ check-eco-reserve-bad:
 # pin order of every level, from the LEF views that tile-views, head-views and top-views write
 doc-pins:
 	@for level in mud_tile mud_head mud_top; do \
-	  python3 $(ECO_CHECKS_ROOT)/scripts/pin_table.py $(ECO_CHECKS_ROOT)/build/backend/$$level/views/$$level.lef \
+	  dir=$$level; test $$level = mud_tile && dir=mud_tile_fix; \
+	  python3 $(ECO_CHECKS_ROOT)/scripts/pin_table.py $(ECO_CHECKS_ROOT)/build/backend/$$dir/views/$$level.lef \
 	    $(ECO_CHECKS_ROOT)/doc/generated/$${level}_pins.rst || exit 1; \
 	done

@@ -110,5 +110,60 @@ $(eval $(call content_stamp,head_cts,$(head_BE_CTS_SOURCES)))
 $(eval $(call content_stamp,head_grt,$(head_BE_GRT_SOURCES)))
 $(eval $(call content_stamp,head_views,$(head_BE_VIEWS_SOURCES)))
 
+# Fixes on the routed tile
+# The flow's routed tile missed two sign-off items (runs/link_mends_layout.rst):
+# scan_en's port net drove the SE pin of a clock-gate copy beside the port's
+# buffer (electrical, port_buffers), and two paths into the write data of
+# g_bank[0]'s Gram SRAM missed hold at FF by 3.2 and 0.5 ps (slack). The ECO
+# session of the functional ECO (flow/eco/eco.tcl) makes both fixes on the
+# routed database from flow/mud_tile/route_fix.tcl, routes only the changed
+# nets and finishes the layout in a folder of its own, which every later step
+# reads as the tile: its sign-off run, the ECO revision's start, the top and
+# the hand-off views. The flow's own views of the unfixed tile are not built.
+# The pins are named as the sign-off run reported them; the thread count is
+# the functional ECO's.
+TILE_FIX_WORK = $(BACKEND_WORK)/mud_tile_fix
+TILE_FIX_RESULTS = $(TILE_FIX_WORK)/results/asap7/mud_tile/base
+TILE_FIX_PORTS = scan_en
+TILE_FIX_HOLD_PINS = g_bank[0].u_gram.u_macro/wd_in[97] g_bank[0].u_gram.u_macro/wd_in[126]
+TILE_FIX_HOLD_CELL = BUFx2_ASAP7_75t_R
+TILE_FIX_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4 FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(BACKEND_ROOT)/flow/mud_tile/config.mk WORK_HOME=$(TILE_FIX_WORK) DONT_USE_CELLS="$(BACKEND_DONT_USE)"
+$(eval $(call content_stamp,tile_fix,$(BACKEND_ROOT)/flow/mud_tile/route_fix.tcl \
+  $(addprefix $(BACKEND_ROOT)/flow/eco/,eco.tcl route_nets.tcl route_scratch.tcl route_check.tcl extract.tcl) \
+  $(BACKEND_ROOT)/flow/backend.mk))
+
+$(TILE_FIX_RESULTS)/5_route.odb: $(tile_BE_RESULTS)/6_final.gds $(STAMP_DIR)/tile_fix.sha
+	rm -rf $(TILE_FIX_WORK)
+	$(TILE_FIX_ORFS) run RUN_SCRIPT=$(BACKEND_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_fix \
+	  MUD_ECO_BASE=$(tile_BE_RESULTS) MUD_ECO_PATCH=$(BACKEND_ROOT)/flow/mud_tile/route_fix.tcl MUD_ECO_CLOCK_OF= \
+	  MUD_FIX_PORTS="$(TILE_FIX_PORTS)" MUD_FIX_HOLD_PINS="$(TILE_FIX_HOLD_PINS)" MUD_FIX_HOLD_CELL=$(TILE_FIX_HOLD_CELL)
+
+$(TILE_FIX_RESULTS)/6_final.gds: $(TILE_FIX_RESULTS)/5_route.odb
+	$(TILE_FIX_ORFS) do-finish do-gds
+
+$(TILE_FIX_WORK)/views/mud_tile.lef: $(TILE_FIX_RESULTS)/6_final.gds $(STAMP_DIR)/tile_views.sha
+	rm -rf $(TILE_FIX_WORK)/views
+	for corner in slow typ fast; do \
+	  $(TILE_FIX_ORFS) run RUN_SCRIPT=$(BACKEND_SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    MUD_CORNER=$$corner MUD_STAGE=6_final MUD_VIEWS=$(TILE_FIX_WORK)/views || exit 1; \
+	done
+	cp $(TILE_FIX_RESULTS)/6_final.v $(TILE_FIX_WORK)/views/mud_tile.v
+	cp $(TILE_FIX_RESULTS)/6_final.spef $(TILE_FIX_WORK)/views/mud_tile.spef
+	cp $(TILE_FIX_RESULTS)/6_final.gds $(TILE_FIX_WORK)/views/mud_tile.gds
+	for corner in slow typ fast; do \
+	  test -s $(TILE_FIX_WORK)/views/mud_tile_$$corner.lib && \
+	  grep -q '^port_register_mean ' $(TILE_FIX_WORK)/views/mud_tile_$$corner.latency || exit 1; \
+	done
+	touch $@
+
+$(foreach corner,slow typ fast,$(TILE_FIX_WORK)/views/mud_tile_$(corner).lib $(TILE_FIX_WORK)/views/mud_tile_$(corner).latency): \
+  $(TILE_FIX_WORK)/views/mud_tile.lef ;
+
+.PHONY: tile-fix tile-fix-png
+tile-fix: $(TILE_FIX_WORK)/views/mud_tile.lef
+tile-fix-png: $(TILE_FIX_RESULTS)/6_final.gds
+	$(PYTHON_EXE) $(BACKEND_ROOT)/scripts/layout_png.py $(TILE_FIX_RESULTS)/6_final.odb $(BACKEND_ROOT)/runs/mud_tile_routed.png
+
 .PHONY: backend
-backend: tile-views head-views
+backend: tile-fix head-views

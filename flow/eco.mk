@@ -12,7 +12,7 @@ ECO_BE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ECO_BE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4 FLOW_VARIANT=base
 
 # base results that the ECO starts from
-ECO_BASE_tile ?= $(ECO_BE_ROOT)/build/backend/mud_tile/results/asap7/mud_tile/base
+ECO_BASE_tile ?= $(ECO_BE_ROOT)/build/backend/mud_tile_fix/results/asap7/mud_tile/base
 ECO_BASE_head ?= $(ECO_BE_ROOT)/build/backend/mud_head/results/asap7/mud_head/base
 ECO_BASE_top ?= $(ECO_BE_ROOT)/build/backend/mud_top/results/asap7/mud_top/base
 ECO_BASE_SYNTH_tile ?= $(ECO_BE_ROOT)/build/mud_tile/results/asap7/mud_tile/base

@@ -27,7 +27,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT)
 	@status=0; \
-	$(MAKE) tile-views & tile=$$!; \
+	$(MAKE) tile-fix & tile=$$!; \
 	$(MAKE) head-views || status=1; \
 	wait $$tile || status=1; \
 	test $$status = 0 || { echo "signoff: a partition did not build"; exit 1; }; \

@@ -63,9 +63,9 @@ top-check:
 TOP_BE_WORK ?= $(TOP_ROOT)/build/backend/mud_top
 TOP_BE_RESULTS = $(TOP_BE_WORK)/results/asap7/mud_top/base
 TOP_BE_VIEWS = $(TOP_BE_WORK)/views
-TILE_FINAL_VIEWS ?= $(TOP_ROOT)/build/backend/mud_tile/views
+TILE_FINAL_VIEWS ?= $(TOP_ROOT)/build/backend/mud_tile_fix/views
 HEAD_FINAL_VIEWS ?= $(TOP_ROOT)/build/backend/mud_head/views
-TILE_FINAL_GDS ?= $(TOP_ROOT)/build/backend/mud_tile/results/asap7/mud_tile/base/6_final.gds
+TILE_FINAL_GDS ?= $(TOP_ROOT)/build/backend/mud_tile_fix/results/asap7/mud_tile/base/6_final.gds
 HEAD_FINAL_GDS ?= $(TOP_ROOT)/build/backend/mud_head/results/asap7/mud_head/base/6_final.gds
 PARTITION_VIEWS = $(TILE_FINAL_VIEWS)/mud_tile.lef $(HEAD_FINAL_VIEWS)/mud_head.lef \
   $(foreach corner,slow typ fast,$(TILE_FINAL_VIEWS)/mud_tile_$(corner).lib $(HEAD_FINAL_VIEWS)/mud_head_$(corner).lib \

@@ -4,7 +4,7 @@ name = "mud_tile-$variant"
 [vars]
 variant = "base"
 synth = "build/mud_tile/results/asap7/mud_tile/base"
-routed = "build/backend/mud_tile/results/asap7/mud_tile/base"
+routed = "build/backend/mud_tile_fix/results/asap7/mud_tile/base"
 
 [files]
 synth = "$synth/1_2_yosys.v"

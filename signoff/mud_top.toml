@@ -6,7 +6,7 @@ patience = 4
 variant = "base"
 synth = "build/backend/mud_top/results/asap7/mud_top/base"
 routed = "build/backend/mud_top/results/asap7/mud_top/base"
-tile = "build/backend/mud_tile"
+tile = "build/backend/mud_tile_fix"
 head = "build/backend/mud_head"
 # the partitions' sign-off runs, whose reports power, ir and levels read
 reports = "build/signoff"

@@ -50,6 +50,6 @@ export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 
 # GDS, with the partitions' own layouts
-TILE_GDS ?= $(MUD_ROOT)/build/backend/mud_tile/results/asap7/mud_tile/base/6_final.gds
+TILE_GDS ?= $(MUD_ROOT)/build/backend/mud_tile_fix/results/asap7/mud_tile/base/6_final.gds
 HEAD_GDS ?= $(MUD_ROOT)/build/backend/mud_head/results/asap7/mud_head/base/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS) $(HEAD_GDS)

@@ -14,6 +14,10 @@ UNCONSTRAINED = 1e20
 
 
 def backend(revision, level):
+    # the base tile is the flow's routed tile with its fixes on the routed
+    # database (make tile-fix)
+    if revision == 'base' and level == 'mud_tile':
+        return os.path.join(ROOT, 'build', 'backend', 'mud_tile_fix')
     if revision == 'base':
         return os.path.join(ROOT, 'build', 'backend', level)
     return os.path.join(ROOT, 'build', 'eco', 'backend', level)
@@ -24,6 +28,8 @@ def results(revision, level):
 
 
 def made_by(revision, level):
+    if revision == 'base' and level == 'mud_tile':
+        return 'make tile-fix'
     if revision == 'base':
         return f'make {SHORT[level]}-views'
     return f'make eco-{SHORT[level]}'
