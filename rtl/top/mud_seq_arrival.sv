@@ -74,15 +74,18 @@ module mud_seq_arrival
     assign take = arrive[k] && !junk[k];
 
     // words held of each bank, with a flag for each count that is not zero,
-    // which keeps the counters' compare off the decision on each arrival
+    // which keeps the counters' compare off the decision on each arrival.
+    // The retire's decrement comes first, and the arrival only selects
+    // between that count and the count one higher, which is never zero.
     logic [1:0][6:0] count;
-    logic [1:0][6:0] count_next;
+    logic [1:0][6:0] count_kept;
     logic [1:0]      count_left;
+    logic [1:0]      take_bank;
 
     always_comb begin
       for (int b = 0; b < 2; b++) begin
-        count_next[b] = count[b] + 7'(take && bank == 1'(b))
-                        - 7'(retire_q && retire_tiles_q[k] && cur_bank == 1'(b));
+        count_kept[b] = count[b] - 7'(retire_q && retire_tiles_q[k] && cur_bank == 1'(b));
+        take_bank[b] = take && bank == 1'(b);
       end
     end
 
@@ -92,8 +95,8 @@ module mud_seq_arrival
           count[b] <= '0;
           count_left[b] <= 1'b0;
         end else begin
-          count[b] <= count_next[b];
-          count_left[b] <= count_next[b] != '0;
+          count[b] <= take_bank[b] ? count_kept[b] + 7'd1 : count_kept[b];
+          count_left[b] <= take_bank[b] || count_kept[b] != '0;
         end
       end
     end
