@@ -1942,6 +1942,34 @@ module mud_tb;
     $display("after_switch: 44 words past the RE count sent 0 to 43 cycles after the slot's last RE");
   endtask
 
+  // On every link, corrupt beats (kind 00, other bits at random) come
+  // between the two halves of six words of each of two slots: each is
+  // counted in its link's corrupt count, and the halves still form the word.
+  task automatic run_between_halves();
+    int index;
+    logic [127:0] data;
+    entry_t junk;
+    watchdog = 15000;
+    queue_slots(2, 24, 16, 1);
+    for (int k = 0; k < clusters; k++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int n = 2 + k; n < 24; n += 4) begin
+          index = find_mf(k, s, n, BEAT_HIGH);
+          data = {2'b00, 30'($urandom), 32'($urandom), 32'($urandom), 32'($urandom)};
+          junk = new_entry(data, -1, BEAT_JUNK, 0, -1);
+          junk.corrupt = 1;
+          mf_q[k].insert(index, junk);
+        end
+      end
+    end
+    power_on();
+    start_traffic();
+    drain();
+    keeper_pause();
+    check_counters();
+    $display("between_halves: a corrupt beat between the halves of six words a slot on every link");
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": run_workload();
@@ -1964,6 +1992,7 @@ module mud_tb;
       "late_reopen": run_late_reopen();
       "second_gap": run_second_gap();
       "after_switch": run_after_switch();
+      "between_halves": run_between_halves();
       "errors": run_errors();
       "backpressure": run_backpressure();
       "vectors": run_vectors();
