@@ -95,7 +95,9 @@ $$($(1)_ECO_WORK)/patch/patch.rpt: $$($(1)_ECO_SYNTH) $(ECO_BASE_$(1))/6_final.o
 $$($(1)_ECO_PATCH): $$($(1)_ECO_WORK)/patch/patch.rpt ;
 
 # the ECO session: patch, placement, clock and scan of new flops, route, fill
-$$($(1)_ECO_RESULTS)/5_route.odb: $$($(1)_ECO_PATCH) $(ECO_BE_STAMPS)/session.sha
+# The base's routed database is a prerequisite of its own: a patch that comes
+# out equal on a new base keeps its date, and the session must still run.
+$$($(1)_ECO_RESULTS)/5_route.odb: $$($(1)_ECO_PATCH) $(ECO_BASE_$(1))/6_final.odb $(ECO_BE_STAMPS)/session.sha
 	rm -rf $$($(1)_ECO_WORK)/results $$($(1)_ECO_WORK)/logs $$($(1)_ECO_WORK)/reports \
 	  $$($(1)_ECO_WORK)/objects $$($(1)_ECO_WORK)/views
 	$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(ECO_BE_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
