@@ -36,18 +36,18 @@ mud_tile-base,bench_lanes,2
 mud_tile-base,bench_latency_cycles,260
 mud_tile-base,bench_loop_cycles,12
 mud_tile-base,bench_re_cycles,56
-mud_tile-base,cell_area_um2,4095.93
-mud_tile-base,core_area_um2,16726.2
-mud_tile-base,die_area_um2,17289.5
+mud_tile-base,cell_area_um2,4477.28
+mud_tile-base,core_area_um2,17431.8
+mud_tile-base,die_area_um2,18006.9
 mud_tile-base,excepted_endpoints,0
-mud_tile-base,exceptions,2
-mud_tile-base,hold_slack_ns,0.001217
+mud_tile-base,exceptions,1
+mud_tile-base,hold_slack_ns,0.001089
 mud_tile-base,period_ns,0.909
-mud_tile-base,power_mw,32.6997
-mud_tile-base,setup_slack_ns,0.011026
-mud_tile-base,synth_cells,21436
-mud_tile-base,timed_endpoints,17564
-mud_tile-base,wire_length_um,193864
+mud_tile-base,power_mw,34.2002
+mud_tile-base,setup_slack_ns,0.011452
+mud_tile-base,synth_cells,23788
+mud_tile-base,timed_endpoints,24263
+mud_tile-base,wire_length_um,205717
 mud_tile-eco,bench_lanes,2
 mud_tile-eco,bench_latency_cycles,260
 mud_tile-eco,bench_loop_cycles,12
