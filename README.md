@@ -121,6 +121,17 @@ Changes after the freeze:
   The top synthesizes to 36,293 cells, 33,099 of them logic cells, against
   25,183 and 23,143 before (CI synthesis); the group records take about
   3,200 cells and the RE number records about 4,200.
+- `mud_re_sequencer`, `mud_seq_arrival`: a bank counts as late from the
+  cycle of its slot's switch, so a word of the slot that has just ended is
+  dropped in the cycle after the switch too; an entry's record fields are
+  written on every arrival and only its held bit on a taken one; each
+  tile's word count per bank keeps a registered not-zero flag, and an
+  arrival only selects between the count after the retire and the one
+  above it. Reason: the directed test `after_switch` (a word past the RE
+  count reaching the sequencer in the cycle after the switch was kept and
+  hung its link), and the top's core-clock timing (the trial top on
+  f48d9b4 missed setup by 301.7 ps from `cur_bank` through the drop
+  decision into the record write enables).
 
 ## Closed and open
 
@@ -237,6 +248,7 @@ figure.
 | `make sizing` | the tile at L = 2 and L = 3 |
 | `make backend` | clock trees, routing and GDS of the partitions, from copies of their placements |
 | `make tile-final`, `head-final`, `top-final` | a level's routed database and GDS; `*-views` its LEF, Liberty by corner, netlist and SPEF |
+| `make tile-fix` | the tile's fixes on its routed database (a port load moved behind `scan_en`'s buffer, two hold cells into an SRAM's write data) by the ECO session, with GDS and views in `build/backend/mud_tile_fix`, which the tile's sign-off run, the ECO tile, the top and the hand-off read |
 | `make top-detail-route`, `top-route` | the top's database after the flow's detailed route, and after its ECO (clock trunk, timing repair and slew mending in a first round, a second round for what the new wires leave), threshold-voltage setup repair and fill |
 | `make signoff` | every level of the base and the ECO revision to GDS (the tile and the head side by side, their sign-off runs and the ECO partitions beside the top's build), the sign-off command at every level of both, `make check-signoff` and `check-signoff-eco`, and `make views` beside the tops' runs; `SIGNOFF_FLAGS=--release` makes every sign-off run a release run |
 | `make eco-tree` | the ECO revision's tree (RTL, model, bench, cases) in `build/eco/tree`, from the patches in `eco/` |
