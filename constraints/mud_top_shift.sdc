@@ -70,11 +70,16 @@ set_output_delay {*}$reg_outside -min 0 $reg_scan_out
 # register port's flip-flops, which form the last chain. The paths that would
 # pair scan_en on one clock with flip-flops on the other are not timed, and
 # the crossing bounds below therefore do not take scan_en into the register
-# port's flip-flops as a crossing of one core cycle.
-set_input_delay {*}$reg_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# port's flip-flops as a crossing of one core cycle. A synthesized netlist
+# has no scan flip-flop of its own yet (the flow puts them in), so scan_en
+# reaches no flip-flop there and these constraints are made only once the
+# top's own logic holds scan flip-flops.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]] > 0} {
+  set_input_delay {*}$reg_outside -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # rst_n and reg_rst_n are asserted asynchronously and enter through two-flop
 # synchronizers, so only their delay to the first stage is bounded. They get
