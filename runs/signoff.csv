@@ -52,19 +52,19 @@ mud_tile-eco,bench_lanes,2
 mud_tile-eco,bench_latency_cycles,260
 mud_tile-eco,bench_loop_cycles,12
 mud_tile-eco,bench_re_cycles,56
-mud_tile-eco,cell_area_um2,4142.32
-mud_tile-eco,core_area_um2,16726.2
-mud_tile-eco,die_area_um2,17289.5
+mud_tile-eco,cell_area_um2,4490.65
+mud_tile-eco,core_area_um2,17431.8
+mud_tile-eco,die_area_um2,18006.9
 mud_tile-eco,eco_cells_changed,141
 mud_tile-eco,excepted_endpoints,0
-mud_tile-eco,exceptions,2
-mud_tile-eco,hold_slack_ns,0.000384
+mud_tile-eco,exceptions,1
+mud_tile-eco,hold_slack_ns,0.00129
 mud_tile-eco,period_ns,0.909
-mud_tile-eco,power_mw,33.0512
-mud_tile-eco,setup_slack_ns,0.014205
-mud_tile-eco,synth_cells,21476
-mud_tile-eco,timed_endpoints,17584
-mud_tile-eco,wire_length_um,197377
+mud_tile-eco,power_mw,34.2499
+mud_tile-eco,setup_slack_ns,0.013197
+mud_tile-eco,synth_cells,23761
+mud_tile-eco,timed_endpoints,24278
+mud_tile-eco,wire_length_um,208536
 mud_top-base,bench_lanes,2
 mud_top-base,bench_latency_cycles,260
 mud_top-base,bench_loop_cycles,12
