@@ -556,10 +556,10 @@ flip-flops). The link mends grew the tile's receivers by about 410
 flip-flops each and the sequencer's arrival records to a group and an RE
 number record per tile and buffer entry, so the tile's outline became
 134.46 x 133.92 um (18,006.9 um2 at 46% placed utilization) and the top
-synthesizes to 33,099 logic cells. The sign-off setting of cells at each
-level is a ceiling and not a planned size: twice the first estimate for the
-tile (44,000) and the head (36,000), and 20,000 for the top, of which
-sign-off allows 1.5 times.
+synthesizes to 36,629 cells, buffers and ties aside. The sign-off setting
+of cells at each level, of which sign-off allows 1.5 times, is twice the
+first estimate for the tile (44,000) and the head (36,000), and the planned
+25,000 for the top.
 
 ECO design-in
 -------------
