@@ -1,13 +1,126 @@
-Layout of the link receiver and sequencer mends (partial)
-==========================================================
+Layout of the link receiver and sequencer mends
+===============================================
 
 The receiver mends (``mud_tile_link_rx``) and the sequencer mends
 (``mud_re_sequencer``, ``mud_seq_arrival``), with the shift mode that times
-``scan_en``, were laid out twice from an empty ``build/`` on this 15-core,
-47 GB machine, by the targets of ``make signoff`` run one at a time. Neither
-build reached the top, the ECO tile or the ECO top, so no clean-checkout
-``make signoff`` of one commit was run and the top has no sign-off run on
-this RTL.
+``scan_en``, were laid out in three builds on this 15-core, 47 GB machine,
+by the targets of ``make signoff`` run one at a time, not as one
+clean-checkout ``make signoff``. The third build reached the top; it is
+recorded first.
+
+Third build
+-----------
+
+The third build took the tile's routed database of the second build (RTL
+and constraints of 0c21750, whose inputs did not change since; its route
+ended after seven iterations with 0 violations, and its final stages and
+views were written after that record was closed), the head and ECO head of
+the second build, and the top from the sequencer of 2cda1b4 with the top
+SDCs of f6607bc.
+
+Tile: the sign-off run (``--record``) of the flow's routed tile failed two
+items, ``electrical`` (``port_buffers``: ``scan_en``'s port net drove the SE
+pin of ``u_estimates.g_entry[54].u_gate.u_cell_copy3`` beside the port's
+buffer) and ``slack`` (hold at FF -3.2 ps and -0.5 ps from
+``u_rx.gram_data[97]`` and ``[126]`` into ``g_bank[0].u_gram.u_macro``
+write data, in both modes). ``make tile-fix`` (``flow/mud_tile/route_fix.tcl``
+in the functional ECO's session) moved the SE pin behind the port's buffer
+and put a BUFx2 ahead of each of the two pins: 2 cells added, 7 nets routed
+in one round of 345 s with no violation, paths through the new cells at
++587.9 ps setup and +15.2 ps hold once routed and extracted. The ECO tile
+was then built again on the fixed tile. Its first build in this session
+started from the flow's unfixed tile, because the functional patch came out
+byte for byte equal and kept its date, so make took the ECO session's older
+result as current; its sign-off run failed the same two items as the
+unfixed base. The ECO session's result now also depends on the base's
+database (715de8b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (SS)
+     - hold
+     - cell area, wire, IR drop
+   * - tile, base (fixed), ``--record``
+     - SIGNOFF PASS, 28 items
+     - +11.5 ps
+     - +1.1 ps
+     - 4,477.3 um2; 205,717 um; 0.268%
+   * - head, base, ``--release`` (bench of 2cda1b4)
+     - SIGNOFF PASS, 29 items
+     - +8.5 ps
+     - +13.1 ps
+     - 3,550.5 um2; 86,826 um; 0.268%
+   * - head, ECO revision, ``--release`` (bench of 2cda1b4)
+     - SIGNOFF PASS, 30 items (123 cells added, 0 moved)
+     - +6.1 ps
+     - +13.4 ps
+     - 3,561.7 um2; 88,568 um; 0.268%
+   * - tile, ECO revision, ``--record``
+     - SIGNOFF PASS, 29 items (141 cells added, 0 moved)
+     - +13.2 ps
+     - +1.3 ps
+     - 4,490.7 um2; 208,536 um; 0.268%
+
+The tile's die is 134.46 x 133.92 um (18,007 um2, within the locked 17,827
+to 18,186). Its sign-off run counted 21,924 cells against 44,000 planned.
+
+Top
+~~~
+
+``make top-views`` on the fixed tile's views and the head's, on 12
+threads, from 16:28 UTC, beside the partitions' sign-off runs. A first start
+from the sequencer of 9eebcee was stopped at its floorplan, whose repair read
+-82.0 ps before repair on the word counts' not-zero flags; 2cda1b4 makes the
+arrival only a select there, and the build was started again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - synthesis
+     - 36,629 cells, buffers and ties aside (sign-off's size item; passes
+       against 37,500)
+   * - floorplan repair
+     - -19.5 ps before repair, +0.8 ps after one resize
+   * - after the tree and repair (SS, flow SDC)
+     - setup -55.1 ps in the core clock, +4,137.5 ps in ``reg_clk``;
+       hold +10.0 ps. The tree stage took 56 minutes, most of it evening
+       out the trunk's sinks.
+   * - global route and its repair (39 minutes)
+     - setup -192.8 ps (TNS -114,315 ps), hold +10.0 ps; 43% utilization
+   * - detailed route
+     - 16,594 violations after the first iteration; still running at
+       19:30 UTC, when this record was written
+
+The worst path at global route:
+
+.. code-block:: text
+
+   u_seq/cur_bank$_SDFFE_PN0P_/QN                         661.1
+   ... four buffers on cur_bank, the count flags' select,
+   switch_slot, the drop decision
+   u_seq/_3655_/Y (INVx2_ASAP7_75t_SL), the take          1300.2
+   ... the entry decode
+   u_seq/u_arrival/g_tile[0].held[39]$_SDFF_PP0_/D        1582.3
+   data required time                                     1389.5
+   slack                                                  -192.8
+
+After the tree the same kind of path read -55.1 ps into a word count
+(``g_tile[0].count[10]``); the global route's parasitics and the repair's
+rebuffering made it worse, and the repair did not converge (about 2,600
+iterations at -192.3 ps). The take itself arrives at 1,300 ps against
+1,389.5 ps required, so a take registered for the held bits, counts and
+progress would end 89 ps inside the cycle at global route, and a copy of
+``cur_bank`` for the decision would remove most of its 230 ps of buffering.
+Neither is made. With the flow SDC of f6607bc, ``scan_en`` into the
+``reg_clk`` flip-flops no longer appears among the misses (``reg_clk``
++3,914.0 ps at global route).
+
+The ECO top was not built, and no top has a sign-off run on this RTL.
 
 Second build
 ------------

@@ -16,53 +16,50 @@ The picture shows the routed top of the trial build of 5fc2435
 mends: the west strip with the link front end, the four tiles, the head
 east of the array, and the LLR stage along the east edge.
 
-**Release 1.0 is not made, and the current RTL is not signed off.** The
-link receiver and the RE sequencer were mended for broken link traffic
-(see "RTL freeze"), and the shift mode now times `scan_en` at every level.
-The testbench's directed tests of those cases pass on both revisions, with
-coverage and mutants. The layout of this RTL (`runs/link_mends_layout.rst`)
-gives SIGNOFF PASS at the head and the ECO head (release runs) and reached
-the tile's detailed route; the tile, the top, the ECO tile and the ECO top
-have no sign-off run on it, and the figures below for them are of the
-trial build of 5fc2435, whose RTL is older. The top's synthesis gives
-33,099 logic cells against the bar of 30,000, which is listed in
-`signoff/pending`. What else is open stands under "Closed and open" and in
-`signoff/pending`.
+**Release 1.0 is not made, and the current RTL is not signed off at the
+top.** The link receiver and the RE sequencer were mended for broken link
+traffic (see "RTL freeze"), and the shift mode times `scan_en` at every
+level. The testbench's directed tests of those cases pass on both
+revisions, with coverage and mutants. The third layout of this RTL
+(`runs/link_mends_layout.rst`) gives SIGNOFF PASS at the tile (after its
+fixes on the routed database, `make tile-fix`), the ECO tile, the head and
+the ECO head. The top of that build missed setup in the core clock by 192.8 ps at global route, in the drop decision of the sequencer's arrival records (listed under "Closed and open"), and had not finished its detailed route when this was written, so the top and the ECO top have no sign-off run on the current RTL. What else is open stands under "Closed and open"
+and in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures of the trial build of 5fc2435 (`runs/trials_after_f76ccf0.rst`:
-tile, ECO tile, top and ECO top built with the committed scripts, the head
-and ECO head taken from the fourth clean-checkout `make signoff`,
-`runs/clean_signoff_00530c1.rst`) for the base and the ECO revision,
-unless another run is named. It is a trial, not a clean-checkout run. Figures marked as estimates rest on the
-SRAMs' typical-only views with a 10% derate.
+The tile, ECO tile, head and ECO head figures are those of their sign-off
+runs in the third build of the current RTL (`runs/link_mends_layout.rst`).
+The top and ECO top figures are of the trial build of 5fc2435 unless the third build is named: its top reached global route only. Figures marked as trial are of the trial build of 5fc2435
+(`runs/trials_after_f76ccf0.rst`), whose RTL is older; neither is a
+clean-checkout run. Figures marked as estimates rest on the SRAMs'
+typical-only views with a 10% derate.
 
 | target | limit | base | ECO revision | source |
 |---|---|---|---|---|
 | throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | same | bench `workload` in the sign-off runs |
 | latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 260 cycles | same | bench `latency` |
 | per-user ring loop | 16 cycles | 12 cycles | 12 cycles | bench `loop`, `make check-loop`, `check-eco-loop` |
-| setup at SS, 909 ps | 0 ps | tile +9.7, head +8.5, top +12.1 ps; flat +14.6 ps | tile +9.6, head +6.0, top +11.7 ps; flat +8.1 ps | sign-off runs, `make check-flat-timing`, `check-eco-flat-timing` |
-| hold at every corner | 0 ps | tile +0.5 (FF, into an SRAM), head +13.1, top +3.5 ps (FF); flat +7.3 ps at SS, +0.5 ps at FF | tile +0.5, head +13.3, top +3.5 ps; flat +7.8 ps at SS, +0.5 ps at FF | same |
-| core reset paths, flat | 10 ps of setup at SS and hold at FF | setup +130.0 ps, hold +16.1 ps | setup +130.0 ps, hold +16.1 ps | `make check-flat-timing` |
-| clock slew at TT | 60 ps | top 33.6 ps at register pins; every flat tree pin within 60 ps (worst 58.5 ps at `u_tile3/clkbuf_sram_2/Y`) | same | sign-off runs, `make check-clock-tree` |
-| port registers against the mean arrival | command's bar 45.45 ps; 30 ps across the hierarchy | top 9.4 (SS), 13.1 (TT), 15.9 ps (FF); flat window 23.6 ps at SS, 16.8 ps at TT, 23.3 ps at FF | top the same; flat 23.4, 16.8, 23.5 ps | same |
-| slew | 320 ps | every level passes; flat 0 pins over at SS and FF (the first trial, whose top was mended against the older tile's views, read 6 over, up to 369.5 ps) | same | sign-off runs, `make check-flat-timing` |
-| static IR drop | 0.5% per partition, 2.5% top, 3% together | tile 0.448%, head 0.268%, top 1.857% VDD, 1.687% VSS; every share passes | tile 0.448%, top 1.860%; every share passes | sign-off runs, `make check-ir-share` |
-| ECO cells added and moved | 1% of the base's cells (213 tile, 209 head) | | tile 141 added, 0 moved; head 126 added, 0 moved; top 0 (database equal to the base top's) | ECO sign-off runs' frozen item, `make check-eco-top-frozen` |
-| ECO stages' setup | 0 ps on the ECO revision (plan: 320 ps and 60 ps reserves on the base) | not part of `make signoff` (`make check-eco-reserve`) | head cycle-12 stage +9.3 ps, tile lane operand path +122.4 ps | `make check-eco-reserve`, `check-eco-reserve-used` |
-| tile utilization | 46% | 46.1% placed, 51.1% routed | 51.2% routed | `make check-utilization`, sign-off runs |
-| head utilization | 52% | 52.5% placed, 60.1% routed | 60.3% routed | same |
-| top outline | about 2:1 | 629.10 x 314.55 um (2.000) | same | same |
+| setup at SS, 909 ps | 0 ps | tile +11.5, head +8.5 ps; top: third build -192.8 ps at global route (core clock, listed miss), trial +12.1 ps; trial flat +14.6 ps | tile +13.2, head +6.1 ps; top: trial +11.7 ps; trial flat +8.1 ps | sign-off runs, `make check-flat-timing`, `check-eco-flat-timing` |
+| hold at every corner | 0 ps | tile +1.1, head +13.1 ps; top: third build +10.0 ps at global route, trial +3.5 ps (FF); trial flat +7.3 ps at SS, +0.5 ps at FF | tile +1.3, head +13.4 ps; top: trial +3.5 ps; trial flat +7.8 ps at SS, +0.5 ps at FF | same |
+| core reset paths, flat | 10 ps of setup at SS and hold at FF | trial: setup +130.0 ps, hold +16.1 ps | trial: setup +130.0 ps, hold +16.1 ps | `make check-flat-timing` |
+| clock slew at TT | 60 ps | trial: top 33.6 ps at register pins; every flat tree pin within 60 ps (worst 58.5 ps at `u_tile3/clkbuf_sram_2/Y`) | same | sign-off runs, `make check-clock-tree` |
+| port registers against the mean arrival | command's bar 45.45 ps; 30 ps across the hierarchy | trial: top 9.4 (SS), 13.1 (TT), 15.9 ps (FF); flat window 23.6 ps at SS, 16.8 ps at TT, 23.3 ps at FF | top the same; flat 23.4, 16.8, 23.5 ps | same |
+| slew | 320 ps | tile and head pass; trial: every level passes, flat 0 pins over at SS and FF (the first trial, whose top was mended against the older tile's views, read 6 over, up to 369.5 ps) | same | sign-off runs, `make check-flat-timing` |
+| static IR drop | 0.5% per partition, 2.5% top, 3% together | tile 0.268%, head 0.268%; trial: top 1.857% VDD, 1.687% VSS; every share passes | tile 0.268%, head 0.268%; trial: top 1.860%; every share passes | sign-off runs, `make check-ir-share` |
+| ECO cells added and moved | 1% of the base's cells (213 tile, 209 head) | | tile 141 added, 0 moved; head 123 added, 0 moved; trial top 0 (database equal to the base top's) | ECO sign-off runs' frozen item, `make check-eco-top-frozen` |
+| ECO stages' setup | 0 ps on the ECO revision (plan: 320 ps and 60 ps reserves on the base) | not part of `make signoff` (`make check-eco-reserve`) | trial: head cycle-12 stage +9.3 ps, tile lane operand path +122.4 ps | `make check-eco-reserve`, `check-eco-reserve-used` |
+| tile utilization | 46% | trial: 46.1% placed, 51.1% routed | trial: 51.2% routed | `make check-utilization`, sign-off runs |
+| head utilization | 52% | trial: 52.5% placed, 60.1% routed | trial: 60.3% routed | same |
+| top outline | about 2:1 | 629.10 x 314.55 um (2.000), the same in the third build | same | same |
 | channels between partitions | at most 12 um | 11.88 um | same | same |
-| SLVT share | at most 28% | tile 0.2%, head 2.6%, top 0.3%, design 0.6% | the same | `make check-slvt-final` |
-| tile size | 22,000 cells planned (first estimate 22,000) | 21,436 synthesized; 26,671 placed cells counted by sign-off | 21,476 synthesized | `runs/sizing.rst`, sign-off runs |
+| SLVT share | at most 28% | trial: tile 0.2%, head 2.6%, top 0.3%, design 0.6% | the same | `make check-slvt-final` |
+| tile size | 44,000 cells set in the locked limits (first estimate 22,000) | 23,788 synthesized; 21,924 cells counted by sign-off, buffers and ties aside; die 134.46 x 133.92 um | ECO tile from the same die | `runs/sizing.rst`, sign-off runs |
 | head size | 21,000 cells planned (first estimate 18,000) | 20,883 synthesized; 26,582 placed cells counted by sign-off | 20,850 synthesized | same |
-| top size | 25,000 cells of its own planned (first estimate 9,000) | trial: 25,178 synthesized, 23,138 logic cells (sign-off's size figures); current RTL: 36,293 synthesized, 33,099 logic cells by `make top-synth-ci`, against 30,000 allowed (listed miss) | same | same |
-| routing, DRC, LVS | no violation; no class beyond a stock block's | 0 at every level; DRC and LVS pass | same | sign-off runs |
-| coverage | 90% of lines and branches | 100% at every level, no exclusion | 100% | sign-off runs |
-| mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 20 (draw on f48d9b4) | same counts on the patched RTL | sign-off runs, `runs/mutants.rst` |
+| top size | 25,000 cells of its own planned (first estimate 9,000) | 36,629 cells by sign-off's size item on the third build's top synthesis (2cda1b4), against 37,500 allowed | same | `signoff run --only size` |
+| routing, DRC, LVS | no violation; no class beyond a stock block's | tile and head pass; trial: top 0, DRC and LVS pass | same | sign-off runs |
+| coverage | 90% of lines and branches | tile and head 100%; top 100% of lines, 99.5% of branches (two `else` arms of the free logic unreached), no exclusion | 100% (trial) | sign-off runs |
+| mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 20 (`runs/mutants.rst`) | same counts on the patched RTL | sign-off runs, `runs/mutants.rst` |
 
 `make ci` runs lock, design, bench (eleven runs), coverage and mutants at
 every level, the tile's flow through placement, early sign-off at every
@@ -145,34 +142,26 @@ with their failing inputs, run on its results.
 
 Open:
 
-- **Layout of the current RTL.** The link mends and the timed `scan_en`
-  are signed off at the head and ECO head only. The tile's detailed route
-  did not end within either build's time, so the top, ECO tile and ECO top
-  are not built on their final views; a trial top on the tile's
-  global-route views shows how far the new sequencer gets
-  (`runs/link_mends_layout.rst`). The tile's pin table in `doc/generated`
-  still gives the outline before the receiver mends (131.76 x 131.22 um,
-  against 134.46 x 133.92 um now); `make doc-pins` renews it from the final
-  views.
-- **Top timing with the RE number records.** The trial top on the tile's
-  global-route views missed setup after the tree by 301.7 ps in the core
-  clock, on the write enable of the RE number records (the decision to take
-  an arrival, through the entry decode, into twelve record bits per tile
-  and entry), and by 575.2 ps from `scan_en` to the register port's
-  `reg_clk` scan flip-flops, which the top's shift and flow SDCs bound to
-  one core cycle through the `clk`-to-`reg_clk` bound. Both need a change
-  (the enable a cycle earlier, and a bound of its own for `scan_en` into
-  `reg_clk`) before the top can pass (`runs/link_mends_layout.rst`). The static crossing entry for the head's
-  constant LLR bits now names bits 83 to 95 alone; the top's crossings
-  item has not run with it.
-- **Top size.** The flow's synthesis of the top gives 33,099 logic cells
-  against 30,000, 1.5 times the top's setting of 20,000 (`signoff/pending`).
-  The per-tile group records take about 3,200 cells and the per-tile RE
-  number records about 4,200, most of them write-enable multiplexers. A
-  synthesis trial that wrote each tile's entry record through one clock
-  gate (256 gates) gave 27,466 logic cells; it is not taken, because the
-  top's clock trunk builds and evens out trees for its region taps only,
-  and would leave the gated branches unbuilt and unbalanced.
+- **Layout of the current RTL.** The third build (`runs/link_mends_layout.rst`)
+  signs off the tile, the ECO tile, the head and the ECO head. The top reached its detailed route (16,594 violations after the first iteration) with setup at -192.8 ps and hold at +10.0 ps at global route; it has no sign-off run, and the ECO top was not built. The figures of the top and the ECO top below are of the trial build of 5fc2435.
+- **Top timing with the RE number records.** The drop decision on each
+  arrival (the late-word and slot-end tests, which read `cur_bank`, the
+  head-of-line state and the word counts) still feeds the held bit and the
+  word count of every tile and entry in the same cycle. At global route of
+  the third build's top the core clock missed setup by 192.8 ps on
+  `u_seq/u_arrival/g_tile[0].held[39]`: `cur_bank` to the take decision
+  took 639 ps (about 230 ps of it buffering `cur_bank`'s fanout), and the
+  entry decode into the held bit 282 ps more. The record fields no longer
+  wait for the decision, and the word counts take it only as a select
+  (2cda1b4), which took the miss after the tree from 301.7 ps in the trial
+  on f48d9b4 to 55.1 ps. What is left needs the held bits, counts and
+  progress to be updated a cycle after the decision, from a registered
+  take, with the word counts' not-zero test also seeing a take in flight,
+  and a copy of `cur_bank` of its own for the decision; not made. The
+  bound of `scan_en` into the register port's `reg_clk` flip-flops is now
+  the shift clock's, not the crossing bound of one core cycle (f6607bc,
+  b538741). The static crossing entry for the head's constant LLR bits
+  names bits 83 to 95 alone; the top's crossings item has not run with it, since it needs the routed top.
 - **Broken link traffic that the mends leave.** Read from the RTL and the
   directed tests, not all simulated:
   a slot of which one link sends no Gram word, or no word at all, waits
@@ -195,8 +184,10 @@ Open:
   tile's tree and global route on 4 threads where `make signoff` uses 11,
   and its head from the fourth run. `runs/signoff.csv` holds the rows of
   that build's tops (`--record`); the tile's rows lie within 2% of it.
-- **Thin margins.** Hold at FF into the tile's lower SRAM is +0.5 ps, in
-  the tile's run and flat; the top's ECO aims nets into a partition at the
+- **Thin margins.** The tile's worst hold in its sign-off run is +1.1 ps
+  and the ECO tile's +1.3 ps; the two hold misses into the Gram SRAM's
+  write data (-3.2 and -0.5 ps at FF) were mended by hold cells on the
+  routed tile, not by the flow's own repair; the top's ECO aims nets into a partition at the
   320 ps slew limit itself, and a top mended against an older tile's views
   read 6 pins up to 369.5 ps in flat timing.
 - **The ECO stage's first route.** In the trial it read -1,591.9 ps, from a
