@@ -86,7 +86,7 @@ mud_head,"link mends layout, second build, base",4a4eb27,whole sign-off run --re
 mud_head,"link mends layout, second build, ECO",4a4eb27,whole sign-off run --release,+6.1,not read,+13.4,0,0,cell area 3561.7 um2,"SIGNOFF PASS, 30 passed (123 cells added, 0 moved); first run failed on an ECO tree patched before the new tests"
 mud_tile,"link mends layout, second build, base",0c21750,detailed route (4th iteration),+3.1 at global route,not read,+10.0 at global route,0,"1,756 after 3rd iteration","core 133.38 x 132.84 um; die 134.46 x 133.92 um","not finished; no sign-off run"
 mud_top,"trial top on the tile's global-route views",f48d9b4,clock tree (4_cts),-575.2 (scan_en to reg_clk); -301.7 in clk,not read,+9.8,not run,not run,"36,293 synthesized cells, 33,099 logic cells","trial outside build/; record write enable and scan_en bound to reg_clk miss"
-mud_tile,"link mends layout, third build, flow's route",0c21750,whole sign-off run --record,+11.0,not read,-3.2,0,0,"die 134.46 x 133.92 um","SIGNOFF FAIL: electrical (scan_en port meets a clock-gate copy's SE) and slack (hold -3.2 and -0.5 ps at FF into g_bank[0] Gram SRAM write data); route ended after 7 iterations with 0 violations"
+mud_tile,"link mends layout, third build, flow's route",0c21750,whole sign-off run --record,+11.5,not read,-3.2,0,0,"die 134.46 x 133.92 um","SIGNOFF FAIL: electrical (scan_en port meets a clock-gate copy's SE) and slack (hold -3.2 and -0.5 ps at FF into g_bank[0] Gram SRAM write data); route ended after 7 iterations with 0 violations"
 mud_tile,"link mends layout, third build, after make tile-fix",7643f81,whole sign-off run --record,+11.5,not read,+1.1,0,0,"cell area 4477.3 um2; wire 205,717 um; IR 0.268%","SIGNOFF PASS, 28 passed; 2 cells added, 7 nets routed on the routed tile"
 mud_tile,"link mends layout, third build, ECO",715de8b,whole sign-off run --record,+13.2,not read,+1.3,0,0,"cell area 4490.7 um2; wire 208,536 um","SIGNOFF PASS, 29 passed (141 cells added, 0 moved)"
 mud_head,"link mends layout, third build, base",2cda1b4,whole sign-off run --release,+8.5,not read,+13.1,0,0,cell area 3550.5 um2,"SIGNOFF PASS, 29 passed; head layout of the second build, bench of 2cda1b4"
