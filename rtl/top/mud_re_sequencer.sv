@@ -181,7 +181,11 @@ module mud_re_sequencer
   end
 
   // current slot and head-of-line RE
+  // cur_bank_n is an inverted copy of cur_bank for the drop decision on each
+  // arrival, the word counts' select and cur_runs, so that those see a
+  // register of small fanout; inverted, so that synthesis keeps it apart.
   logic        cur_bank;
+  logic        cur_bank_n;
   logic [12:0] hol;
   logic        hol_fresh;
   logic        hol_complete;
@@ -211,6 +215,7 @@ module mud_re_sequencer
     .arrive_group  (arrive_group_q),
     .drop          (resync_q),
     .cur_bank      (cur_bank),
+    .cur_bank_n    (cur_bank_n),
     .hol           (hol),
     .retire        (retire),
     .retire_tiles  (retire_tiles),
@@ -233,7 +238,7 @@ module mud_re_sequencer
     logic bank;
 
     assign bank = arrive_tag_q[k][TAG_W-1];
-    assign junk[k] = arrive_q[k] && !resync_pending[k] && (bank == cur_bank ? switch_slot : late[bank]);
+    assign junk[k] = arrive_q[k] && !resync_pending[k] && (bank != cur_bank_n ? switch_slot : late[bank]);
   end
 
   // banks
@@ -362,7 +367,7 @@ module mud_re_sequencer
   end
 
   assign pass_busy = |bank_pass;
-  assign cur_runs = (bank_ready[cur_bank] || bank_lost[cur_bank]) && commit_q[cur_bank];
+  assign cur_runs = (bank_ready[!cur_bank_n] || bank_lost[!cur_bank_n]) && commit_q[!cur_bank_n];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -421,6 +426,7 @@ module mud_re_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cur_bank <= 1'b0;
+      cur_bank_n <= 1'b1;
       hol <= '0;
       hol_fresh <= 1'b0;
       hol_complete <= 1'b0;
@@ -428,8 +434,10 @@ module mud_re_sequencer
     end else begin
       if (!aligned) begin
         cur_bank <= sync_bank_q[0];
+        cur_bank_n <= !sync_bank_q[0];
       end else if (switch_slot) begin
         cur_bank <= !cur_bank;
+        cur_bank_n <= cur_bank;
       end
       retire_q <= retire;
       if (switch_slot) begin

@@ -11,6 +11,7 @@ module mud_seq_arrival
   input  logic [3:0]            drop,
 
   input  logic                  cur_bank,
+  input  logic                  cur_bank_n,
   input  logic [12:0]           hol,
   input  logic                  retire,
   input  logic [3:0]            retire_tiles,
@@ -67,11 +68,27 @@ module mud_seq_arrival
     logic                  progress_valid;
     logic [TAG_W-1:0]      progress;
     logic                  take;
+    logic                  take_q;
+    logic [TAG_W-1:0]      take_tag_q;
 
     assign tag = arrive_tag[k];
     assign entry = tag[5:0];
     assign bank = tag[TAG_W-1];
     assign take = arrive[k] && !junk[k];
+
+    // The decision to take an arrival is registered, and the held bit, the
+    // word count and the progress follow it a cycle later, which keeps the
+    // decision off the entry decode and the counters. The word counts' test
+    // for words left counts a take in flight too, so that a slot never ends
+    // with a word of it on the way into the records.
+    always_ff @(posedge clk) begin
+      if (!rst_n || drop[k]) begin
+        take_q <= 1'b0;
+      end else begin
+        take_q <= take;
+      end
+      take_tag_q <= tag;
+    end
 
     // words held of each bank, with a flag for each count that is not zero,
     // which keeps the counters' compare off the decision on each arrival.
@@ -85,7 +102,7 @@ module mud_seq_arrival
     always_comb begin
       for (int b = 0; b < 2; b++) begin
         count_kept[b] = count[b] - 7'(retire_q && retire_tiles_q[k] && cur_bank == 1'(b));
-        take_bank[b] = take && bank == 1'(b);
+        take_bank[b] = take_q && take_tag_q[TAG_W-1] == 1'(b);
       end
     end
 
@@ -108,8 +125,8 @@ module mud_seq_arrival
         if (retire_q && retire_tiles_q[k]) begin
           held[retire_entry] <= 1'b0;
         end
-        if (take) begin
-          held[entry] <= 1'b1;
+        if (take_q) begin
+          held[take_tag_q[5:0]] <= 1'b1;
         end
       end
     end
@@ -133,7 +150,7 @@ module mud_seq_arrival
     always_ff @(posedge clk) begin
       if (!rst_n || drop[k]) begin
         progress_valid <= 1'b0;
-      end else if (take) begin
+      end else if (take_q) begin
         progress_valid <= 1'b1;
       end else if (switch_slot && progress[TAG_W-1] == cur_bank) begin
         progress_valid <= 1'b0;
@@ -141,8 +158,8 @@ module mud_seq_arrival
     end
 
     always_ff @(posedge clk) begin
-      if (take) begin
-        progress <= tag;
+      if (take_q) begin
+        progress <= take_tag_q;
       end
     end
 
@@ -185,7 +202,8 @@ module mud_seq_arrival
     assign hol_present[k] = present_q;
     assign hol_passed[k] = passed_q;
     assign hol_held[k] = held_q;
-    assign tail_left[k] = count_left[cur_bank];
+    assign tail_left[k] = cur_bank_n ? count_left[0] || (take_q && !take_tag_q[TAG_W-1])
+                                     : count_left[1] || (take_q && take_tag_q[TAG_W-1]);
   end
 
   // the RE starts with tile 0's group, and is lost if another tile's group
