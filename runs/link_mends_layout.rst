@@ -116,9 +116,23 @@ iterations at -192.3 ps). The take itself arrives at 1,300 ps against
 1,389.5 ps required, so a take registered for the held bits, counts and
 progress would end 89 ps inside the cycle at global route, and a copy of
 ``cur_bank`` for the decision would remove most of its 230 ps of buffering.
-Neither is made. With the flow SDC of f6607bc, ``scan_en`` into the
+Both were then made (9ae22a8, below). With the flow SDC of f6607bc, ``scan_en`` into the
 ``reg_clk`` flip-flops no longer appears among the misses (``reg_clk``
 +3,914.0 ps at global route).
+
+The build was stopped in the detailed route's second iteration at 19:39
+UTC, since its layout could not pass and no sign-off run of it would have
+ended within the session.
+
+9ae22a8 registers each tile's take, so that the held bit, the word count
+and the progress follow a cycle after the decision (the words-left test of
+the current bank also counts a take in flight), and gives the decision, the
+words-left select and ``cur_runs`` an inverted copy of ``cur_bank``. On it
+the bench (all eleven runs, Verilator), the top's coverage and mutants,
+and the reset-unknown and loop checks pass; the paced latency is 261
+cycles. A top build on it started at 19:42 UTC; its floorplan repair found
+nothing to mend (the build on 2cda1b4 read -19.5 ps there before repair).
+It had not reached the tree when this record was written.
 
 The ECO top was not built, and no top has a sign-off run on this RTL.
 

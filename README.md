@@ -23,7 +23,7 @@ level. The testbench's directed tests of those cases pass on both
 revisions, with coverage and mutants. The third layout of this RTL
 (`runs/link_mends_layout.rst`) gives SIGNOFF PASS at the tile (after its
 fixes on the routed database, `make tile-fix`), the ECO tile, the head and
-the ECO head. The top of that build missed setup in the core clock by 192.8 ps at global route, in the drop decision of the sequencer's arrival records (listed under "Closed and open"), and had not finished its detailed route when this was written, so the top and the ECO top have no sign-off run on the current RTL. What else is open stands under "Closed and open"
+the ECO head. The top of that build (sequencer of 2cda1b4) missed setup in the core clock by 192.8 ps at global route, in the drop decision of the sequencer's arrival records, and was stopped in its detailed route; the sequencer then took that decision off the records (9ae22a8), and a top build on it was started but not finished, so the top and the ECO top have no sign-off run on the current RTL. What else is open stands under "Closed and open"
 and in `signoff/pending`.
 
 ## Targets and measured results
@@ -38,7 +38,7 @@ typical-only views with a 10% derate.
 | target | limit | base | ECO revision | source |
 |---|---|---|---|---|
 | throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | same | bench `workload` in the sign-off runs |
-| latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 260 cycles | same | bench `latency` |
+| latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 261 cycles on the sequencer of 9ae22a8 (Verilator run of the bench), 260 in the sign-off runs of the partitions (bench of 2cda1b4) | same | bench `latency` |
 | per-user ring loop | 16 cycles | 12 cycles | 12 cycles | bench `loop`, `make check-loop`, `check-eco-loop` |
 | setup at SS, 909 ps | 0 ps | tile +11.5, head +8.5 ps; top: third build -192.8 ps at global route (core clock, listed miss), trial +12.1 ps; trial flat +14.6 ps | tile +13.2, head +6.1 ps; top: trial +11.7 ps; trial flat +8.1 ps | sign-off runs, `make check-flat-timing`, `check-eco-flat-timing` |
 | hold at every corner | 0 ps | tile +1.1, head +13.1 ps; top: third build +10.0 ps at global route, trial +3.5 ps (FF); trial flat +7.3 ps at SS, +0.5 ps at FF | tile +1.3, head +13.4 ps; top: trial +3.5 ps; trial flat +7.8 ps at SS, +0.5 ps at FF | same |
@@ -59,7 +59,7 @@ typical-only views with a 10% derate.
 | top size | 25,000 cells of its own planned (first estimate 9,000) | 36,629 cells by sign-off's size item on the third build's top synthesis (2cda1b4), against 37,500 allowed | same | `signoff run --only size` |
 | routing, DRC, LVS | no violation; no class beyond a stock block's | tile and head pass; trial: top 0, DRC and LVS pass | same | sign-off runs |
 | coverage | 90% of lines and branches | tile and head 100%; top 100% of lines, 99.5% of branches (two `else` arms of the free logic unreached), no exclusion | 100% (trial) | sign-off runs |
-| mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 20 (`runs/mutants.rst`) | same counts on the patched RTL | sign-off runs, `runs/mutants.rst` |
+| mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 20 on 9ae22a8 (`runs/mutants.rst`) | same counts on the patched RTL | sign-off runs, `runs/mutants.rst` |
 
 `make ci` runs lock, design, bench (eleven runs), coverage and mutants at
 every level, the tile's flow through placement, early sign-off at every
@@ -129,6 +129,14 @@ Changes after the freeze:
   hung its link), and the top's core-clock timing (the trial top on
   f48d9b4 missed setup by 301.7 ps from `cur_bank` through the drop
   decision into the record write enables).
+- `mud_re_sequencer`, `mud_seq_arrival`: the decision to take an arrival
+  is registered, and the held bit, word count and progress follow it a
+  cycle later; the words-left test of the current bank counts a take in
+  flight; an inverted copy of `cur_bank` drives the drop decision, the
+  words-left select and `cur_runs`. Reason: the third build's top missed
+  setup at global route by 192.8 ps from `cur_bank` through the take into
+  the held bits (`runs/link_mends_layout.rst`). The paced latency is 261
+  cycles (260 before).
 
 ## Closed and open
 
@@ -143,7 +151,15 @@ with their failing inputs, run on its results.
 Open:
 
 - **Layout of the current RTL.** The third build (`runs/link_mends_layout.rst`)
-  signs off the tile, the ECO tile, the head and the ECO head. The top reached its detailed route (16,594 violations after the first iteration) with setup at -192.8 ps and hold at +10.0 ps at global route; it has no sign-off run, and the ECO top was not built. The figures of the top and the ECO top below are of the trial build of 5fc2435.
+  signs off the tile, the ECO tile, the head and the ECO head. Its top on
+  the sequencer of 2cda1b4 reached its detailed route (16,594 violations
+  after the first iteration) with setup at -192.8 ps and hold at +10.0 ps
+  at global route, and was stopped there. The top on the current sequencer
+  (9ae22a8) was started and had passed its floorplan, with nothing for the
+  floorplan's repair to mend, when this was written. No top and no ECO top
+  has a sign-off run on the current RTL; the figures of the top and the ECO
+  top below are of the trial build of 5fc2435 unless the third build is
+  named.
 - **Top timing with the RE number records.** The drop decision on each
   arrival (the late-word and slot-end tests, which read `cur_bank`, the
   head-of-line state and the word counts) still feeds the held bit and the
@@ -154,10 +170,12 @@ Open:
   entry decode into the held bit 282 ps more. The record fields no longer
   wait for the decision, and the word counts take it only as a select
   (2cda1b4), which took the miss after the tree from 301.7 ps in the trial
-  on f48d9b4 to 55.1 ps. What is left needs the held bits, counts and
-  progress to be updated a cycle after the decision, from a registered
-  take, with the word counts' not-zero test also seeing a take in flight,
-  and a copy of `cur_bank` of its own for the decision; not made. The
+  on f48d9b4 to 55.1 ps. 9ae22a8 registers the take, so that the held
+  bits, counts and progress follow a cycle later (the words-left test also
+  counts a take in flight), and gives the decision an inverted copy of
+  `cur_bank`; the take arrived at 1,300 ps against 1,389.5 ps required at
+  global route of the top on 2cda1b4. Whether the top on 9ae22a8 meets the
+  clock is not yet known. The
   bound of `scan_en` into the register port's `reg_clk` flip-flops is now
   the shift clock's, not the crossing bound of one core cycle (f6607bc,
   b538741). The static crossing entry for the head's constant LLR bits
