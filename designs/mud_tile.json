@@ -79,7 +79,7 @@
    "+test=reset_core,resume_split",
    "+test=reset_reg",
    "+test=reset_both",
-   "+test=errors,late_commit,silent_first,silent_slot,far_word,group_mismatch,gram_repeat,beyond_count,late_burst,late_reopen,second_gap,after_switch,between_halves",
+   "+test=errors,late_commit,silent_first,silent_slot,far_word,group_mismatch,gram_repeat,beyond_count,late_burst,late_reopen,second_gap,after_switch,between_halves,tail_wrap",
    "+test=backpressure",
    "+test=vectors"
   ],

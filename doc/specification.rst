@@ -423,8 +423,11 @@ budget's 479, because its REs rarely wait a whole round for a slot.
 
 A slot ends when the head-of-line reaches the slot's RE count
 (``BANK{b}_RE_COUNT``), after the tiles have freed any word of the slot still
-held at or beyond it. The slot has drained when its last RE has finished or
-been erased. Its bank then reopens for the Gram of the slot after next, and
+held at or beyond it. While it frees them the head-of-line steps on past
+the RE count, and its 13-bit RE number wraps from 8191 to 0 if words of the
+slot keep it stepping; the slot stays complete from its first such step
+until it ends, so none of its REs is decided twice. The slot has drained
+when its last RE has finished or been erased. Its bank then reopens for the Gram of the slot after next, and
 its configuration bank's commit bit clears. A word of the slot that reaches
 the sequencer in the cycle in which the slot ends, or in any cycle after it
 until eight cycles after its bank has reopened, is dropped and freed,

@@ -30,7 +30,7 @@ bench_files = ['tb/mud_tb_pkg.sv'] + [f for f in files('tb/*.sv') if f != 'tb/mu
 # bench adds one.
 link_cases = ['late_commit', 'silent_first', 'silent_slot', 'far_word', 'group_mismatch',
               'gram_repeat', 'beyond_count', 'late_burst', 'late_reopen', 'second_gap',
-              'after_switch', 'between_halves']
+              'after_switch', 'between_halves', 'tail_wrap']
 runs = ['+test=workload', '+test=latency', '+test=nolead', '+test=loop', '+test=regs',
         '+test=reset_core,resume_split', '+test=reset_reg', '+test=reset_both',
         '+test=' + ','.join(['errors'] + link_cases),

@@ -1970,6 +1970,41 @@ module mud_tb;
     $display("between_halves: a corrupt beat between the halves of six words a slot on every link");
   endtask
 
+  // Slot 0 of 8064 REs in bank 0, slot 1 of 20 in bank 1. After its RE
+  // 8063 of slot 0, one link sends more words of slot 0 numbered 8064 to
+  // 8119 and 8128 to 8191; it leaves out 8120 to 8127, whose buffer entries
+  // still hold the slot's last REs, so that its later words enter entries
+  // that the slot's tail has just freed and keep the tail running up to RE
+  // number 8191. Every such word is dropped without a count, and no RE of
+  // slot 0 comes out a second time.
+  task automatic run_tail_wrap();
+    int link;
+    int index;
+    logic [127:0] data;
+    watchdog = 500000;
+    queue_slot(new_slot(8064, 16), 1);
+    queue_slot(new_slot(20, 16), 1);
+    link = urange(0, 3);
+    index = find_mf(link, 0, 8063, BEAT_HIGH) + 1;
+    for (int n = 8064; n < 8192; n++) begin
+      if (n >= 8120 && n < 8128)
+        continue;
+      for (int half = 0; half < 2; half++) begin
+        data = {2'(2 + half), 1'b0, 13'(n), 16'($urandom), 32'($urandom), 32'($urandom), 32'($urandom)};
+        if (half == 0)
+          data[99:96] = 4'(urange(0, 11));
+        mf_q[link].insert(index, new_entry(data, 0, half == 0 ? BEAT_LOW : BEAT_HIGH, 0, -1));
+        index++;
+      end
+    end
+    power_on();
+    start_traffic();
+    drain();
+    keeper_pause();
+    check_counters();
+    $display("tail_wrap: link %0d sends words 8064 to 8119 and 8128 to 8191 after slot 0's last RE", link);
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": run_workload();
@@ -1992,6 +2027,7 @@ module mud_tb;
       "late_reopen": run_late_reopen();
       "second_gap": run_second_gap();
       "after_switch": run_after_switch();
+      "tail_wrap": run_tail_wrap();
       "between_halves": run_between_halves();
       "errors": run_errors();
       "backpressure": run_backpressure();

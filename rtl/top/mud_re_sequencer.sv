@@ -421,6 +421,11 @@ module mud_re_sequencer
   assign hol_tail_ready = hol_fresh && hol_complete && cur_runs && slot_left;
   assign switch_slot = aligned && hol_fresh && hol_complete && cur_runs && !slot_left;
 
+  // The slot stays complete from its first tail step until its switch: words
+  // past the RE count can keep the tail going past RE number 8191, where hol
+  // wraps to 0 and its compare with the count would fall.
+  logic hol_tail;
+
   // hol counts a cycle after the retire, which keeps the decision off its
   // incrementer, so hol_fresh stays low for two cycles after a retire
   always_ff @(posedge clk) begin
@@ -430,6 +435,7 @@ module mud_re_sequencer
       hol <= '0;
       hol_fresh <= 1'b0;
       hol_complete <= 1'b0;
+      hol_tail <= 1'b0;
       retire_q <= 1'b0;
     end else begin
       if (!aligned) begin
@@ -446,7 +452,12 @@ module mud_re_sequencer
         hol <= hol + 13'd1;
       end
       hol_fresh <= aligned && !retire && !retire_q && !switch_slot;
-      hol_complete <= hol >= (cur_bank ? re_count1_q : re_count0_q);
+      if (switch_slot) begin
+        hol_tail <= 1'b0;
+      end else if (tail_q) begin
+        hol_tail <= 1'b1;
+      end
+      hol_complete <= hol_tail || hol >= (cur_bank ? re_count1_q : re_count0_q);
     end
   end
 

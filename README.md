@@ -137,6 +137,12 @@ Changes after the freeze:
   setup at global route by 192.8 ps from `cur_bank` through the take into
   the held bits (`runs/link_mends_layout.rst`). The paced latency is 261
   cycles (260 before).
+- `mud_re_sequencer`: a register set by the slot's first tail step and
+  cleared by its switch keeps the slot complete, so that the head-of-line
+  RE number, which the tail steps on past the RE count, can wrap from 8191
+  to 0 without reopening the slot. Reason: the directed test `tail_wrap`
+  (words 8064 to 8191 of a slot of 8064 REs after its last RE, on one link)
+  gave the slot's RE 0 a second erasure beat after the slot's last RE.
 
 ## Closed and open
 
