@@ -181,7 +181,17 @@ foreach chain $chains index $chain_ports {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
-  lassign [[lindex $flops end] getLocation] x y
+  # The buffer stands beside its port, inside the core, so that the wire
+  # from the chain's last flop ends at the buffer's input pin, whose slew
+  # and load the placement's repair limits with repeaters. A port has no
+  # slew limit of its own: behind a buffer at a far flop, the wire to the
+  # port stays unrepaired.
+  set core [$block getCoreArea]
+  set box [$out_port getBBox]
+  set master_w [$buffer_master getWidth]
+  set master_h [$buffer_master getHeight]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $master_w)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $master_h)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
