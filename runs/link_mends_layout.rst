@@ -3,10 +3,131 @@ Layout of the link receiver and sequencer mends
 
 The receiver mends (``mud_tile_link_rx``) and the sequencer mends
 (``mud_re_sequencer``, ``mud_seq_arrival``), with the shift mode that times
-``scan_en``, were laid out in three builds on this 15-core, 47 GB machine,
-by the targets of ``make signoff`` run one at a time, not as one
-clean-checkout ``make signoff``. The third build reached the top; it is
-recorded first.
+``scan_en``, were laid out in four builds on 15-core, 47 GB machines, by the
+targets of ``make signoff`` run one at a time, not as one clean-checkout
+``make signoff``. The latest build is recorded first.
+
+Fourth build
+------------
+
+A new machine with an empty ``build/`` folder, from 18:45 UTC, on 511f960
+(the sequencer's tail register, below) and the top's scan-chain change of
+408c294. The partitions' RTL, constraints and flow are those of the third
+build, so they were built again to the same results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tile (11 threads)
+     - head (4 threads)
+   * - synthesis to global route
+     - 18:45 to 18:57; setup +3.1 ps, hold +10.0 ps at global route
+     - 18:45 to 18:59; setup +3.5 ps, hold +18.0 ps at global route
+   * - detailed route
+     - 18:57 to 21:10, seven iterations: 11,208, 2,127, 1,756, 131, 41, 15
+       and 0 violations, the same counts as the second build's
+     - 18:59 to 19:29; views at 19:32
+   * - fixes on the routed tile (``make tile-fix``)
+     - the same two fixes, 7 nets routed in one round of 243 s with no
+       violation; paths through the new cells +587.9 ps setup, +15.2 ps hold
+       once routed and extracted, as in the third build; views at 21:22
+     -
+   * - ECO revision
+     -
+     - views at 20:03
+
+The tile's detailed route took 2 h 13 min; in the second build its first
+iteration alone took 68 minutes and its second 1 h 46 min, beside a load of
+up to 41. Here only the trial tops, the function runs and the landing
+checks ran beside it, under ``nice``.
+
+Sign-off runs of the fourth build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup (SS)
+     - hold
+     - cell area, wire
+   * - head, base
+     - SIGNOFF PASS, 29 items
+     - +8.5 ps
+     - +13.1 ps
+     - 3,550.5 um2; 86,826 um
+   * - head, ECO revision
+     - SIGNOFF PASS, 30 items (123 cells added, 0 moved)
+     - +6.1 ps
+     - +13.4 ps
+     - 3,561.7 um2; 88,568 um
+
+The slot-tail register
+~~~~~~~~~~~~~~~~~~~~~~
+
+511f960 keeps a slot complete from its first tail step (``hol_tail`` in
+``mud_re_sequencer``). The directed test ``tail_wrap`` fails on the sequencer
+before it (Verilator, the same bench: ``BENCH FAIL unexpected llr beat
+000200000000000000000000 (tag 0 user 0)`` at cycle 452,343) and passes on it
+(8,084 REs checked). With it, ``--only lock,design,bench,coverage,mutants``
+passes at every level (top: bench 15 of 15, lines 100%, branches 99.557%,
+mutants 30 of 30 and 20 of 20), and ``-D variant=eco --only
+lock,design,bench`` at every level; the landing checks passed on 511f960 in
+1,117 s.
+
+Trial tops on the partitions' global-route views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in the second build, the tile's and head's views were written from their
+global-route databases into a folder outside ``build/``, and ``make
+top-grt`` ran on them with its own ``TOP_BE_WORK``, under ``nice`` beside the
+tile's route. They are trials, and nothing of them is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first trial (511f960)
+     - second trial (with 408c294)
+   * - synthesis (sign-off's size item on the trial's netlist)
+     - 36,675 cells, passes against 37,500
+     - the same netlist
+   * - floorplan repair
+     - no setup violation
+     - no setup violation
+   * - after the tree (SS, flow SDC)
+     - core clock -287.4 ps into ``scan_out[22]``; next -10.9 ps
+       (``llr_ready`` into ``u_llr/count[1]``), sequencer +1.0 ps
+     - core clock -12.7 ps (``llr_ready`` into ``u_llr/count[1]``),
+       sequencer -0.1 ps
+   * - global route and its repair
+     - core clock -468.3 ps into ``scan_out[22]``; next +0.8 ps
+       (``u_seq/arrive_tag_q`` into the held records); hold +9.3 ps;
+       42% utilization
+     - core clock -29.3 ps (``u_seq/cur_bank_n`` through the words-left
+       and drop logic into the free bits and the take registers), -29.2 ps
+       (``u_tile3`` into ``u_link3``'s stage); hold +10.0 ps
+
+The registered take of 9ae22a8 took the sequencer's miss at global route
+from -192.8 ps (third build, 2cda1b4) to within 30 ps of the clock in both
+trials. The first trial's miss was of the scan chains: chain 22 ended on
+``u_llr/g_entry[1].data[7]`` at the east edge (634 um, 105 um), whose
+output buffer stood beside that flop and drove 550 um of wire to
+``scan_out[22]`` on the south edge (189 um): 103.5 fF, 2,578 ps of slew at
+the port and 855 ps of wire delay. A port has no slew limit, so neither the
+placement's repair nor the ECO after the route (which reads slew at cell
+pins) buffered that wire. 408c294 puts each chain's output buffer beside its
+port, so that the long wire ends at the buffer's input pin; on the first
+trial's placed database that change and repair_design took the path from
+-366.7 ps to -16.6 ps with ideal clocks, and the second trial no longer
+shows it.
+
+Top
+~~~
+
+``make top-views`` on the fixed tile's views and the head's, on 12 threads,
+from 21:23 UTC.
 
 Third build
 -----------

@@ -30,9 +30,12 @@ on the receivers of 0c21750 with the bench of f000b33, and the head's
 those of its release run on the head's RTL of 0c21750 with the bench of
 2cda1b4; a change to the RTL renumbers the draw, so the tile's
 survivors 22 and 109 were 20 and 106 in the draw on 6d9b378, and the head's
-tag survivor was 93 in the draw before that. The top's are those of the
-draw on the sequencer of 2cda1b4 (``--only lock,design,bench,coverage,mutants``);
-the draw on f48d9b4 with the bench of 4a4eb27 gave the same counts. The
+tag survivor was 93 in the draw before that. With the bench of 511f960
+(directed test ``tail_wrap`` added), ``--only lock,design,bench,coverage,mutants``
+gave the same counts and survivors at the tile and the head. The top's are
+those of the draw on the sequencer of 511f960 (``--only
+lock,design,bench,coverage,mutants``); the draws on 2cda1b4, and on f48d9b4
+with the bench of 4a4eb27, gave the same counts. The
 top's first run on f48d9b4 left one control mutant alive, the late-word
 window of bank 1 ended at the bank's reopen
 (``phase == BANK_OPEN && late_count != 0`` inverted in ``mud_re_sequencer``).

@@ -20,28 +20,52 @@ east of the array, and the LLR stage along the east edge.
 top.** The link receiver and the RE sequencer were mended for broken link
 traffic (see "RTL freeze"), and the shift mode times `scan_en` at every
 level. The testbench's directed tests of those cases pass on both
-revisions, with coverage and mutants. The third layout of this RTL
-(`runs/link_mends_layout.rst`) gives SIGNOFF PASS at the tile (after its
-fixes on the routed database, `make tile-fix`), the ECO tile, the head and
-the ECO head. The top of that build (sequencer of 2cda1b4) missed setup in the core clock by 192.8 ps at global route, in the drop decision of the sequencer's arrival records, and was stopped in its detailed route; the sequencer then took that decision off the records (9ae22a8), and a top build on it was started but not finished, so the top and the ECO top have no sign-off run on the current RTL. What else is open stands under "Closed and open"
-and in `signoff/pending`.
+revisions, with coverage and mutants. The last finished layout of each
+level (`runs/link_mends_layout.rst`):
+
+| level | last finished layout | sign-off |
+|---|---|---|
+| tile | RTL and constraints of 0c21750, fixes on the routed database of 7643f81 (`make tile-fix`); built again to the same result in the fourth build | SIGNOFF PASS (third build) |
+| ECO tile | on that tile, ECO session of 715de8b | SIGNOFF PASS (third build) |
+| head, ECO head | RTL and constraints of 0c21750; built again to the same result in the fourth build | SIGNOFF PASS (third build; fourth build, bench of 511f960) |
+| top, ECO top | trial build of 5fc2435, before the link mends (`runs/trials_after_f76ccf0.rst`) | SIGNOFF PASS on that older RTL; none on the current RTL |
+
+The top and the ECO top on the current RTL have no finished layout and no
+sign-off run, so the link mends, and the three top checks below, are not
+shown at the top. Their misses, each with its latest figure:
+
+- The top's layout on the current RTL: trial tops on the partitions'
+  global-route views read -29.3 ps of core-clock setup at global route
+  (`u_seq/cur_bank_n` into the sequencer's free bits and take registers)
+  and +10.0 ps of hold; no detailed route of it has finished.
+- `scan_en` timed in the shift mode at the top: no sign-off run of the top
+  or the ECO top has run with it.
+- The crossings item with the static entry for the head's constant LLR
+  bits 83 to 95: not run, since it needs the routed top.
+- The top's size: 36,675 cells by sign-off's size item on the trial's
+  synthesis of the current RTL, against 37,500 allowed; no whole sign-off
+  run of the top has run it.
+
+What else is open stands under "Closed and open" and in `signoff/pending`.
 
 ## Targets and measured results
 
 The tile, ECO tile, head and ECO head figures are those of their sign-off
 runs in the third build of the current RTL (`runs/link_mends_layout.rst`).
-The top and ECO top figures are of the trial build of 5fc2435 unless the third build is named: its top reached global route only. Figures marked as trial are of the trial build of 5fc2435
-(`runs/trials_after_f76ccf0.rst`), whose RTL is older; neither is a
-clean-checkout run. Figures marked as estimates rest on the SRAMs'
+The top and ECO top figures are of the trial build of 5fc2435
+(`runs/trials_after_f76ccf0.rst`), whose RTL is older, unless the fourth
+build's trial tops on the current RTL are named, which reached global route
+only on the partitions' global-route views. Figures marked as trial are of
+the trial build of 5fc2435. None is a clean-checkout run. Figures marked as estimates rest on the SRAMs'
 typical-only views with a 10% derate.
 
 | target | limit | base | ECO revision | source |
 |---|---|---|---|---|
 | throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | same | bench `workload` in the sign-off runs |
-| latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 261 cycles on the sequencer of 9ae22a8 (Verilator run of the bench), 260 in the sign-off runs of the partitions (bench of 2cda1b4) | same | bench `latency` |
+| latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 261 cycles (function runs of every level on 511f960, and the head's sign-off run of the fourth build) | same | bench `latency` |
 | per-user ring loop | 16 cycles | 12 cycles | 12 cycles | bench `loop`, `make check-loop`, `check-eco-loop` |
-| setup at SS, 909 ps | 0 ps | tile +11.5, head +8.5 ps; top: third build -192.8 ps at global route (core clock, listed miss), trial +12.1 ps; trial flat +14.6 ps | tile +13.2, head +6.1 ps; top: trial +11.7 ps; trial flat +8.1 ps | sign-off runs, `make check-flat-timing`, `check-eco-flat-timing` |
-| hold at every corner | 0 ps | tile +1.1, head +13.1 ps; top: third build +10.0 ps at global route, trial +3.5 ps (FF); trial flat +7.3 ps at SS, +0.5 ps at FF | tile +1.3, head +13.4 ps; top: trial +3.5 ps; trial flat +7.8 ps at SS, +0.5 ps at FF | same |
+| setup at SS, 909 ps | 0 ps | tile +11.5, head +8.5 ps; top: fourth build's second trial -29.3 ps at global route (core clock, listed miss), trial +12.1 ps; trial flat +14.6 ps | tile +13.2, head +6.1 ps; top: trial +11.7 ps; trial flat +8.1 ps | sign-off runs, `make check-flat-timing`, `check-eco-flat-timing` |
+| hold at every corner | 0 ps | tile +1.1, head +13.1 ps; top: fourth build's second trial +10.0 ps at global route, trial +3.5 ps (FF); trial flat +7.3 ps at SS, +0.5 ps at FF | tile +1.3, head +13.4 ps; top: trial +3.5 ps; trial flat +7.8 ps at SS, +0.5 ps at FF | same |
 | core reset paths, flat | 10 ps of setup at SS and hold at FF | trial: setup +130.0 ps, hold +16.1 ps | trial: setup +130.0 ps, hold +16.1 ps | `make check-flat-timing` |
 | clock slew at TT | 60 ps | trial: top 33.6 ps at register pins; every flat tree pin within 60 ps (worst 58.5 ps at `u_tile3/clkbuf_sram_2/Y`) | same | sign-off runs, `make check-clock-tree` |
 | port registers against the mean arrival | command's bar 45.45 ps; 30 ps across the hierarchy | trial: top 9.4 (SS), 13.1 (TT), 15.9 ps (FF); flat window 23.6 ps at SS, 16.8 ps at TT, 23.3 ps at FF | top the same; flat 23.4, 16.8, 23.5 ps | same |
@@ -56,10 +80,10 @@ typical-only views with a 10% derate.
 | SLVT share | at most 28% | trial: tile 0.2%, head 2.6%, top 0.3%, design 0.6% | the same | `make check-slvt-final` |
 | tile size | 44,000 cells set in the locked limits (first estimate 22,000) | 23,788 synthesized; 21,924 cells counted by sign-off, buffers and ties aside; die 134.46 x 133.92 um | ECO tile from the same die | `runs/sizing.rst`, sign-off runs |
 | head size | 21,000 cells planned (first estimate 18,000) | 20,883 synthesized; 26,582 placed cells counted by sign-off | 20,850 synthesized | same |
-| top size | 25,000 cells of its own planned (first estimate 9,000) | 36,629 cells by sign-off's size item on the third build's top synthesis (2cda1b4), against 37,500 allowed | same | `signoff run --only size` |
+| top size | 25,000 cells of its own planned (first estimate 9,000) | 36,675 cells by sign-off's size item on the fourth build's trial synthesis of 511f960, against 37,500 allowed | same netlist | `signoff run --only size` |
 | routing, DRC, LVS | no violation; no class beyond a stock block's | tile and head pass; trial: top 0, DRC and LVS pass | same | sign-off runs |
 | coverage | 90% of lines and branches | tile and head 100%; top 100% of lines, 99.5% of branches (two `else` arms of the free logic unreached), no exclusion | 100% (trial) | sign-off runs |
-| mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 20 on 9ae22a8 (`runs/mutants.rst`) | same counts on the patched RTL | sign-off runs, `runs/mutants.rst` |
+| mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 20 on 511f960 (`runs/mutants.rst`) | same counts on the patched RTL | sign-off runs, `runs/mutants.rst` |
 
 `make ci` runs lock, design, bench (eleven runs), coverage and mutants at
 every level, the tile's flow through placement, early sign-off at every
@@ -156,36 +180,13 @@ with their failing inputs, run on its results.
 
 Open:
 
-- **Layout of the current RTL.** The third build (`runs/link_mends_layout.rst`)
-  signs off the tile, the ECO tile, the head and the ECO head. Its top on
-  the sequencer of 2cda1b4 reached its detailed route (16,594 violations
-  after the first iteration) with setup at -192.8 ps and hold at +10.0 ps
-  at global route, and was stopped there. The top on the current sequencer
-  (9ae22a8) was started and had passed its floorplan, with nothing for the
-  floorplan's repair to mend, when this was written. No top and no ECO top
-  has a sign-off run on the current RTL; the figures of the top and the ECO
-  top below are of the trial build of 5fc2435 unless the third build is
-  named.
-- **Top timing with the RE number records.** The drop decision on each
-  arrival (the late-word and slot-end tests, which read `cur_bank`, the
-  head-of-line state and the word counts) still feeds the held bit and the
-  word count of every tile and entry in the same cycle. At global route of
-  the third build's top the core clock missed setup by 192.8 ps on
-  `u_seq/u_arrival/g_tile[0].held[39]`: `cur_bank` to the take decision
-  took 639 ps (about 230 ps of it buffering `cur_bank`'s fanout), and the
-  entry decode into the held bit 282 ps more. The record fields no longer
-  wait for the decision, and the word counts take it only as a select
-  (2cda1b4), which took the miss after the tree from 301.7 ps in the trial
-  on f48d9b4 to 55.1 ps. 9ae22a8 registers the take, so that the held
-  bits, counts and progress follow a cycle later (the words-left test also
-  counts a take in flight), and gives the decision an inverted copy of
-  `cur_bank`; the take arrived at 1,300 ps against 1,389.5 ps required at
-  global route of the top on 2cda1b4. Whether the top on 9ae22a8 meets the
-  clock is not yet known. The
-  bound of `scan_en` into the register port's `reg_clk` flip-flops is now
-  the shift clock's, not the crossing bound of one core cycle (f6607bc,
-  b538741). The static crossing entry for the head's constant LLR bits
-  names bits 83 to 95 alone; the top's crossings item has not run with it, since it needs the routed top.
+- **Layout of the current RTL at the top.** No top and no ECO top on the
+  current RTL has a finished layout or a sign-off run (the misses at the
+  head of this file). The trial tops' worst core-clock path at global route
+  runs from `u_seq/cur_bank_n` through the words-left and drop logic into
+  the free bits and the take registers: about 830 ps of logic and wire, with
+  a 199.5 ps OR4 behind a 27.7 fF load. Whether the routed top and its ECO
+  rounds meet the clock is not known.
 - **Broken link traffic that the mends leave.** Read from the RTL and the
   directed tests, not all simulated:
   a slot of which one link sends no Gram word, or no word at all, waits
