@@ -52,6 +52,16 @@ Sign-off runs of the fourth build:
      - setup (SS)
      - hold
      - cell area, wire
+   * - tile, base (fixed)
+     - SIGNOFF PASS, 29 items
+     - +11.5 ps
+     - +1.1 ps
+     - 4,477.3 um2; 205,720 um
+   * - tile, ECO revision
+     - SIGNOFF PASS, 30 items (141 cells added, 0 moved)
+     - +13.2 ps
+     - +1.3 ps
+     - 4,490.7 um2; 208,540 um
    * - head, base
      - SIGNOFF PASS, 29 items
      - +8.5 ps
@@ -62,6 +72,8 @@ Sign-off runs of the fourth build:
      - +6.1 ps
      - +13.4 ps
      - 3,561.7 um2; 88,568 um
+
+Each run's bench is that of 511f960 (paced latency 261 cycles).
 
 The slot-tail register
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -25,8 +25,8 @@ level (`runs/link_mends_layout.rst`):
 
 | level | last finished layout | sign-off |
 |---|---|---|
-| tile | RTL and constraints of 0c21750, fixes on the routed database of 7643f81 (`make tile-fix`); built again to the same result in the fourth build | SIGNOFF PASS (third build) |
-| ECO tile | on that tile, ECO session of 715de8b | SIGNOFF PASS (third build) |
+| tile | RTL and constraints of 0c21750, fixes on the routed database of 7643f81 (`make tile-fix`); built again to the same result in the fourth build | SIGNOFF PASS (third build; fourth build, bench of 511f960) |
+| ECO tile | on that tile, ECO session of 715de8b; built again to the same result in the fourth build | SIGNOFF PASS (third build; fourth build, bench of 511f960) |
 | head, ECO head | RTL and constraints of 0c21750; built again to the same result in the fourth build | SIGNOFF PASS (third build; fourth build, bench of 511f960) |
 | top, ECO top | trial build of 5fc2435, before the link mends (`runs/trials_after_f76ccf0.rst`) | SIGNOFF PASS on that older RTL; none on the current RTL |
 
@@ -62,7 +62,7 @@ typical-only views with a 10% derate.
 | target | limit | base | ECO revision | source |
 |---|---|---|---|---|
 | throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | same | bench `workload` in the sign-off runs |
-| latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 261 cycles (function runs of every level on 511f960, and the head's sign-off run of the fourth build) | same | bench `latency` |
+| latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 261 cycles (function runs of every level on 511f960, and the partitions' sign-off runs of the fourth build) | same | bench `latency` |
 | per-user ring loop | 16 cycles | 12 cycles | 12 cycles | bench `loop`, `make check-loop`, `check-eco-loop` |
 | setup at SS, 909 ps | 0 ps | tile +11.5, head +8.5 ps; top: fourth build's second trial -29.3 ps at global route (core clock, listed miss), trial +12.1 ps; trial flat +14.6 ps | tile +13.2, head +6.1 ps; top: trial +11.7 ps; trial flat +8.1 ps | sign-off runs, `make check-flat-timing`, `check-eco-flat-timing` |
 | hold at every corner | 0 ps | tile +1.1, head +13.1 ps; top: fourth build's second trial +10.0 ps at global route, trial +3.5 ps (FF); trial flat +7.3 ps at SS, +0.5 ps at FF | tile +1.3, head +13.4 ps; top: trial +3.5 ps; trial flat +7.8 ps at SS, +0.5 ps at FF | same |
