@@ -92,9 +92,9 @@ mud_tile,"link mends layout, third build, ECO",715de8b,whole sign-off run --reco
 mud_head,"link mends layout, third build, base",2cda1b4,whole sign-off run --release,+8.5,not read,+13.1,0,0,cell area 3550.5 um2,"SIGNOFF PASS, 29 passed; head layout of the second build, bench of 2cda1b4"
 mud_head,"link mends layout, third build, ECO",2cda1b4,whole sign-off run --release,+6.1,not read,+13.4,0,0,cell area 3561.7 um2,"SIGNOFF PASS, 30 passed (123 cells added, 0 moved)"
 mud_top,"link mends layout, third build",2cda1b4,global route (5_1_grt) after repair,-192.8,-114315.1,+10.0,not read,not run,"36,629 synthesized cells; 43% utilization","clk miss from cur_bank through the drop decision into the held bits; after the tree -55.1 ps; detailed route running (16,594 violations after the first iteration)"
-mud_tile,"link mends layout, fourth build, after make tile-fix",961b13c,whole sign-off run,+11.5,not read,+1.1,0,0,"cell area 4477.3 um2; wire 205,720 um","SIGNOFF PASS, 29 passed; the third build's layout again (same route iteration for iteration, same fixes)"
-mud_tile,"link mends layout, fourth build, ECO",961b13c,whole sign-off run,+13.2,not read,+1.3,0,0,"cell area 4490.7 um2; wire 208,540 um","SIGNOFF PASS, 30 passed (141 cells added, 0 moved)"
-mud_head,"link mends layout, fourth build, base",961b13c,whole sign-off run,+8.5,not read,+13.1,0,0,"cell area 3550.5 um2; wire 86,826 um","SIGNOFF PASS, 29 passed; bench of 511f960"
-mud_head,"link mends layout, fourth build, ECO",961b13c,whole sign-off run,+6.1,not read,+13.4,0,0,"cell area 3561.7 um2; wire 88,568 um","SIGNOFF PASS, 30 passed (123 cells added, 0 moved)"
+mud_tile,"link mends layout, fourth build, after make tile-fix",511f960,whole sign-off run,+11.5,not read,+1.1,0,0,"cell area 4477.3 um2; wire 205,720 um","SIGNOFF PASS, 29 passed; the third build's layout again (same route iteration for iteration, same fixes)"
+mud_tile,"link mends layout, fourth build, ECO",511f960,whole sign-off run,+13.2,not read,+1.3,0,0,"cell area 4490.7 um2; wire 208,540 um","SIGNOFF PASS, 30 passed (141 cells added, 0 moved)"
+mud_head,"link mends layout, fourth build, base",511f960,whole sign-off run,+8.5,not read,+13.1,0,0,"cell area 3550.5 um2; wire 86,826 um","SIGNOFF PASS, 29 passed; bench of 511f960"
+mud_head,"link mends layout, fourth build, ECO",511f960,whole sign-off run,+6.1,not read,+13.4,0,0,"cell area 3561.7 um2; wire 88,568 um","SIGNOFF PASS, 30 passed (123 cells added, 0 moved)"
 mud_top,"link mends layout, fourth build, first trial on global-route views",511f960,global route (5_1_grt) after repair,-468.3,not read,+9.3,not read,not run,"36,675 cells (size item); 42% utilization","trial outside build/: clk miss into scan_out[22] (550 um unbuffered wire behind the chain's output buffer); next worst +0.8 ps"
 mud_top,"link mends layout, fourth build, second trial on global-route views",408c294,global route (5_1_grt) after repair,-29.3,not read,+10.0,not read,not run,same netlist,"trial outside build/: u_seq/cur_bank_n into the free bits and take registers; -29.2 ps from u_tile3 into u_link3"
