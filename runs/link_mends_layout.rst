@@ -141,6 +141,31 @@ Top
 ``make top-views`` on the fixed tile's views and the head's, on 12 threads,
 from 21:23 UTC.
 
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - synthesis (21:24)
+     - 36,675 cells (sign-off's ``--only size``; passes against 37,500)
+   * - floorplan repair
+     - no setup violation
+   * - placement (21:38), tree and repair (22:03, 24 min 47 s)
+     - core clock -8.2 ps (``llr_ready`` into ``u_llr/count[1]``), +0.9 ps in
+       the sequencer (``u_seq/cur_bank_n`` into the free bits); hold +10.0 ps
+   * - global route and its repair (22:11)
+     - core clock -28.2 ps into ``scan_out[22]``, next +0.5 ps
+       (``u_seq/arrive_tag_q`` into the arrival records); hold +10.0 ps;
+       42% utilization
+   * - detailed route
+     - from 22:12
+
+The path into ``scan_out[22]`` at global route: the chain's last flop
+``u_llr/g_entry[1].data[7]`` at the east edge, eight repeaters that the
+placement's repair put on the wire to the output buffer beside the port
+(408c294), the last two segments 80.0 ps and 134.1 ps; arrival 1,170.0 ps
+against 1,141.8 ps required.
+
 Third build
 -----------
 

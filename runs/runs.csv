@@ -98,3 +98,4 @@ mud_head,"link mends layout, fourth build, base",511f960,whole sign-off run,+8.5
 mud_head,"link mends layout, fourth build, ECO",511f960,whole sign-off run,+6.1,not read,+13.4,0,0,"cell area 3561.7 um2; wire 88,568 um","SIGNOFF PASS, 30 passed (123 cells added, 0 moved)"
 mud_top,"link mends layout, fourth build, first trial on global-route views",511f960,global route (5_1_grt) after repair,-468.3,not read,+9.3,not read,not run,"36,675 cells (size item); 42% utilization","trial outside build/: clk miss into scan_out[22] (550 um unbuffered wire behind the chain's output buffer); next worst +0.8 ps"
 mud_top,"link mends layout, fourth build, second trial on global-route views",408c294,global route (5_1_grt) after repair,-29.3,not read,+10.0,not read,not run,same netlist,"trial outside build/: u_seq/cur_bank_n into the free bits and take registers; -29.2 ps from u_tile3 into u_link3"
+mud_top,"link mends layout, fourth build",21e5854,global route (5_1_grt) after repair,-28.2,not read,+10.0,not read,not run,"36,675 cells (size item); 42% utilization","clk miss into scan_out[22] through eight repeaters; next worst +0.5 ps (u_seq/arrive_tag_q into the arrival records); after the tree -8.2 ps"

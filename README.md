@@ -34,17 +34,18 @@ The top and the ECO top on the current RTL have no finished layout and no
 sign-off run, so the link mends, and the three top checks below, are not
 shown at the top. Their misses, each with its latest figure:
 
-- The top's layout on the current RTL: trial tops on the partitions'
-  global-route views read -29.3 ps of core-clock setup at global route
-  (`u_seq/cur_bank_n` into the sequencer's free bits and take registers)
-  and +10.0 ps of hold; no detailed route of it has finished.
+- The top's layout on the current RTL: the fourth build's top (on the
+  partitions' final views) read -28.2 ps of core-clock setup at global
+  route, into `scan_out[22]` alone (next worst +0.5 ps, in the sequencer's
+  arrival records), and +10.0 ps of hold; its detailed route had not
+  finished when this was written.
 - `scan_en` timed in the shift mode at the top: no sign-off run of the top
   or the ECO top has run with it.
 - The crossings item with the static entry for the head's constant LLR
   bits 83 to 95: not run, since it needs the routed top.
-- The top's size: 36,675 cells by sign-off's size item on the trial's
-  synthesis of the current RTL, against 37,500 allowed; no whole sign-off
-  run of the top has run it.
+- The top's size: 36,675 cells by sign-off's size item (`--only size`) on
+  the fourth build's top synthesis, against 37,500 allowed; no whole
+  sign-off run of the top has run it.
 
 What else is open stands under "Closed and open" and in `signoff/pending`.
 
@@ -64,8 +65,8 @@ typical-only views with a 10% derate.
 | throughput | 112 lane cycles per RE | 56 cycles per RE at L = 2 (112) | same | bench `workload` in the sign-off runs |
 | latency, last beat in to last LLR out | 896/L + 40 = 488 cycles | 261 cycles (function runs of every level on 511f960, and the partitions' sign-off runs of the fourth build) | same | bench `latency` |
 | per-user ring loop | 16 cycles | 12 cycles | 12 cycles | bench `loop`, `make check-loop`, `check-eco-loop` |
-| setup at SS, 909 ps | 0 ps | tile +11.5, head +8.5 ps; top: fourth build's second trial -29.3 ps at global route (core clock, listed miss), trial +12.1 ps; trial flat +14.6 ps | tile +13.2, head +6.1 ps; top: trial +11.7 ps; trial flat +8.1 ps | sign-off runs, `make check-flat-timing`, `check-eco-flat-timing` |
-| hold at every corner | 0 ps | tile +1.1, head +13.1 ps; top: fourth build's second trial +10.0 ps at global route, trial +3.5 ps (FF); trial flat +7.3 ps at SS, +0.5 ps at FF | tile +1.3, head +13.4 ps; top: trial +3.5 ps; trial flat +7.8 ps at SS, +0.5 ps at FF | same |
+| setup at SS, 909 ps | 0 ps | tile +11.5, head +8.5 ps; top: fourth build -28.2 ps at global route (core clock, into `scan_out[22]`, listed miss), trial +12.1 ps; trial flat +14.6 ps | tile +13.2, head +6.1 ps; top: trial +11.7 ps; trial flat +8.1 ps | sign-off runs, `make check-flat-timing`, `check-eco-flat-timing` |
+| hold at every corner | 0 ps | tile +1.1, head +13.1 ps; top: fourth build +10.0 ps at global route, trial +3.5 ps (FF); trial flat +7.3 ps at SS, +0.5 ps at FF | tile +1.3, head +13.4 ps; top: trial +3.5 ps; trial flat +7.8 ps at SS, +0.5 ps at FF | same |
 | core reset paths, flat | 10 ps of setup at SS and hold at FF | trial: setup +130.0 ps, hold +16.1 ps | trial: setup +130.0 ps, hold +16.1 ps | `make check-flat-timing` |
 | clock slew at TT | 60 ps | trial: top 33.6 ps at register pins; every flat tree pin within 60 ps (worst 58.5 ps at `u_tile3/clkbuf_sram_2/Y`) | same | sign-off runs, `make check-clock-tree` |
 | port registers against the mean arrival | command's bar 45.45 ps; 30 ps across the hierarchy | trial: top 9.4 (SS), 13.1 (TT), 15.9 ps (FF); flat window 23.6 ps at SS, 16.8 ps at TT, 23.3 ps at FF | top the same; flat 23.4, 16.8, 23.5 ps | same |
@@ -80,7 +81,7 @@ typical-only views with a 10% derate.
 | SLVT share | at most 28% | trial: tile 0.2%, head 2.6%, top 0.3%, design 0.6% | the same | `make check-slvt-final` |
 | tile size | 44,000 cells set in the locked limits (first estimate 22,000) | 23,788 synthesized; 21,924 cells counted by sign-off, buffers and ties aside; die 134.46 x 133.92 um | ECO tile from the same die | `runs/sizing.rst`, sign-off runs |
 | head size | 21,000 cells planned (first estimate 18,000) | 20,883 synthesized; 26,582 placed cells counted by sign-off | 20,850 synthesized | same |
-| top size | 25,000 cells of its own planned (first estimate 9,000) | 36,675 cells by sign-off's size item on the fourth build's trial synthesis of 511f960, against 37,500 allowed | same netlist | `signoff run --only size` |
+| top size | 25,000 cells of its own planned (first estimate 9,000) | 36,675 cells by sign-off's size item on the fourth build's top synthesis (511f960), against 37,500 allowed | same netlist | `signoff run --only size` |
 | routing, DRC, LVS | no violation; no class beyond a stock block's | tile and head pass; trial: top 0, DRC and LVS pass | same | sign-off runs |
 | coverage | 90% of lines and branches | tile and head 100%; top 100% of lines, 99.5% of branches (two `else` arms of the free logic unreached), no exclusion | 100% (trial) | sign-off runs |
 | mutants | 26 of 30, 14 of 20 | tile 29, 18; head 29, 19; top 30, 20 on 511f960 (`runs/mutants.rst`) | same counts on the patched RTL | sign-off runs, `runs/mutants.rst` |
@@ -182,11 +183,12 @@ Open:
 
 - **Layout of the current RTL at the top.** No top and no ECO top on the
   current RTL has a finished layout or a sign-off run (the misses at the
-  head of this file). The trial tops' worst core-clock path at global route
-  runs from `u_seq/cur_bank_n` through the words-left and drop logic into
-  the free bits and the take registers: about 830 ps of logic and wire, with
-  a 199.5 ps OR4 behind a 27.7 fF load. Whether the routed top and its ECO
-  rounds meet the clock is not known.
+  head of this file). At global route the fourth build's top missed only
+  `scan_out[22]`, whose chain ends at the east edge, 550 um from its port,
+  through eight repeaters (-28.2 ps); the sequencer's paths from
+  `cur_bank_n` and the arrival tags ended within 1 ps of the clock (a
+  trial on other placements read -29.3 ps there). Whether the routed top
+  and its ECO rounds meet the clock is not known.
 - **Broken link traffic that the mends leave.** Read from the RTL and the
   directed tests, not all simulated:
   a slot of which one link sends no Gram word, or no word at all, waits
