@@ -157,8 +157,15 @@ from 21:23 UTC.
      - core clock -28.2 ps into ``scan_out[22]``, next +0.5 ps
        (``u_seq/arrive_tag_q`` into the arrival records); hold +10.0 ps;
        42% utilization
-   * - detailed route
-     - from 22:12
+   * - detailed route (22:12 to 22:44)
+     - seven iterations: 16,025, 2,506, 1,797, 79, 9, 9 and 0 violations
+   * - ECO rounds after the route
+     - first start (22:45): OpenROAD stopped with signal 11 in OpenSTA's
+       arrival search (``sta::ArrivalVisitor::enqueueRefPinInputDelays``, on
+       12 threads) right after the extraction, before any change. Started
+       again at 00:52 on the same database, it passed that point: before
+       the ECO, setup -77.3 ps (TNS -12,164.6 ps), hold -13.3 ps, 379 slew
+       violations at SS from extracted wires
 
 The path into ``scan_out[22]`` at global route: the chain's last flop
 ``u_llr/g_entry[1].data[7]`` at the east edge, eight repeaters that the
