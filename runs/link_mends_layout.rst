@@ -165,7 +165,13 @@ from 21:23 UTC.
        12 threads) right after the extraction, before any change. Started
        again at 00:52 on the same database, it passed that point: before
        the ECO, setup -77.3 ps (TNS -12,164.6 ps), hold -13.3 ps, 379 slew
-       violations at SS from extracted wires
+       violations at SS from extracted wires. After its first route:
+       setup -8.1 ps, hold +1.9 ps, 5 slew violations; after its second
+       round: setup +7.5 ps, hold +9.9 ps, 0 slew violations
+   * - threshold-voltage repair (``vt_setup.tcl``)
+     - stopped with signal 11 (make's Error 139) before 02:38 UTC; not
+       started again, since the session ended. No fill, final stage, views
+       or sign-off run of this top or of the ECO top exists
 
 The path into ``scan_out[22]`` at global route: the chain's last flop
 ``u_llr/g_entry[1].data[7]`` at the east edge, eight repeaters that the

@@ -39,9 +39,11 @@ shown at the top. Their misses, each with its latest figure:
   route, into `scan_out[22]` alone (next worst +0.5 ps, in the sequencer's
   arrival records), and +10.0 ps of hold; its detailed route ended with
   0 violations, and read setup -77.3 ps and hold -13.3 ps from extracted
-  wires before the ECO rounds after the route, which had not finished when
-  this was written (a first start of them stopped with a crash of
-  OpenROAD's timer, signal 11, and was started again).
+  wires before the ECO rounds after the route; those rounds ended at setup
+  +7.5 ps, hold +9.9 ps and no slew violation (flow's figures, not
+  sign-off's), and the threshold-voltage repair after them stopped with a
+  crash of OpenROAD (signal 11), as had the first start of the ECO rounds.
+  The top has no final stage, views or sign-off run.
 - `scan_en` timed in the shift mode at the top: no sign-off run of the top
   or the ECO top has run with it.
 - The crossings item with the static entry for the head's constant LLR
